@@ -102,9 +102,11 @@ What each reset does
   their contents for that cycle and are cleared one ``clk_apb`` cycle later,
   when the core can no longer be sampling them. If no request was up they
   clear at once.
-- The core side is not affected. If it had not yet taken the requested
-  update, the update is cancelled; if it had, the new configuration stays
-  active. Either way the core is never mid-frame with mixed settings.
+- The core side is not affected. The core judges the request by what its
+  synchronizer shows: if it had not taken the update when it saw the request
+  fall, the update is cancelled; if it took it in the two or three
+  ``clk_core`` cycles before, the new configuration stays active. Either way
+  the copy is whole and the core is never mid-frame with mixed settings.
 
 ``rst_fabric_n``
 
@@ -601,9 +603,11 @@ working.
 Status
 ~~~~~~
 
-The underflow bits and ``CAP_OVERFLOW`` are set in the APB domain when the
-core reports the event; the core holds its report for at least one whole
-frame, so every event is seen. ``VBLANK`` is set at the start of every
+The underflow bits and ``CAP_OVERFLOW`` are set in the APB domain while the
+core reports the event. The core holds its report from the event until the
+second frame boundary after it (or for 64 cycles while the display is
+disabled), so every event is seen. While the report is held, a write of 1
+does not clear the bit. ``VBLANK`` is set at the start of every
 vertical blanking, and while the display is disabled. ``UPDATE_DONE`` is set
 when an update handshake returns to idle. A status bit stays set until
 software writes 1 to it. ``apb_irq`` is a level.
@@ -618,11 +622,15 @@ core side:
    then on staged registers cannot be written.
 2. The core side sees the request through a two-flop synchronizer and, at
    the next frame start, copies the staged set and raises its acknowledge.
-3. The APB side sees the acknowledge and lowers the request. Staged
-   registers can be written again.
+3. The APB side sees the acknowledge and lowers the request.
 4. The core side sees the request low and lowers the acknowledge. When the
-   APB side sees it low, the handshake is idle, ``UPDATE.REQ`` reads 0 and
-   ``UPDATE_DONE`` is set.
+   APB side sees it low, the handshake is idle, ``UPDATE.REQ`` reads 0,
+   ``UPDATE_DONE`` is set and the staged registers can be written again.
+
+The core side of the handshake (its request synchronizer and acknowledge)
+takes no core reset: the acknowledge only follows the synchronized request,
+so it returns to idle by itself, and an update already taken completes its
+handshake across a core reset.
 
 Outcome of a reset at each step:
 
@@ -638,8 +646,9 @@ Outcome of a reset at each step:
    * - 1 or 2, before the copy
      - the request survives; the update is taken at the first frame start
        after release
-     - the update is cancelled; staged settings clear one ``clk_apb`` cycle
-       later
+     - the update is cancelled, unless the core copies it before its
+       synchronizer shows the request low (then as in the next row); staged
+       settings clear one ``clk_apb`` cycle later
    * - 2, after the copy, to 3
      - the update is lost with the active settings; the handshake completes
        and ``UPDATE_DONE`` is set
@@ -663,8 +672,8 @@ Shared resources and ordering
 - A staged register write and an update request in the same APB transfer
   cannot happen (one address per transfer). A write to a staged register
   while an update is pending gets ``PSLVERR`` and changes nothing.
-- A ``STATUS`` write-1-to-clear in the same ``clk_apb`` cycle as a new
-  event for that bit leaves the bit set.
+- A ``STATUS`` write-1-to-clear while the core still reports the event
+  leaves the bit set.
 - The update and a core status report are independent crossings; their
   relative order at the APB side is free.
 - An update requested while the display is disabled is taken within ten

@@ -1,0 +1,52 @@
+{
+  "top": "igloolik_cmp",
+  "files": [
+    "rtl/cmp_pkg.sv",
+    "rtl/cmp_clock_gate.sv",
+    "rtl/cmp_sync.sv",
+    "rtl/cmp_reset_sync.sv",
+    "rtl/cmp_staged_register.sv",
+    "rtl/cmp_registers.sv",
+    "rtl/cmp_display_timing.sv",
+    "rtl/cmp_window_compare.sv",
+    "rtl/cmp_fifo_ram.sv",
+    "rtl/cmp_fetch.sv",
+    "rtl/cmp_linebuf_ram.sv",
+    "rtl/cmp_linebuf.sv",
+    "rtl/cmp_vertical_scaler.sv",
+    "rtl/cmp_horizontal_scaler.sv",
+    "rtl/cmp_video_plane.sv",
+    "rtl/cmp_graphics_plane.sv",
+    "rtl/cmp_zorder_crossbar.sv",
+    "rtl/cmp_blend_tree.sv",
+    "rtl/cmp_output.sv",
+    "rtl/cmp_pass_through.sv",
+    "rtl/igloolik_cmp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_fabric", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_apb_n", "active": "low", "sync": false},
+    {"port": "rst_fabric_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "igloolik_cmp_tb",
+    "files": ["tb/igloolik_cmp_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
