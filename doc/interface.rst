@@ -56,9 +56,10 @@ Minimum reset lengths:
      - Minimum low time
      - What it must cover
    * - ``rst_core_n``
-     - 300 ``clk_core`` cycles
-     - 3 cycles of synchronizer and distribution, the fetch drain of up to
-       256 quiet cycles, and margin
+     - 600 ``clk_core`` cycles
+     - 3 cycles of synchronizer and distribution, a presented request and
+       its response (at most 250 cycles), the 256 quiet cycles that end the
+       fetch drain, and margin
    * - ``rst_apb_n``
      - 4 ``clk_apb`` cycles (and at least 40 ``clk_core`` cycles)
      - 3 cycles of synchronizer and distribution; the core side of the
@@ -83,8 +84,9 @@ What each reset does
   state. From then until release, ``fetch_P_req_valid`` and
   ``fetch_P_rsp_ready`` are low.
 - ``disp_valid``, ``disp_sof``, ``disp_eol`` and ``cap_valid`` are low from
-  the third ``clk_core`` cycle after the reset is asserted until after
-  release. A capture beat that was presented and not yet accepted is
+  the fourth ``clk_core`` edge after the reset is asserted until after
+  release. The synchronized reset follows ``rst_core_n`` on the third edge,
+  and the port registers one edge later, both at assertion and at release. A capture beat that was presented and not yet accepted is
   withdrawn; this is the only case where a valid falls without a transfer.
 - The active configuration returns to its reset values (display disabled,
   every plane disabled). Status levels of the core side clear.
@@ -265,7 +267,7 @@ While capture is enabled (``CTRL.CAP_EN``), every output pixel goes to the
 capture port as well, with one change: a pixel whose tag is above
 ``CAP_PERM`` is replaced by ``32'h0``, tag included. A beat, once presented,
 stays presented and unchanged until accepted. Capture beats wait in an
-8-beat buffer. If a beat is due while the buffer is full, that beat and every
+8-beat buffer, which includes the beat presented at the port. If a beat is due while the buffer is full, that beat and every
 later beat of the frame are dropped and the sticky ``CAP_OVERFLOW`` status
 is set; beats already in the buffer are still delivered, and capture resumes
 with the first beat of the next frame (with ``cap_sof``). A receiver that
@@ -303,8 +305,10 @@ Test ports
 ``scan_en``, ``test_mode`` and ``scan_in[9:0]`` are inputs and
 ``scan_out[9:0]`` outputs. In functional use ``scan_en`` and ``test_mode``
 are 0. With ``scan_en`` at 1 every register shifts along its chain. With
-``scan_en`` at 1 every clock gate is open. With ``test_mode`` at 1 the reset
-synchronizers are bypassed, so the reset inputs act directly.
+``scan_en`` at 1 every clock gate is open. With ``test_mode`` at 1 the outputs of the
+``rst_core_n`` and ``rst_apb_n`` synchronizers are held inactive, so that
+scan shift and capture are not disturbed by those inputs; ``rst_fabric_n``
+still acts.
 
 Frame timing
 ------------
@@ -448,7 +452,10 @@ Registers
 Registers are 32 bits on APB (``apb_paddr`` is a byte address; bits 1:0 are
 ignored). There are no wait states: ``apb_pready`` is high in every access
 phase out of reset, and ``apb_prdata`` and ``apb_pslverr`` are valid with it.
-A write takes effect at the end of its access phase.
+The one exception is an access whose setup phase fell while the APB side was
+in reset (including the three ``clk_apb`` edges of its synchronizer after
+``rst_apb_n`` rises): it completes with one wait state. A write takes effect
+at the end of its access phase.
 
 ``apb_pslverr`` is raised, and nothing changes, for a write or read of an
 address not in the map, a write to a read-only register, a write to a staged

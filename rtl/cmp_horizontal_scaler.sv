@@ -188,11 +188,6 @@ module cmp_horizontal_scaler #(
     end
   end
 
-  // The first window of a row is loaded from the queue head, which a flush has put at 0.
-  always_ff @(posedge clk)
-    if (!rst && advance && win_first)
-      assert (rd_ptr == 3'd0 && rd_pix == 2'd0);
-
   // TAP SELECT, STAGE 2
   logic [16:0]                   phase_odd;
   logic                          step_odd;

@@ -68,10 +68,15 @@ module cmp_output (
   end
 
   always_ff @(posedge clk) begin
-    if (out_active && !upper_half) begin
+    if (out_active && !upper_half)
       lower_data <= masked;
-      lower_sof  <= out_sof;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lower_sof <= 1'b0;
+    else if (out_active && !upper_half)
+      lower_sof <= out_sof;
   end
 
   assign beat_due = out_active && upper_half && cfg_cap_en;

@@ -115,12 +115,15 @@ module cmp_registers
 
   // APB PHASES
   // Response flops load in the setup phase, so the access phase needs no wait state.
-  logic setup_phase;
   logic access_phase;
   logic commit;
 
-  assign setup_phase = apb_psel & ~apb_penable;
   assign access_phase = apb_psel & apb_penable;
+
+  // An access phase left unanswered, because its setup phase fell inside the reset, is answered
+  // one cycle late instead of never.
+  logic respond;
+  assign respond = apb_psel & ~apb_pready;
   assign commit = access_phase & apb_pwrite & apb_pready & ~apb_pslverr & ~rst_apb;
 
   // UPDATE HANDSHAKE, APB SIDE
@@ -409,9 +412,9 @@ module cmp_registers
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= setup_phase;
-      apb_pslverr <= setup_phase & access_error;
-      apb_prdata <= (setup_phase & ~apb_pwrite & ~access_error) ? read_value : '0;
+      apb_pready <= respond;
+      apb_pslverr <= respond & access_error;
+      apb_prdata <= (respond & ~apb_pwrite & ~access_error) ? read_value : '0;
     end
   end
 

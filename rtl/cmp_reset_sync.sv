@@ -27,7 +27,9 @@ module cmp_reset_sync #(
       rst_copy <= ~sync_out_n;
     end
 
-    assign rst[i] = test_mode ? ~rst_n_in : rst_copy;
+    // Test mode holds the reset inactive instead of bypassing the synchronizer, so that the raw
+    // input never reaches a functional register, even through a redundant term of a mux.
+    assign rst[i] = rst_copy & ~test_mode;
   end
 
 endmodule
