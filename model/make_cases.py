@@ -84,11 +84,12 @@ def force_tags(rng, image, graphics=False, tags=(2, 3), count=3):
 
 # CASE DESCRIPTION
 class PlaneSpec:
-    def __init__(self, window, image, step=(0x10000, 0x10000), pad=0):
+    def __init__(self, window, image, step=(0x10000, 0x10000), pad=0, enabled=True):
         self.window = window
         self.image = image
         self.step = step
         self.pad = pad
+        self.enabled = enabled
 
     def stride(self):
         return len(self.image[0]) * 4 + self.pad
@@ -166,7 +167,7 @@ def frame_registers(frame, bases, number):
             fields.update({model.SRC_W: 0, model.SRC_H: 0, model.STEP_X: 0x10000, model.STEP_Y: 0x10000})
         if spec is not None:
             x, y, width, height = spec.window
-            fields.update({model.P_CTRL: 1, model.STRIDE: spec.stride(),
+            fields.update({model.P_CTRL: int(spec.enabled), model.STRIDE: spec.stride(),
                            model.WIN_X: x, model.WIN_Y: y, model.WIN_W: width, model.WIN_H: height})
             if index in model.VIDEO_PLANES:
                 fields.update({model.SRC_W: len(spec.image[0]), model.SRC_H: len(spec.image),
@@ -305,12 +306,16 @@ def capture_perm_case():
     fill(v0, range(48, 64), range(7, 8), retag(3))
     g0 = random_graphics(rng, 16, 2, (1, 1, 2, 0), alpha=lambda rng: rng.randrange(1, 64))
     g1 = random_graphics(rng, 16, 2, (0, 1, 1, 0), alpha=lambda rng: rng.randrange(1, 64))
+    # v1 keeps a full-screen window while disabled, so a disabled plane that still covers or
+    # underflows shows up in the pixels or the status
+    v1 = random_video(rng, 64, 8)
     planes = {"v0": PlaneSpec((0, 0, 64, 8), v0), "g0": PlaneSpec((0, 0, 16, 2), g0),
-              "g1": PlaneSpec((48, 6, 16, 2), g1)}
+              "g1": PlaneSpec((48, 6, 16, 2), g1), "v1": PlaneSpec((0, 0, 64, 8), v1, enabled=False)}
     frame_timing = timing(64, 96, 8, 16)
     frames = [FrameSpec(frame_timing, planes, bg=0x155, cap_perm=perm) for perm in (3, 0, 3, 1)]
     return Case("capture_perm", "CAP_PERM 3, 0, 3, 1 on successive frames with the same content. The first "
-                "line of every frame and the last 16 pixels of the last line are protected (tags 1 to 3).",
+                "line of every frame and the last 16 pixels of the last line are protected (tags 1 to 3). v1 is "
+                "configured over the whole screen but disabled.",
                 frames)
 
 
