@@ -1,0 +1,145 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RUN ?= build/flow
+DESIGN_JSON ?= design.json
+# The flow SDC leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
+FLOW_SDC ?= $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)")).get("top", "igloolik_cmp"))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc", [])))' 2>/dev/null)
+
+include tools/tools.mk
+include tools/checks.mk
+
+RUN_DIR := $(abspath $(RUN))
+STAMPS := $(RUN_DIR)/stamps
+SYNTH_DIR := $(RUN_DIR)/synth
+RESULTS := $(RUN_DIR)/results/asap7/igloolik_cmp/base
+
+# The platform sets its own list, so the barred cells go on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RUN_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(DONT_USE)"
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/floorplan_size.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/check_supply.tcl \
+  flow/check_macros.tcl flow/write_def.tcl
+GLOBAL_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
+PLACE_SCRIPTS = flow/config.mk flow/place_legalize.tcl flow/place_done.tcl flow/check_supply.tcl flow/write_def.tcl flow/report_place.tcl
+
+.PHONY: synth floorplan place-global place ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+FORCE:
+
+# CONTENT STAMPS
+# A stage runs again only when the hash of its inputs changes; dates do not count.
+# $(1) stage, $(2) input files, $(3) words that also count, $(4) stages before it
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(4)
+	@mkdir -p $(STAMPS)
+	@test -n "$(strip $(2))" && for input in $(2); do test -f $$$$input || { echo "missing input $$$$input"; exit 1; }; done
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/netlist.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE),$(STAMPS)/synth.done))
+$(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),,$(STAMPS)/floorplan.sha))
+$(eval $(call stamp,place,$(STAMPS)/place-global.sha $(PLACE_SCRIPTS),,$(STAMPS)/place-global.sha))
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call synth_command,$(SYNTH_DIR))
+	touch $@
+
+$(SYNTH_DIR)/netlist.v: $(STAMPS)/synth.done
+
+# FLOORPLAN
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	rm -f $(STAMPS)/place-global.done $(STAMPS)/place.done
+	$(ORFS) do-yosys do-1_synth
+	$(ORFS) do-floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE_DB=2_floorplan.odb RUN_LOG_NAME_STEM=2_floorplan_def
+	touch $@
+
+# PLACEMENT
+place-global: $(STAMPS)/place-global.done
+$(STAMPS)/place-global.done: $(STAMPS)/place-global.sha $(STAMPS)/floorplan.done
+	rm -f $(STAMPS)/place.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_3_place_gp_def
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/place-global.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_place_def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	touch $@
+
+report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# CHECKS
+CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
+  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains.txt --legal
+
+# Synthesis through global placement, with the checks that stop a landing.
+ci-flow: place-global
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_3_check
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_3_place_gp.def --chains $(RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory equivalence EQUIV_DB=3_3_place_gp.odb
+
+# EQUIVALENCE
+EQUIV_DB ?= 3_place.odb
+EQUIV_DIR = $(realpath $(RUN_DIR))/equivalence
+equivalence:
+	mkdir -p $(EQUIV_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl STAGE_DB=$(EQUIV_DB) NETLIST_OUT=$(EQUIV_DIR)/layout.v \
+	  RUN_LOG_NAME_STEM=equivalence_netlist
+	$(call equiv_command,$(EQUIV_DIR),$(EQUIV_DIR)/layout.v,$(SYNTH_DIR)/stages)
+
+# PICTURE
+picture: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl STAGE_DEF=3_place.def IMAGE=$(RUN_DIR)/place.png RUN_LOG_NAME_STEM=picture
+
+clean-flow:
+	rm -rf $(RUN_DIR)
+
+# CONTINUOUS INTEGRATION
+# Every landing: the model's own tests and the cases against their generator, the bench with coverage and
+# mutants, the flow through global placement with its checks and proof, and the early sign-off run.
+SIGNOFF_CONFIG = signoff/igloolik_cmp.toml
+CI_STEPS = ci-model ci-bench ci-flow ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci-early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early

@@ -1,0 +1,91 @@
+export FLOW_SCRIPT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME = igloolik_cmp
+export DESIGN_NICKNAME = igloolik_cmp
+export PLATFORM = asap7
+
+# LIBRARIES
+# RVT first gives the flops and clock buffers. SLVT is only for repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Port flops sit at their pins, and the pass-through fences would push port buffers out of the end regions.
+export DONT_BUFFER_PORTS = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPT_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPT_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPT_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPT_DIR)/floorplan_done.tcl
+
+export FP_UTILIZATION = 52
+export FP_ASPECT = 1.5
+export FP_CORE_MARGIN = 2.0
+export FP_LINEBUF_MASTER = fakeram_256x128
+export FP_FIFO_MASTER = fakeregfile_128x64
+export FP_NORTH_BAND = 35.0
+export FP_CHANNEL_WIDTH = 15.0
+export FP_END_REGION = 5.0
+export FP_END_CLEARANCE = 2.0
+export FP_MIN_CENTRE_GAP = 6.0
+export FP_GRAPHICS_FIFO_OFFSET = 30.0
+export FP_MACRO_HALO = 2.0
+export FP_MACRO_Y_PITCH = 0.048
+export FP_CHANNEL_DENSITY = 60
+export FP_PIN_LAYER_V = M5
+export FP_PIN_LAYER_H = M4
+export FP_PIN_PITCH_V = 0.144
+export FP_PIN_PITCH_H = 0.192
+export FP_PASS_PIN_PITCH = 0.288
+export FP_SOUTH_PIN_GAP = 4.0
+# offset and pitch of the M5 and M4 tracks
+export FP_TRACK_V = 0.012 0.048
+export FP_TRACK_H = 0.012 0.048
+
+export TAP_DISTANCE = 25
+export MACRO_PLACE_HALO = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
+
+# Flops and their scan twins; SDFH has QN only, like DFFHQN.
+export SCAN_TWINS = DFFHQN:SDFH DFFLQN:SDFL
+
+# POWER
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_TRACK = 0.048
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_SPACING = 1.0
+export PDN_M8_PITCH = 21.6
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_SPACING = 1.0
+export PDN_M9_PITCH = 21.6
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/place_legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/place_done.tcl
+
+# SCAN CHAINS
+export SCAN_CHAINS = 10
+export SCAN_CORE_CHAINS = 8
+export SCAN_CORE_CLOCK = clk_core
+export SCAN_FABRIC_CLOCK = clk_fabric
+export SCAN_APB_CLOCK = clk_apb
+export SCAN_ASYNC_INPUTS = rst_core_n rst_apb_n
+export SCAN_BAND_UM = 10
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 32

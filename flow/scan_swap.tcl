@@ -1,0 +1,52 @@
+# SCAN SWAP
+# odb cannot swap to a master with more pins, so each flop is rebuilt under its own name with the nets
+# of its old pins. SE and SI stay open until the chains are stitched after global placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set twin NULL
+  foreach rule $::env(SCAN_TWINS) {
+    lassign [split $rule :] plain scan
+    if {[string match "${plain}x*" $master_name]} {
+      set twin [$db findMaster $scan[string range $master_name [string length $plain] end]]
+      if {$twin eq "NULL"} {
+        utl::error FLW 901 "no scan twin for $master_name"
+      }
+    }
+  }
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $nets {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 902 "$name: [$twin getName] has no pin $pin"
+    }
+    $iterm connect $net
+  }
+  incr swapped
+}
+
+# Plain flops left over would break the chains.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+    utl::error FLW 903 "[$inst getName] ([$master getName]) has no scan twin"
+  }
+}
+utl::info FLW 904 "scan swap: $swapped flops"
+
+# Exceptions on the pins of the old flops went with them, so the stage's constraints are read again.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
