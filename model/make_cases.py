@@ -313,9 +313,13 @@ def capture_perm_case():
               "g1": PlaneSpec((48, 6, 16, 2), g1), "v1": PlaneSpec((0, 0, 64, 8), v1, enabled=False)}
     frame_timing = timing(64, 96, 8, 16)
     frames = [FrameSpec(frame_timing, planes, bg=0x155, cap_perm=perm) for perm in (3, 0, 3, 1)]
-    return Case("capture_perm", "CAP_PERM 3, 0, 3, 1 on successive frames with the same content. The first "
-                "line of every frame and the last 16 pixels of the last line are protected (tags 1 to 3). v1 is "
-                "configured over the whole screen but disabled.",
+
+    # last frame: the two video planes swap roles, so v0 is the one left configured and disabled
+    swapped = dict(planes, v0=PlaneSpec((0, 0, 64, 8), v0, enabled=False), v1=PlaneSpec((0, 0, 64, 8), v1))
+    frames.append(FrameSpec(frame_timing, swapped, bg=0x155, cap_perm=1))
+    return Case("capture_perm", "CAP_PERM 3, 0, 3, 1, 1 on successive frames. The first line of every frame "
+                "and the last 16 pixels of the last line are protected (tags 1 to 3). One video plane is "
+                "configured over the whole screen but disabled: v1 in the first four frames, v0 in the last.",
                 frames)
 
 
