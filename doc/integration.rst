@@ -1,0 +1,264 @@
+Igloolik-CMP integration notes
+==============================
+
+Igloolik-CMP is delivered as one flat hard block, ``igloolik_cmp``, in
+ASAP7. It reads four planes from the memory fabric, composes them and drives
+a display port and a capture port, all on ``clk_core``. It also carries the
+video decoder's 256-bit write bus from its west edge to its east edge
+through two register stages on ``clk_fabric``. Two revisions are delivered,
+the base and the ECO. They have the same outline, pins and macros and
+differ only in the tag rule of the video scalers. The behaviour at the
+ports is given in *Igloolik-CMP interface*, and the structure in
+*Igloolik-CMP design plan*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 1.0 GHz
+     - the clock of the fetch side of the memory fabric, the display sink
+       and the capture receiver, which are all synchronous to it
+   * - ``clk_fabric``
+     - 1.1 GHz (0.909 ns)
+     - the clock of the decoder write bus, the same clock as the neighbours
+       on both sides of the block
+   * - ``clk_apb``
+     - 100 MHz
+     - the clock of the APB register bus
+
+The three clocks may be mutually asynchronous, and the block treats them as
+such. ``clk_core`` must be at least four times faster than ``clk_apb``. All
+three clocks must run during any reset. The block's constraints carry
+30 ps of setup and 10 ps of hold uncertainty on each clock, and chip-level
+jitter beyond that must be budgeted at the chip. In scan shift all clocks
+run at 10 ns. All clock pins are on the west edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Minimum low time
+   * - ``rst_core_n``
+     - asynchronous, active low
+     - 300 ``clk_core`` cycles
+   * - ``rst_apb_n``
+     - asynchronous, active low
+     - 4 ``clk_apb`` cycles and at least 40 ``clk_core`` cycles
+   * - ``rst_fabric_n``
+     - synchronous to ``clk_fabric``, active low
+     - 1 ``clk_fabric`` cycle
+
+The resets may be asserted alone or together, in any order, and may be
+released in any order. ``rst_fabric_n`` must come from a flop on
+``clk_fabric`` and is timed like the pass-through inputs. A beat presented
+in the first cycle after its release leaves two cycles later. The
+``rst_core_n`` length covers the fetch drain, during which the block still
+accepts responses (see Memory fabric). ``test_mode`` and ``scan_en`` must
+be held at 0 in functional use, because ``test_mode`` bypasses the reset
+synchronizers.
+
+After ``rst_core_n`` the display is disabled and nothing is fetched.
+Software writes the staged registers, sets ``UPDATE.REQ`` and waits for
+``UPDATE_DONE``. The new settings take effect within a few cycles while the
+display is disabled, and at the next frame boundary while it runs.
+
+Memory fabric
+-------------
+
+The four fetch channels (``fetch_v0_``, ``fetch_v1_``, ``fetch_g0_``,
+``fetch_g1_``) are independent valid/ready channels on ``clk_core``. The
+block holds a request stable until it is accepted and never stalls a
+response. The fabric must meet these obligations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obligation
+     - Value
+   * - responses per accepted request
+     - exactly one
+   * - response order
+     - request order, within each channel
+   * - maximum round trip, from first presentation of the request to its
+       response, stalls included
+     - 250 ``clk_core`` cycles
+   * - round trip for one beat a cycle
+     - up to about 100 cycles (the channel holds 128 beats)
+   * - responses during ``rst_core_n``
+     - delivered as usual, and a presented request is still accepted
+
+Each channel keeps at most 128 beats requested and not yet used. Beyond a
+round trip of R = 128 cycles a channel sustains 128 / R beats a cycle. At
+the maximum of 250 cycles that is 0.51 beats a cycle, enough for a
+2048-pixel video plane at the reset raster (0.47) but not for a full-width
+graphics plane (one beat a cycle through the active part of a line). At a round
+trip of 100 cycles a full-width graphics plane has a lead of about 24 beats.
+A stall longer than that in mid-line blanks the rest of that line of the
+plane and sets its ``UNDERFLOW`` status. Addresses are byte addresses of
+64-bit beats, modulo 2^40.
+
+Decoder write bus
+-----------------
+
+``pt_in_valid`` and ``pt_in_data[255:0]`` enter on the west edge, and
+``pt_out_valid`` and ``pt_out_data[255:0]`` leave on the east edge. A beat
+leaves exactly two ``clk_fabric`` cycles after it enters, and the
+neighbours' flow control relies on this latency. There is no flow control
+inside the block. The data registers are not reset, and while valid is low
+``pt_out_data`` holds the last beat. The stage 1 registers sit at the west
+end of the block and the stage 2 registers at the east end, and the wires
+between them cross the block on M6.
+
+Display and capture
+-------------------
+
+The display port has no backpressure. It carries one 64-bit beat a cycle in
+the active region, and its sink must take every beat.
+
+The capture port delivers 128-bit beats of four pixels under valid/ready.
+In the active region one beat becomes due every two cycles, into an 8-beat
+buffer. The receiver must accept at least one beat every two cycles on
+average over each line. If it falls further behind, capture stops to the end
+of the frame and sets ``CAP_OVERFLOW``, and the display is not affected.
+
+Timing budgets
+--------------
+
+Every port is a flop at the pin, except ``fetch_P_req_ready`` and
+``cap_ready``, which each reach their output register through one gate. The
+chip side of each interface may use the share of the period given here,
+counted from the mean arrival of the clock at the block's registers. The
+block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
+``rst_core_n`` and ``rst_apb_n`` are asynchronous and have no budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Chip side, in and out
+   * - ``fetch_``
+     - ``clk_core``
+     - 45%, 450 ps
+   * - ``disp_``
+     - ``clk_core``
+     - 40%, 400 ps (out)
+   * - ``cap_``
+     - ``clk_core``
+     - 45%, 450 ps
+   * - ``pt_in_``, ``pt_out_``, ``rst_fabric_n``
+     - ``clk_fabric``
+     - 50%, 454.5 ps
+   * - ``apb_``
+     - ``clk_apb``
+     - 50%, 5000 ps
+   * - ``scan_in``, ``scan_out``
+     - the clock of the chain (0 to 7 ``clk_core``, 8 ``clk_fabric``, 9
+       ``clk_apb``)
+     - 50%
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Contents, west to east or south to north
+   * - north
+     - 432
+     - ``fetch_v0_``, ``fetch_g0_``, ``fetch_g1_``, ``fetch_v1_`` (108 each)
+   * - south
+     - 199
+     - ``disp_`` (67, west of the middle), ``cap_`` (132, east of it)
+   * - west
+     - 367
+     - clocks, resets and ``apb_`` (88) at the south, ``pt_in_`` (257)
+       at the height of the macro band, test ports (22) at the north
+   * - east
+     - 257
+     - ``pt_out_`` at the height of the macro band, level with ``pt_in_``
+
+Signals route up to M7, and M8 and M9 carry only power. The north and south pins are on M5 and the west
+and east pins on M4. The exact coordinates are in the LEF of each revision,
+and both revisions have the same pins.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - supplies
+     - VDD and VSS, one domain, on the M9 mesh
+   * - feed points
+     - M9, on a 40 um bump pitch
+   * - static IR drop
+     - at most 3% per rail, measured value from sign-off
+   * - line buffer and FIFO macros
+     - 3 mW each line buffer, 2 mW each FIFO, 32 mW in all (estimates)
+   * - total power at the workload's activity, slow corner
+     - from sign-off
+   * - leakage, slow corner
+     - from sign-off
+
+The 3% limit is the block's own share. Drop in the chip grid above M9 adds
+to it. The macro figures rest on typical-only SRAM models and are
+estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions from a clean checkout.
+It puts them in ``build/handoff/base/`` and ``build/handoff/eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``igloolik_cmp.gds``
+   * - abstract
+     - ``igloolik_cmp.lef``
+   * - timing model, slow and fast corners
+     - ``igloolik_cmp_slow.lib``, ``igloolik_cmp_fast.lib``
+   * - netlist
+     - ``igloolik_cmp.v``
+   * - parasitics
+     - ``igloolik_cmp.spef``
+   * - constraints, functional and scan shift
+     - ``igloolik_cmp_func.sdc``, ``igloolik_cmp_shift.sdc``
+
+The timing models are extracted from the routed block. Paths through the
+SRAMs rest on their typical-only models, but no port path reaches an SRAM.
+
+ECO revision
+------------
+
+The ECO revision changes the tag that each video scaler gives its output
+pixel. The base takes the tag of the source pixel at the integer position
+on the upper line. The ECO takes the highest tag of the source pixels that
+the filter mixes with a weight that is not zero, as given in
+*Igloolik-CMP interface*, section Video scaling. Capture then blacks out a
+scaled pixel whenever any protected pixel contributes to it.
+
+The change is made on the frozen base database. The macros, pins, clock
+tree and power grid stay as they are, and at most 150 cells are added and
+400 moved. The ECO netlist is proved equivalent to the changed RTL, and the
+counts of added and moved cells are reported with it. The revision is
+delivered as a full second set of views. Its LEF matches the base, so the
+chip floorplan needs no change when one revision replaces the other.

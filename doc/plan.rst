@@ -1,0 +1,764 @@
+Igloolik-CMP design plan
+========================
+
+Igloolik-CMP is one flat hardened block (top module ``igloolik_cmp``) in
+ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) with ``clk_core`` at
+1.0 GHz. It holds about 50,000 placed standard cells and 12 SRAM macros. It
+fetches two video planes and two graphics planes, scales the video planes up,
+blends all four in a fixed pipeline and drives a display port and a masked
+capture port. A 256-bit decoder write bus of a neighbouring block crosses it
+from west to east through two register stages. What is seen at the ports and
+in the registers is given in *Igloolik-CMP interface*. This plan gives the
+structure behind it, the floorplan and clocking, and the sizes and margins
+that the implementation is held to.
+
+Figures that come from a run not yet made are marked "set at the first
+synthesis" or "set at the first placement". Figures that rest on the
+typical-only SRAM models are marked as estimates.
+
+Rates and widths
+----------------
+
+The pixel path is two pixels wide from the fetch FIFOs to the display port
+and runs one pixel pair per ``clk_core`` cycle, so the block produces
+2 x 1.0 GHz = 2.0 Gpixel/s in the active region. The display port has no
+backpressure, so the frame rate is set by the raster alone.
+
+- The 4K 120 Hz raster of 4400 x 2250 pixels needs
+  4400 x 2250 x 120 = 1.188 Gpixel/s, which is 59% of what the block
+  produces.
+- At 2.0 Gpixel/s the same raster takes 4400 / 2 x 2250 = 4.95 million
+  cycles, that is 4.95 ms or 202 frames/s. This is the register reset value
+  (``H_TOTAL`` 4400, ``V_TOTAL`` 2250).
+- A display that needs 120 frames/s from the block itself gets them from a
+  longer line. With ``V_TOTAL`` at 2250, ``H_TOTAL`` = 7408 gives
+  3704 x 2250 = 8.334 million cycles a frame, or 119.99 Hz. The active part
+  of each line still takes 1920 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Width
+     - Peak rate
+   * - fetch response, per plane
+     - 64 bits (2 source pixels)
+     - 1 beat a cycle, 8 GB/s
+   * - line buffer word
+     - 128 bits (4 source pixels)
+     - 1 word of each line read a cycle, 1 word written every 2 cycles
+   * - plane pixel bundle (stage 7), per plane
+     - 80 bits: coverage 2, alpha 2 x 7, color 2 x 30, tag 2 x 2
+     - 1 pair a cycle
+   * - crossbar output (stage 8)
+     - 4 slots x 80 bits
+     - 1 pair a cycle
+   * - display port
+     - 64 bits (2 output pixels)
+     - 1 beat a cycle, 8 GB/s
+   * - capture port
+     - 128 bits (4 output pixels)
+     - 1 beat every 2 cycles on average, 8 GB/s
+   * - decoder write bus
+     - 257 bits on ``clk_fabric``
+     - 1 beat a cycle at 1.1 GHz
+
+Units and pipeline
+------------------
+
+The pipeline stages are counted from the timing generator's position
+(stage 0). The stage constants are in ``cmp_pkg`` (``STAGE_WINDOW`` 1,
+``STAGE_PLANE`` 7, ``STAGE_SLOT`` 8, ``STAGE_BLEND`` 11, ``STAGE_DISPLAY``
+12). The fetch channels, line buffers and vertical scalers run ahead of this
+pipeline and are decoupled from it by the fetch FIFOs and by the pixel queue
+of each horizontal scaler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work in the stage
+   * - 0
+     - ``cmp_display_timing``
+     - pixel pair and line counters, frame start and update point, active,
+       ``sof`` and ``eol`` markers (delayed to stage 11 for the output)
+   * - 1
+     - ``cmp_window_compare`` (4)
+     - window test of the pair, window-relative position
+   * - 1 to 7
+     - ``cmp_horizontal_scaler`` (2)
+     - source window advance (1), tap select (2), filter (3 to 6), pixel
+       bundle (7)
+   * - 1 to 7
+     - ``cmp_graphics_plane`` (2)
+     - beat taken (1), beat registers (2 to 4), decode and alpha (5, 6),
+       premultiplied pixel bundle (7)
+   * - 8
+     - ``cmp_zorder_crossbar``
+     - slot to plane, per pixel lane
+   * - 9 to 11
+     - ``cmp_blend_tree``
+     - z1 over z0 and z3 over z2 (9), upper over lower (10), over
+       ``BG_COLOR`` (11)
+   * - 12
+     - ``cmp_output``
+     - display port registers, capture mask, packing and 8-beat buffer
+
+The remaining units are outside the pixel pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``cmp_fetch``
+     - 4
+     - address generator, request issue, credit, outstanding and stale
+       counts, drain on reset, FIFO on ``cmp_fifo_ram`` with a two-entry
+       output skid
+   * - ``cmp_video_plane``
+     - 2
+     - ``cmp_linebuf``, ``cmp_vertical_scaler`` and
+       ``cmp_horizontal_scaler`` of one plane
+   * - ``cmp_registers``
+     - 1
+     - APB register file, staged set (``cmp_staged_register``), four-phase
+       update handshake, active set, status reports
+   * - ``cmp_pass_through``
+     - 1
+     - two register stages of the decoder write bus on ``clk_fabric``
+   * - wrappers
+     -
+     - ``cmp_linebuf_ram`` (``fakeram_256x128``), ``cmp_fifo_ram``
+       (``fakeregfile_128x64``), ``cmp_clock_gate`` (ICGx1), ``cmp_sync``,
+       ``cmp_reset_sync``
+
+A new configuration is loaded at the update point, which is the end of the
+horizontal blanking of the last active line. Software must keep that
+blanking at 16 cycles or more, which is longer than the 12 stages, so the
+last pixel of a frame has left the pipeline before any setting changes.
+
+Fetch channels
+--------------
+
+Each plane has its own channel. A request is one 64-bit beat. The channel
+holds at most 128 beats that it has requested and not yet handed to its
+plane (``FETCH_CREDITS``). The count covers the presented request, the
+beats in flight, the response capture register, the FIFO and the skid, so
+the 128-entry FIFO never overflows and ``fetch_P_rsp_ready`` can stay high.
+
+With a round trip of R cycles the channel sustains min(1, 128 / R) beats a
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip R
+     - Sustained rate
+     - Note
+   * - up to about 100 cycles
+     - 1 beat a cycle
+     - the planned operating range
+   * - 128 cycles
+     - 1 beat a cycle
+     - no credit left as lead
+   * - 250 cycles
+     - 0.51 beats a cycle
+     - the maximum round trip that the fabric must meet
+
+A video plane needs at most one source line per output line, that is
+1024 beats in a 2200-cycle line at the reset raster (0.47 beats a cycle),
+so it keeps up even at the maximum round trip. A full-width
+graphics plane (3840 pixels) needs 1920 beats in the 1920 active cycles of
+a line, one beat a cycle. In steady state R beats are in flight and the
+rest of the credits are stored beats, which are the plane's lead. At
+R = 100 that is 128 - 100 = 28 beats, less about four in the capture, read
+and skid registers, so about 24 beats. A fabric stall longer than the lead
+in mid-line underflows the rest of that line only. The plane resumes at its
+next line. A refill of the whole FIFO takes about R + 128 = 228 cycles,
+which fits in the 280 cycles of horizontal blanking at the reset raster.
+
+On ``rst_core_n`` the channel drains before it enters reset (see Resets).
+
+Line buffers
+------------
+
+Each video plane holds two source lines of up to 2048 pixels, stored as
+2 lines x 512 words x 4 pixels (128 bits a word, tags included). The
+storage is four ``fakeram_256x128`` macros of 256 words each. Macro ``k``
+of ``cmp_linebuf`` holds word parity ``k[1]`` of line slot ``k[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word parity
+     - Line slot
+     - Channel
+   * - ``u_ram0``
+     - even
+     - 0
+     - 0
+   * - ``u_ram1``
+     - even
+     - 1
+     - 0
+   * - ``u_ram2``
+     - odd
+     - 0
+     - 1
+   * - ``u_ram3``
+     - odd
+     - 1
+     - 1
+
+The reader reads one word position a cycle from both lines, so it uses the
+two macros of one parity and leaves the other pair free. The writer packs
+two fetch beats into one word and writes it into one macro. The macros are
+single-port. The reader has priority, and a writer word of the parity being
+read waits a cycle. At 1:1 the reader needs half a word a cycle and the
+writer at most half a word a cycle, so each macro pair carries on average a
+quarter of a read and a quarter of a write a cycle.
+
+The writer fills source line ``n + 2`` into the slot of line ``n`` only
+behind the reader. It may write a word once the reader has read that word
+for the last output line that uses line ``n``. Each slot records which
+source line it holds and how many of its words are written, and the reader
+checks both lines' words before it reads.
+
+Because one parity of both lines sits on one channel, the vertical
+interpolation of a word needs only the two macros that face its channel.
+
+Scalers and HTAPS
+-----------------
+
+The vertical scaler (``cmp_vertical_scaler``) has two taps with a 6-bit
+weight from the 16-bit line phase, stepped once per output line. Its read
+registers and interpolators are built per word parity and sit in the
+channel of that parity.
+
+The horizontal scaler (``cmp_horizontal_scaler``) takes the vertically
+filtered words into a 6-word (24-pixel) queue, keeps a source window of
+``HTAPS + 1`` pixels and advances it by 0, 1 or 2 pixels a cycle from the
+carries of the 16-bit phase. Both output pixels of a pair are filtered in
+the same cycle, so the rate does not depend on ``HTAPS``.
+
+Steps are 17 bits in 1.16 format, so 1:1 is exact.
+
+``HTAPS`` is 2 in the plan, and 4 is allowed. A three-tap filter is not
+offered (see *Igloolik-CMP interface*, section Video scaling). The value is
+chosen from the cell count, to bring the placed cells nearest 50,000, and
+from the size of the ECO, whose estimate must stay under 100 added cells so
+that repair buffers still fit under the 150-cell limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``HTAPS`` = 2
+     - ``HTAPS`` = 4
+   * - placed cells
+     - set at the first synthesis
+     - set at the first synthesis
+   * - ECO estimate (added cells)
+     - set at the first synthesis
+     - set at the first synthesis
+   * - chosen value
+     - set at the first synthesis
+     -
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+     - Tree
+   * - ``clk_core``
+     - 1.000 ns
+     - fetch, pixel pipeline, display, capture, core side of the registers
+     - one root at the west edge, balanced trunk to the three bands
+   * - ``clk_fabric``
+     - 0.909 ns
+     - the pass-through only (514 flops)
+     - trunk balanced between the west and east end regions
+   * - ``clk_apb``
+     - 10.0 ns
+     - APB register file and staged set
+     - local to the west end
+
+The three clocks are mutually asynchronous. The SRAM clock pins are taken
+off the macro tree and hung on the register tree, so that they arrive
+slightly before the flops that drive the macro inputs. This keeps the 50 ps
+SRAM hold (an estimate, from the typical-only model) from needing many hold
+buffers. The pass-through port registers at both ends are held within
+30 ps of the mean arrival of the ``clk_fabric`` tree.
+
+Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
+It is two plain flops that assert and release on the clock, followed by one
+register per region, so all regions see the reset in the same cycle. The
+core reset has 17 copies (registers, timing generator, four windows, four
+fetch channels, two video planes, two graphics planes, crossbar, blend tree
+and output) and the APB reset one. Every functional flop takes its reset
+synchronously, so any flop can be a scan flop. The clock gates of
+registers that take a reset are open while their domain is in reset. The
+exception is a staged register whose update request is up, which must keep
+its value. The pass-through data stages take no reset and stay gated.
+``rst_fabric_n`` is already synchronous to ``clk_fabric`` and clears the two
+valid flops of the pass-through directly.
+
+The minimum reset lengths of *Igloolik-CMP interface*, section Clocks and
+resets, are derived as follows:
+
+- ``rst_core_n``, 300 ``clk_core`` cycles. Three cycles reach all regions
+  (two synchronizer flops and the copy). Each fetch channel then drains.
+  Every request in flight at the reset was presented before it, so its
+  response arrives within the 250-cycle maximum round trip. A run of 256
+  quiet cycles (``FETCH_QUIET_CYCLES``, no request accepted and no response)
+  therefore proves that nothing is owed, whatever the counts hold at
+  power-up. 3 + 256 = 259 cycles, rounded up to 300 for margin.
+- ``rst_apb_n``, 4 ``clk_apb`` cycles and at least 40 ``clk_core`` cycles.
+  Three cycles reach the register file, and the staged registers clear one
+  cycle after a pending request falls. The core side must see the request
+  fall through its own two-flop synchronizer. The design relies on
+  ``clk_core`` being at least four times faster than ``clk_apb`` (ten times
+  at the targets).
+- ``rst_fabric_n``, one ``clk_fabric`` cycle, since it acts on the next edge.
+
+The crossings are these and no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Structure
+   * - ``clk_apb``
+     - ``clk_core``
+     - update request
+     - ``cmp_sync`` (``u_request_sync``), no reset
+   * - ``clk_apb``
+     - ``clk_core``
+     - staged configuration
+     - qualified by the request, held stable while the request is up and
+       loaded into the active set at the update point
+   * - ``clk_core``
+     - ``clk_apb``
+     - update acknowledge
+     - ``cmp_sync`` (``u_ack_sync``)
+   * - ``clk_core``
+     - ``clk_apb``
+     - status levels (display off, blanking, five event reports)
+     - ``cmp_sync`` (``u_status_sync``), no reset, each report held for at
+       least one frame
+   * - asynchronous
+     - ``clk_core``, ``clk_apb``
+     - ``rst_core_n``, ``rst_apb_n``
+     - ``cmp_reset_sync``
+
+``clk_fabric`` crosses to nothing. Each crossing is bounded in the
+constraints to one ``clk_core`` period (1000 ps) from its launching
+register to the first synchronizer flop, or for the staged set to the active
+set, with clock latency ignored. Its hold is not checked, because the clocks
+have no fixed phase. The reset inputs take the same bound to the first flop
+of their synchronizer. In scan shift, where ``test_mode`` sends the raw
+resets straight to their registers, they are bounded to 5000 ps, half a
+shift period. Every other path is one cycle of its own clock, and no
+multicycle path is used.
+
+Test
+----
+
+The block has full scan with ten chains, each in one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``clk_core``
+     - the core flops, cut by x into eight chains of equal length
+   * - 8
+     - ``clk_fabric``
+     - the pass-through (514 flops)
+   * - 9
+     - ``clk_apb``
+     - the register file
+   * - lengths
+     -
+     - set at the first placement
+
+Synthesis maps to plain flops. After the floorplan each flop is replaced by
+its scan twin (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``). These have a
+QN output only, so every chain stage inverts. The chains are stitched by
+location after global placement, in a serpentine over 10 um bands from north
+to south, and no chain ends on the first flop of a synchronizer. The scan
+enable is a buffer tree of fanout 32.
+
+Clock gates are ``cmp_clock_gate`` with the test enable on ``scan_en``.
+They sit on the staged registers (``clk_apb``), the active set
+(``clk_core``) and the two pass-through data stages (``clk_fabric``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - at their targets
+     - 0, 0
+   * - ``shift``
+     - every clock at 10 ns
+     - 1, 1 by case analysis
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size
+     - Area
+   * - line buffer ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0 um
+     - 11,236 um2
+   * - FIFO ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6 um
+     - 1,124 um2
+   * - macros
+     - 12
+     -
+     - 12,360 um2
+   * - standard cells
+     - about 50,000
+     - set at the first synthesis
+     - about 5,000 to 6,000 um2
+
+The core is (cells + macros) / 0.52, with the die 1.5 times as wide as it
+is tall and a 2 um margin around the core. With 5,500 um2 of cells,
+(5,500 + 12,360) / 0.52 = 34,350 um2, which gives a die of about
+232 x 155 um and a core of about 228 x 151 um. The floorplan script sizes
+the die from the synthesized cell area (scan twins counted), so the final
+figures are set at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area
+     - Die
+     - Core
+     - Centre gap
+     - South band
+   * - 5,000 um2
+     - 229.2 x 152.8 um
+     - 225.1 x 148.5 um
+     - 17.4 um
+     - 29.5 um
+   * - 5,500 um2
+     - 232.5 x 155.0 um
+     - 228.4 x 150.7 um
+     - 20.6 um
+     - 31.7 um
+   * - 6,000 um2
+     - 235.3 x 156.9 um
+     - 231.2 x 152.6 um
+     - 23.4 um
+     - 33.6 um
+
+These rows come from the sizing function of the floorplan script, run on
+assumed cell areas.
+
+Bands
+~~~~~
+
+The data flows from north to south, and the floorplan follows it in three
+horizontal bands.
+
+- North band (35 um). The four FIFOs sit flush with the north core edge,
+  under their pins, with the fetch logic beside them. From west to east:
+  ``v0`` (centred over the V0 macros), ``g0`` and ``g1`` (30 um either side
+  of the middle), ``v1`` (centred over the V1 macros). The pins of the west
+  pair face east and those of the east pair face west, towards the middle.
+- Macro band (84 um). The V0 line buffers fill the west half and the V1
+  line buffers the east half. Each plane is laid out as
+  ``[MY] channel [R0][MY] channel [R0]``. A channel holds the read registers
+  and vertical interpolators of its word parity. A centre gap between the
+  planes carries the graphics pixels south.
+- South band (the rest, about 30 to 34 um). The horizontal scalers sit under
+  their planes, and the window compare, crossbar and blend tree in the
+  middle. The output stage sits over the ``disp_`` pins (west of the middle)
+  and the ``cap_`` pins (east). The crossbar fan-out therefore stays out of
+  the channels.
+- The APB registers and the clock roots sit near the west edge.
+
+Macros
+~~~~~~
+
+The line buffer has all its signal pins on the west edge (M4) when
+unrotated. ``R0`` keeps them facing west and ``MY`` turns them east, so in
+``[MY] channel [R0]`` both macros face the channel between them and the
+back edges of the middle pair abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - West to east
+   * - V0 (west half)
+     - ``u_ram0`` MY, channel 0, ``u_ram1`` R0, ``u_ram2`` MY, channel 1,
+       ``u_ram3`` R0
+   * - V1 (east half)
+     - the same
+
+Every macro has a 2 um halo. The channels start at 15 um and are widened
+from the global-route congestion map of the first placement. Partial
+blockages hold the cell density in the channels to 60% at the start, to
+leave room for routing and for the ECO cells. The limit is tuned from the
+same map.
+
+Pass-through
+~~~~~~~~~~~~
+
+The ``pt_in_`` pins sit on the west edge and the ``pt_out_`` pins on the
+east edge, both at the height of the macro band. Stage 1 is placed in a
+region at the west end and stage 2 in one at the east end. Each region is
+5 um wide (2 um clear of the nearest macro) and as tall as the band. A
+stage of 257 scan flops (``SDFHx1``, 0.36 um2 each) takes 94 um2 of the
+420 um2 region. The ASAP7 end caps are well taps, so no extra tap column is
+needed there (finding R13 of the design review). The 256 wires between the
+stages cross the band on M6, above the macros, whose obstructions stop at
+M4. M6 carries no supply, so its tracks over the band are free for them.
+The path from stage 1 to stage 2 has the full 909 ps period, less 30 ps of
+uncertainty, for about 220 um of wire.
+
+Width budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - 8 line buffers, 8 x 16.72 um
+     - 133.76 um
+   * - 4 channels, 4 x 15 um
+     - 60.00 um
+   * - 2 end regions with clearance, 2 x (5 + 2) um
+     - 14.00 um
+   * - total
+     - 207.76 um
+   * - core width
+     - 225 to 231 um
+   * - left for the centre gap and wider channels
+     - 17 to 23 um
+
+The floorplan script stops if the centre gap falls below 6 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Groups
+     - Layer, pitch, span
+   * - north
+     - 432
+     - ``fetch_v0_``, ``fetch_g0_``, ``fetch_g1_``, ``fetch_v1_``, 108 each,
+       each centred on its FIFO
+     - M5, 0.144 um, 15.4 um a channel
+   * - south
+     - 199
+     - ``disp_`` 67 (west of the middle), ``cap_`` 132 (east of it), 4 um
+       from the middle
+     - M5, 0.144 um, 9.5 um and 18.9 um
+   * - west
+     - 367
+     - ``pt_in_`` 257 on the macro band, clocks, resets and ``apb_`` 88
+       below it, ``scan_``, ``test_mode`` 22 above it
+     - M4, 0.288 um (pass-through, 73.7 um) and 0.192 um (16.7 um and
+       4.0 um)
+   * - east
+     - 257
+     - ``pt_out_`` on the macro band
+     - M4, 0.288 um, 73.7 um
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Shape
+   * - M1, M2
+     - horizontal
+     - follow-pin rails, 0.018 um
+   * - M5
+     - vertical
+     - VDD and VSS strap pair, 0.12 um wide, 0.072 um apart, 5.4 um pitch,
+       across the core and over the macros
+   * - M8
+     - horizontal
+     - 1.6 um straps, 1.0 um apart, 21.6 um pitch
+   * - M9
+     - vertical
+     - 1.6 um straps, 1.0 um apart, 21.6 um pitch
+
+M2, M5, M8 and M9 are joined by via stacks. Over each macro the M5 straps
+drop to the macro's M4 supply pins. M6 and M7 carry no supply, and signals
+route up to M7 only.
+
+The M5 straps are needed because the follow-pin rails run parallel to M8.
+A 1.6 um M8 strap of one supply covers several rails of the other supply,
+and those rails cannot reach their own net through it. A vertical M5 strap
+crosses every rail and gives each a path to M8 of its own supply (finding
+R8 of the design review). A pair spans 0.312 um in each 5.4 um, about 6% of
+M5. The floorplan script sets the offset of the pairs so that each channel
+(inside its halos), the centre gap and both end regions hold one VDD and
+one VSS strap. The end regions, at 5 um, are narrower than the pitch and set
+the offset.
+
+The static IR drop is at most 3% of the supply per rail, about 19 mV at
+0.63 V. The supplies are fed at M9 points on a 40 um bump pitch, not along
+each strap. For the analysis each line buffer adds 3 mW and each FIFO 2 mW,
+so the macros add 8 x 3 + 4 x 2 = 32 mW. Both macro figures are estimates.
+The drop itself is set at sign-off.
+
+Timing budgets
+--------------
+
+The constraints are in ps and fF. The setup uncertainty is 30 ps and the
+hold uncertainty 10 ps on each clock. Cell and net delays take 5% on-chip
+variation at both corners. The SRAMs have only a typical view, so their
+cell delays take 10% derate and all SRAM figures are estimates. Port
+delays count from the mean arrival of the clock at the block's registers,
+each input is driven by a ``BUFx2`` and each output carries 5 fF.
+
+Every data and valid port is driven by a flop or captured in one, with no
+logic between. The two ready inputs (``fetch_P_req_ready`` and
+``cap_ready``) are the exception. Each drives the load enable of its output
+register through one gate level, because a registered ready would issue a
+request twice or halve the rate (finding R1 of the design review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period
+     - Outside the block
+     - Left inside, less setup uncertainty
+   * - fetch, in and out
+     - 1000 ps
+     - 45%, 450 ps
+     - 520 ps
+   * - display, out
+     - 1000 ps
+     - 40%, 400 ps
+     - 570 ps
+   * - capture, in and out
+     - 1000 ps
+     - 45%, 450 ps
+     - 520 ps
+   * - pass-through, in and out
+     - 909 ps
+     - 50%, 454.5 ps
+     - 424.5 ps
+   * - APB, in and out
+     - 10,000 ps
+     - 50%, 5000 ps
+     - 4970 ps
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 50%
+     - 50% less 30 ps
+
+The SRAM read (both macro types) is 218 ps from clock to output, or 240 ps
+with the 10% derate. The read data go straight into flops in the channel (the read
+registers of ``cmp_vertical_scaler``) or into the skid of ``cmp_fetch``, so
+about 1000 - 240 - 30 = 730 ps remains for the wire and the flop setup. The
+SRAM input setup and hold are both 50 ps (55 ps with derate). Both figures
+are estimates.
+
+Synthesis maps to RVT and LVT cells. SLVT cells enter only through timing
+repair and must stay at or below 32% of the cells.
+
+ECO
+---
+
+The ECO changes the tag of a video output pixel from the base rule to the
+ECO rule of *Igloolik-CMP interface*, section Video scaling. The tag becomes
+the highest tag of the source pixels that the filter mixes with a weight
+that is not zero, instead of the tag at the integer source position on the
+upper line. It changes two selects in each video plane:
+
+- The column tag in ``cmp_vertical_scaler`` becomes the higher of the upper
+  and lower line tags, with the lower one counted only when the line weight
+  is not zero. This logic sits in the channels, next to the line buffers,
+  once per parity and column (16 columns over both planes).
+- The pixel tag in ``cmp_horizontal_scaler`` (stage 2) becomes the highest
+  column tag over the taps of the lane, with the last tap counted only when
+  the phase weight is not zero. This logic sits in the south band under its
+  plane (four lanes over both planes).
+
+The base already holds the tags that the ECO needs. The read registers in
+the channel capture whole words of both lines, and the horizontal source
+window holds whole pixels of every tap, so the ECO adds gates and no flop
+(finding R9 of the design review). One case needs care. With ``HTAPS`` = 4
+the tag bits of the leftmost window register (source pixel ``i - 1``) load
+nothing in the base, and if synthesis removes them the ECO must add four
+flops. The trial synthesis of the patched RTL shows whether they stay.
+
+The ECO is made after netlist freeze. The macros, pins, clock tree and power
+grid are frozen, and the ECO may add at most 150 cells and move at most 400.
+The RTL change is kept as a patch in ``eco/``, which make applies to a copy
+of the RTL. The ECO script works on the frozen base database, and the ECO
+revision has its own sign-off configuration (``igloolik_cmp_eco``) with the
+same limits. Its netlist is proved equivalent to the patched RTL, and the
+counts of added and moved cells are reported from that run. Whether the
+channel density leaves room for the ECO cells is checked at the first
+placement.
+
+Figures waiting for a run
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Set by
+   * - ``HTAPS``, cell count and cell area
+     - the first synthesis
+   * - ECO estimate (added cells) for each ``HTAPS``
+     - a trial synthesis of the patched RTL, at the first synthesis
+   * - die and core size, centre gap, south band height, M5 offset
+     - the first floorplan
+   * - channel width and channel density limit
+     - the first placement and its global-route congestion map
+   * - scan chain lengths
+     - the first placement
+   * - clock skew and insertion delay
+     - the first clock tree
+   * - power, static IR drop, timing at both corners
+     - sign-off
