@@ -348,8 +348,22 @@ def underflow_v0_case():
                 without="v0")
 
 
+def underflow_v0_2x_case():
+    rng = random.Random(707)
+    v0 = random_video(rng, 96, 12)
+    g0 = random_graphics(rng, 48, 6)
+    planes = {"v0": PlaneSpec((0, 0, 96, 24), v0, step=(0x10000, 0x8000)),
+              "g0": PlaneSpec((16, 1, 48, 6), g0)}
+    frame_timing = timing(96, 128, 24, 31)
+    frames = [FrameSpec(frame_timing, planes, bg=0x3FF00000, capture=False) for _ in range(3)]
+    return Case("underflow_v0_2x", "v0 scaled 2x vertically over the full screen, so every source line serves "
+                "two output lines and a late line leaves a half-written slot that a later output line reads "
+                "again. g0 a window on top, capture off. disp_without_v0.mem holds the frames with v0's "
+                "coverage removed.", frames, without="v0")
+
+
 CASES = [workload_case, scale_case, scale_htaps4_case, eco_case, eco_htaps4_case, blend_case,
-         capture_perm_case, underflow_g0_case, underflow_v0_case]
+         capture_perm_case, underflow_g0_case, underflow_v0_case, underflow_v0_2x_case]
 
 
 # BUILD

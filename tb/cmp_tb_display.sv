@@ -117,6 +117,8 @@ module cmp_tb_display
     expected_flags.delete();
     alternate.delete();
     have_alternate = 0;
+    deviated_beats = 0;
+    deviated_lines = 0;
   endtask
 
   task automatic arm(input int frames);

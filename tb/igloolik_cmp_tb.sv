@@ -892,7 +892,10 @@ module igloolik_cmp_tb;
   endtask
 
   // A stall of one channel in mid-line, as long as the round trip allows.
-  task automatic underflow_scenario(input string name, input int plane);
+  // The stall is the longest legal round trip unless a case needs a longer one to use up its lead; the
+  // underflow may then show on more lines after the stall.
+  task automatic underflow_scenario(input string name, input int plane, input int stall_cycles = MAX_ROUND_TRIP,
+                                    input int late_lines = 2);
     int stall_line;
     longint stall_start;
     longint stall_end;
@@ -928,10 +931,10 @@ module igloolik_cmp_tb;
         core_wait(int'(case_settings[1][REG_H_ACTIVE >> 2]) / 8);
         stall_start = u_fabric.cycle;
         u_display.alternate_open = 1;
-        u_fabric.hold_requests_until[plane] = stall_start + MAX_ROUND_TRIP;
-        u_fabric.hold_responses_until[plane] = stall_start + MAX_ROUND_TRIP;
-        stall_end = stall_start + MAX_ROUND_TRIP;
-        close = stall_end + u_fabric.latency[plane] + (plane >= 2 ? 32 : 2 * line_cycles);
+        u_fabric.hold_requests_until[plane] = stall_start + stall_cycles;
+        u_fabric.hold_responses_until[plane] = stall_start + stall_cycles;
+        stall_end = stall_start + stall_cycles;
+        close = stall_end + u_fabric.latency[plane] + (plane >= 2 ? 32 : late_lines * line_cycles);
         wait (u_fabric.cycle >= close);
         u_display.alternate_open = 0;
         $display("%s: stall of %s from frame 1 line %0d, cycles %0d to %0d, underflow allowed to cycle %0d",
@@ -973,6 +976,11 @@ module igloolik_cmp_tb;
     reset_core_and_apb();
     u_display.clear();
     underflow_scenario("underflow_v0", 0);
+    reset_core_and_apb();
+    u_display.clear();
+    // At 2x vertical a source line lasts two output lines, so the FIFO and line buffer hold about 340
+    // cycles of lead; a stall of 800 cycles, beyond the fabric's legal round trip, is needed to use it up.
+    underflow_scenario("underflow_v0_2x", 0, 800, 4);
   endtask
 
   task automatic test_capture_overflow();
