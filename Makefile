@@ -14,6 +14,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc", [])))' 2>/dev/null)
 
 include tools/tools.mk
+include tools/layout.mk
 include tools/checks.mk
 
 RUN_DIR := $(abspath $(RUN))
@@ -26,15 +27,24 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RUN_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
-  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(DONT_USE)"
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(DONT_USE)" \
+  CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) $(PNR_FLOW_VARS)
+
+# The clock tree and later stages read their settings from flow/backend.mk, which includes the rest.
+ORFS_BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
+ROUTE_CORES ?= 8
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/floorplan_size.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/check_supply.tcl \
   flow/check_macros.tcl flow/write_def.tcl
 GLOBAL_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/config.mk flow/place_legalize.tcl flow/place_done.tcl flow/check_supply.tcl flow/write_def.tcl flow/report_place.tcl
+CTS_SCRIPTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_done.tcl flow/report_stage.tcl tools/layout.mk
+GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/write_def.tcl flow/report_stage.tcl tools/layout.mk
+ROUTE_SCRIPTS = flow/backend.mk tools/layout.mk
+FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl
 
-.PHONY: synth floorplan place-global place ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+.PHONY: synth floorplan place-global place cts groute route final pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -48,10 +58,14 @@ $(STAMPS)/$(1).sha: FORCE $(4)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/netlist.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE),$(STAMPS)/synth.done))
 $(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),,$(STAMPS)/floorplan.sha))
 $(eval $(call stamp,place,$(STAMPS)/place-global.sha $(PLACE_SCRIPTS),,$(STAMPS)/place-global.sha))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha $(CTS_SCRIPTS),,$(STAMPS)/place.sha))
+$(eval $(call stamp,groute,$(STAMPS)/cts.sha $(GROUTE_SCRIPTS),,$(STAMPS)/cts.sha))
+$(eval $(call stamp,route,$(STAMPS)/groute.sha $(ROUTE_SCRIPTS),$(ROUTE_CORES),$(STAMPS)/groute.sha))
+$(eval $(call stamp,final,$(STAMPS)/route.sha $(FINAL_SCRIPTS),,$(STAMPS)/route.sha))
 
 # SYNTHESIS
 synth: $(STAMPS)/synth.done
@@ -90,6 +104,46 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/place-global.done
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
+# STAGE SUMMARY
+# $(1) stage database, $(2) its constraints, $(3) more variables
+define report_stage
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl STAGE_DB=$(1) STAGE_SDC=$(2) $(3) \
+	  RUN_LOG_NAME_STEM=$(basename $(1))_report
+endef
+
+# CLOCK TREE
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
+	rm -f $(STAMPS)/groute.done $(STAMPS)/route.done $(STAMPS)/final.done
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	$(call report_stage,4_cts.odb,4_cts.sdc)
+	touch $@
+
+# ROUTING
+groute: $(STAMPS)/groute.done
+$(STAMPS)/groute.done: $(STAMPS)/groute.sha $(STAMPS)/cts.done
+	rm -f $(STAMPS)/route.done $(STAMPS)/final.done
+	$(ORFS_BACKEND) do-5_1_grt
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl STAGE_DB=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_grt_def
+	$(call report_stage,5_1_grt.odb,5_1_grt.sdc)
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/groute.done
+	rm -f $(STAMPS)/final.done
+	$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINISHING
+FINAL_SPEF = slow 6_final.spef fast 6_final.spef
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_BACKEND) do-gds
+	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)")
+	touch $@
+
 # CHECKS
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
   --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
@@ -117,6 +171,39 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl STAGE_DEF=3_place.def IMAGE=$(RUN_DIR)/place.png RUN_LOG_NAME_STEM=picture
 
+# The routed layout, and the congestion of the macro band, which openroad routes again from the DEF of
+# the global route stage.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(ORFS_BACKEND) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
+pictures: final
+	$(PICTURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl STAGE_DEF=6_final.def IMAGE=$(RUN_DIR)/route.png \
+	  RUN_LOG_NAME_STEM=picture_route
+	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_congestion.tcl STAGE_DEF=5_1_grt.def \
+	  IMAGE=$(RUN_DIR)/congestion.png RUN_LOG_NAME_STEM=picture_congestion
+
+# HAND-OFF
+# Each corner's timing view is written in a session of its own, since with both loaded the fast view
+# takes the slow clock-to-output. The views come from a copy of the constraints without the input
+# driving cells, which the model would otherwise count into every arc.
+HANDOFF = build/handoff/base
+HANDOFF_WORK = $(RUN_DIR)/handoff
+VIEW_RUN = $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl
+handoff: final
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	sed '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF_WORK)/common.sdc
+	cp constraints/func.sdc $(HANDOFF_WORK)/func.sdc
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	for corner in slow fast; do \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(TOP)_$$corner.spef; \
+	  $(VIEW_RUN) CORNERS=$$corner VIEW_SDC=$(HANDOFF_WORK)/func.sdc VIEW_LIB=$(abspath $(HANDOFF))/$(TOP)_$$corner.lib \
+	    RUN_LOG_NAME_STEM=handoff_$$corner; \
+	done
+	$(VIEW_RUN) CORNERS=slow VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_func.sdc \
+	  VIEW_LEF=$(abspath $(HANDOFF))/$(TOP).lef RUN_LOG_NAME_STEM=handoff_func
+	$(VIEW_RUN) CORNERS=slow VIEW_SDC=$(CURDIR)/constraints/shift.sdc VIEW_SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_shift.sdc \
+	  RUN_LOG_NAME_STEM=handoff_shift
+	ls -l $(HANDOFF)
+
 clean-flow:
 	rm -rf $(RUN_DIR)
 
@@ -137,6 +224,28 @@ ci:
 ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+
+# SIGN-OFF
+# The layout is rebuilt as far as its stamps ask, then judged by the sign-off command and the project's own
+# checks on the final netlist. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS = signoff-run signoff-scan signoff-reset signoff-targets
+.PHONY: $(SIGNOFF_STEPS)
+signoff: final
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	TMPDIR=/tmp signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+signoff-scan signoff-reset: signoff-%:
+	$(MAKE) --no-print-directory $*-check CHECK_STAGE=6_final CHECK_NETLIST=$(RESULTS)/6_final.v
+
+signoff-targets:
+	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def --run $(RUN)
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci

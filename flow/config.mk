@@ -58,16 +58,19 @@ export MACRO_PLACE_HALO = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
 export SCAN_TWINS = DFFHQN:SDFH DFFLQN:SDFL
 
 # POWER
+# The FIFO macros draw most of their current through the M5 straps above them, so M5 and M8 are
+# twice and four times as dense as a plain mesh would be. Each M5 to M8 stack keeps to eight rows of cuts.
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
-export PDN_M5_PITCH = 5.4
+export PDN_M5_PITCH = 2.7
 export PDN_M5_TRACK = 0.048
 export PDN_M8_WIDTH = 1.6
 export PDN_M8_SPACING = 1.0
-export PDN_M8_PITCH = 21.6
+export PDN_M8_PITCH = 5.4
 export PDN_M9_WIDTH = 1.6
 export PDN_M9_SPACING = 1.0
 export PDN_M9_PITCH = 21.6
+export PDN_M5_M8_ROWS = 8
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(
   -pitch $::env(PDN_M9_PITCH) -offset [expr {$::env(PDN_M9_PITCH) / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Default via arrays above M6 break the cut spacing rules of the kit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Default via arrays above M6 break the cut spacing rules of the kit. The stack from M5 to M8 is held to a
+# few rows, since its M6 pad may be no taller than 0.64 um and its M7 pad encloses V7 only where the V6
+# and V7 arrays have the same rows, which a full-width stack under the M8 strap does not give.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $::env(PDN_M5_M8_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID

@@ -268,6 +268,10 @@ foreach {clock chain} $plan {
         remove_unread $driver
       }
       odb::dbNet_destroy $old
+    } else {
+      # The net keeps other loads and, often, the port's name, which would tie it to the port again in a
+      # netlist that is written out.
+      $old rename "scan_tie_$index"
     }
   }
   $scan_out connect $previous
