@@ -171,3 +171,26 @@ Second review
        its words are written, and the reader checks both lines' words; a
        late line is still written, never discarded.
      - ``underflow`` (video stall in a 2x vertical scale)
+
+Results so far
+--------------
+
+- R1 to R12 and S1 to S5: every bench run named above passes in the
+  sign-off bench check, on the RTL and, in the gate-level check, on the
+  synthesized and final netlists from three random starts and from all
+  ones (sign-off run 3 in the run records).
+- R4: the four-state reset simulation shows no unknown control output
+  from the fourth ``clk_core`` edge after release, on the RTL and the final
+  netlist (``make signoff``). Before that edge a fetch channel's
+  ``rsp_ready`` can still show the unknown start value of its drain
+  counter, which is an artefact of four-state simulation from all X: any
+  two-state start resolves within the 256-cycle drain.
+- R8: sign-off's grid check passes on both supplies, and the static IR
+  drop is 1.95% (limit 3%) with the supplies fed at bumps on a 40 um pitch
+  (sign-off run 3). The planned M5 pitch of 5.4 um and M8 pitch of 21.6 um
+  were not enough (5.0%); the grid was built at 2.7 um and 5.4 um.
+- R13: sign-off's tap rule passes on the placed and the final layout; the
+  farthest cell is 12.4 um from a tap (limit 30 um).
+- R9: the ECO estimate for ``HTAPS = 2`` is about 104 cells, from a
+  synthesis of the tag logic alone, slightly above the planning figure of
+  100 and inside the limit of 150. The ECO itself has not been run.

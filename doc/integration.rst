@@ -39,6 +39,33 @@ three clocks must run during any reset. The block's constraints carry
 jitter beyond that must be budgeted at the chip. In scan shift all clocks
 run at 10 ns. All clock pins are on the west edge.
 
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the chip's clock trees must allow for the block's insertion
+delay. Sign-off run 3 measured these mean arrivals, from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 360
+     - 261
+     - 205
+   * - ``clk_fabric``
+     - 347
+     - 253
+     - 199
+   * - ``clk_apb``
+     - 282
+     - 206
+     - 162
+
+The port registers of every clock are within 11 ps of its mean arrival at
+every corner (sign-off run 3).
+
 Resets
 ------
 
@@ -135,9 +162,10 @@ Timing budgets
 --------------
 
 Every port is a flop at the pin, except ``fetch_P_req_ready`` and
-``cap_ready``, which each reach their output register through one gate. The
-chip side of each interface may use the share of the period given here,
-counted from the mean arrival of the clock at the block's registers. The
+``cap_ready``, which each reach their output register through one gate.
+Each port that meets logic other than a buffer also has a ``BUFx2`` at the
+pin. The chip side of each interface may use the share of the period given
+here, counted from the mean arrival of the clock at the block's registers. The
 block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
 ``rst_core_n`` and ``rst_apb_n`` are asynchronous and have no budget.
 
@@ -166,6 +194,11 @@ block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
      - the clock of the chain (0 to 7 ``clk_core``, 8 ``clk_fabric``, 9
        ``clk_apb``)
      - 50%
+
+With these budgets sign-off run 3 has at least +29.6 ps of setup slack at
+SS and +12.1 ps of hold slack at FF. Both worst paths start at
+``clk_fabric`` inputs (``rst_fabric_n`` and ``pt_in_data``). The worst
+output setup slack is +208.7 ps, on ``pt_out_data``.
 
 Pins
 ----
@@ -206,24 +239,38 @@ Power
      - VDD and VSS, one domain, on the M9 mesh
    * - feed points
      - M9, on a 40 um bump pitch
-   * - static IR drop
-     - at most 3% per rail, measured value from sign-off
-   * - line buffer and FIFO macros
-     - 3 mW each line buffer, 2 mW each FIFO, 32 mW in all (estimates)
-   * - total power at the workload's activity, slow corner
-     - from sign-off
-   * - leakage, slow corner
-     - from sign-off
+   * - static IR drop, limit
+     - 3% per rail
+   * - static IR drop, measured
+     - 1.95% (13.7 mV) on VDD, 1.81% (12.6 mV) on VSS
+   * - total power, bench workload, TT
+     - 102.1 mW
+   * - macros, in that total
+     - 76.6 mW (estimate)
+   * - leakage, TT
+     - 1.6 mW
+   * - power and leakage, slow corner
+     - not measured
 
-The 3% limit is the block's own share. Drop in the chip grid above M9 adds
-to it. The macro figures rest on typical-only SRAM models and are
-estimates.
+The measured figures are from sign-off run 3. The drop assumes bumps on a
+40 um pitch, a 6 x 4 array centred on the block with VDD and VSS in turn,
+each a 16 um pad joined to the M9 straps of its net under it. The chip must
+feed the block at least that densely. Fed at one point a bump the drop was
+10.4% (sign-off run 1). The worst drop is at the FIFO macros on the north
+edge. The 3% limit is the block's own share, and drop in the chip grid
+above M9 adds to it.
+
+The macro power is each macro's Liberty power plus 3 mW for each line
+buffer and 2 mW for each FIFO, 32 mW in all. Both parts rest on
+typical-only SRAM models and are estimates. The power comes from a
+simulation without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from a clean checkout.
-It puts them in ``build/handoff/base/`` and ``build/handoff/eco/``.
+``make handoff`` builds the views of the base revision from the routed
+layout and puts them in ``build/handoff/base/``. It was last run on r3,
+the layout of sign-off run 3.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +285,17 @@ It puts them in ``build/handoff/base/`` and ``build/handoff/eco/``.
      - ``igloolik_cmp_slow.lib``, ``igloolik_cmp_fast.lib``
    * - netlist
      - ``igloolik_cmp.v``
-   * - parasitics
-     - ``igloolik_cmp.spef``
+   * - parasitics, slow and fast corners
+     - ``igloolik_cmp_slow.spef``, ``igloolik_cmp_fast.spef``
    * - constraints, functional and scan shift
      - ``igloolik_cmp_func.sdc``, ``igloolik_cmp_shift.sdc``
 
-The timing models are extracted from the routed block. Paths through the
-SRAMs rest on their typical-only models, but no port path reaches an SRAM.
+ASAP7 has one set of RC rules, so both parasitics files hold the same
+extraction. The timing models are extracted from the routed block in the
+func mode. Paths through the SRAMs rest on their typical-only models, but
+no port path reaches an SRAM. The models leave out those path exceptions
+of the constraints that name a through point or an end point, so they can
+be tighter than the block.
 
 ECO revision
 ------------
@@ -260,5 +311,8 @@ The change is made on the frozen base database. The macros, pins, clock
 tree and power grid stay as they are, and at most 150 cells are added and
 400 moved. The ECO netlist is proved equivalent to the changed RTL, and the
 counts of added and moved cells are reported with it. The revision is
-delivered as a full second set of views. Its LEF matches the base, so the
-chip floorplan needs no change when one revision replaces the other.
+delivered as a full second set of views in ``build/handoff/eco/``. Its LEF
+matches the base, so the chip floorplan needs no change when one revision
+replaces the other.
+
+The ECO revision has not been made yet, so its views do not exist.

@@ -3,7 +3,8 @@ Igloolik-CMP design plan
 
 Igloolik-CMP is one flat hardened block (top module ``igloolik_cmp``) in
 ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) with ``clk_core`` at
-1.0 GHz. It holds about 50,000 placed standard cells and 12 SRAM macros. It
+1.0 GHz. It holds 64,435 placed standard cells (run r3, against 50,000
+planned) and 12 SRAM macros. It
 fetches two video planes and two graphics planes, scales the video planes up,
 blends all four in a fixed pipeline and drives a display port and a masked
 capture port. A 256-bit decoder write bus of a neighbouring block crosses it
@@ -12,9 +13,21 @@ in the registers is given in *Igloolik-CMP interface*. This plan gives the
 structure behind it, the floorplan and clocking, and the sizes and margins
 that the implementation is held to.
 
-Figures that come from a run not yet made are marked "set at the first
-synthesis" or "set at the first placement". Figures that rest on the
-typical-only SRAM models are marked as estimates.
+A measured figure names the run that made it: the synthesis record, the
+placements p1 to p3 and the routed runs r1 to r3, listed in *Runs*. The
+routed runs r1, r2 and r3 were judged by sign-off runs 1, 2 and 3. Timing
+is at the slow corner (SS, 0.63 V, 100 C) unless another corner is named.
+Figures that rest on the typical-only SRAM models are marked as estimates.
+The block is flat, with no hardened sub-block, so it is timed in one piece.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6243162, which added the testbench fixes.
+Later commits changed test cases and the flow, not the RTL. After the
+freeze an RTL change needs a written reason from a report, a review or a
+failing test. The ECO is the one planned change, and it will be kept as a
+patch (see ECO).
 
 Rates and widths
 ----------------
@@ -247,11 +260,14 @@ the same cycle, so the rate does not depend on ``HTAPS``.
 
 Steps are 17 bits in 1.16 format, so 1:1 is exact.
 
-``HTAPS`` is 2 in the plan, and 4 is allowed. A three-tap filter is not
-offered (see *Igloolik-CMP interface*, section Video scaling). The value is
-chosen from the cell count, to bring the placed cells nearest 50,000, and
-from the size of the ECO, whose estimate must stay under 100 added cells so
-that repair buffers still fit under the 150-cell limit.
+``HTAPS`` is 2 or 4. A three-tap filter is not offered (see
+*Igloolik-CMP interface*, section Video scaling). The value was chosen from
+the cell count, to bring the placed cells nearest 50,000, and from the size
+of the ECO, whose estimate was to stay under 100 added cells so that repair
+buffers still fit under the 150-cell limit. The figures come from the
+synthesis record (*First synthesis and the horizontal tap count*). Each
+video plane was synthesized alone, and the ECO tag logic was synthesized
+alone on top of it.
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +275,23 @@ that repair buffers still fit under the 150-cell limit.
    * - Figure
      - ``HTAPS`` = 2
      - ``HTAPS`` = 4
-   * - placed cells
-     - set at the first synthesis
-     - set at the first synthesis
-   * - ECO estimate (added cells)
-     - set at the first synthesis
-     - set at the first synthesis
-   * - chosen value
-     - set at the first synthesis
-     -
+   * - cells a video plane, macros included
+     - 12,934
+     - 13,988
+   * - ECO estimate, both planes (added cells)
+     - about 104
+     - about 124
+   * - new flops in the ECO
+     - none
+     - 4
+   * - whole design
+     - 57,627 placed cells (p3)
+     - not built, about 2,100 cells more
+
+We chose ``HTAPS`` = 2. Both values give more than 50,000 placed cells,
+and 2 comes nearer. Its ECO estimate is slightly above the planning figure of 100 and
+inside the limit of 150, while 4 is worse on both counts. The ECO run's own
+count of added cells will replace the estimate.
 
 Clocks, resets and crossings
 ----------------------------
@@ -282,22 +306,80 @@ Clocks, resets and crossings
    * - ``clk_core``
      - 1.000 ns
      - fetch, pixel pipeline, display, capture, core side of the registers
-     - one root at the west edge, balanced trunk to the three bands
+     - root buffer at the west-edge pin
    * - ``clk_fabric``
      - 0.909 ns
      - the pass-through only (514 flops)
-     - trunk balanced between the west and east end regions
+     - spans the west and east end regions
    * - ``clk_apb``
      - 10.0 ns
      - APB register file and staged set
      - local to the west end
 
-The three clocks are mutually asynchronous. The SRAM clock pins are taken
-off the macro tree and hung on the register tree, so that they arrive
-slightly before the flops that drive the macro inputs. This keeps the 50 ps
-SRAM hold (an estimate, from the typical-only model) from needing many hold
-buffers. The pass-through port registers at both ends are held within
-30 ps of the mean arrival of the ``clk_fabric`` tree.
+The three clocks are mutually asynchronous. The trees are built and
+balanced by place and route with a 25 ps skew bound, and no trunk is drawn
+by hand. The final trees of r3 are these, with each arrival taken midway
+between the early and late figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion, slow (ps)
+     - Insertion, fast (ps)
+     - Furthest register from the mean, either corner (ps)
+   * - ``clk_core``
+     - 11,718
+     - 335 to 376
+     - 185 to 215
+     - 21
+   * - ``clk_fabric``
+     - 514
+     - 335 to 349
+     - 187 to 200
+     - 10
+   * - ``clk_apb``
+     - 719
+     - 278 to 289
+     - 157 to 171
+     - 9
+
+Sign-off run 3 measured these figures on the trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - clock skew
+     - 31.5 ps
+     -
+   * - port registers from the mean arrival, ``clk_core``
+     - 8.4 ps
+     - 50 ps
+   * - port registers from the mean arrival, ``clk_fabric``
+     - 10.7 ps
+     - 45.45 ps
+   * - port registers from the mean arrival, ``clk_apb``
+     - 4.7 ps
+     - 500 ps
+   * - clock slew at a register, TT
+     - 38.7 ps
+     - 60 ps
+
+The SRAM clock pins are taken off the clock nets before the tree is built,
+so that the macros do not get a tree balanced apart from the registers.
+After the tree each SRAM clock pin is given its own clock buffer, fed from
+the register tree one level above the flops that launch its inputs. The
+aim was for the SRAM clock to arrive slightly before those flops, so that
+the 50 ps SRAM hold (an estimate, from the typical-only model) needs few
+hold buffers. In r3 the SRAM lead over its launching flops ranges from
+-21 to +27 ps, and 403 hold buffers sit at SRAM inputs. A trial with the
+tap one level higher gave a lead of +6 to +81 ps and only 14 hold buffers
+at SRAM inputs, but spread the registers by 61 ps, which risks the port
+register limit above, so it was not kept.
 
 Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
 It is two plain flops that assert and release on the clock, followed by one
@@ -385,23 +467,30 @@ The block has full scan with ten chains, each in one clock domain:
      - Flops
    * - 0 to 7
      - ``clk_core``
-     - the core flops, cut by x into eight chains of equal length
+     - the core flops, cut by x into eight chains, 1,463 or 1,464 each
    * - 8
      - ``clk_fabric``
-     - the pass-through (514 flops)
+     - the pass-through, 514
    * - 9
      - ``clk_apb``
-     - the register file
-   * - lengths
-     -
-     - set at the first placement
+     - the register file, 719
+
+The lengths are those of r3.
 
 Synthesis maps to plain flops. After the floorplan each flop is replaced by
 its scan twin (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``). These have a
 QN output only, so every chain stage inverts. The chains are stitched by
 location after global placement, in a serpentine over 10 um bands from north
-to south, and no chain ends on the first flop of a synchronizer. The scan
-enable is a buffer tree of fanout 32.
+to south, and no chain ends on the first flop of a synchronizer. A chain is
+reversed when that brings its last flop nearer its ``scan_out`` pin (after
+p2, where chain 8 ended at the east end). The scan enable is a buffer tree
+of fanout 32.
+
+Synthesis ties the unused ``scan_out`` ports and some constant registers to
+one shared constant net. The stitching moves each ``scan_out`` to its chain
+and renames that tie net. In r1 the tie net kept the name ``scan_out[0]``,
+so a written netlist joined it to the port again, and equivalence and the
+structure check failed in sign-off run 1.
 
 Clock gates are ``cmp_clock_gate`` with the test enable on ``scan_en``.
 They sit on the staged registers (``clk_apb``), the active set
@@ -447,44 +536,47 @@ Size
      - 12
      -
      - 12,360 um2
-   * - standard cells
-     - about 50,000
-     - set at the first synthesis
-     - about 5,000 to 6,000 um2
+   * - standard cells, after synthesis
+     - 53,945
+     - scan twins counted
+     - 9,119.8 um2
 
 The core is (cells + macros) / 0.52, with the die 1.5 times as wide as it
-is tall and a 2 um margin around the core. With 5,500 um2 of cells,
-(5,500 + 12,360) / 0.52 = 34,350 um2, which gives a die of about
-232 x 155 um and a core of about 228 x 151 um. The floorplan script sizes
-the die from the synthesized cell area (scan twins counted), so the final
-figures are set at the first synthesis.
+is tall and a 2 um margin around the core. The floorplan script sizes it
+from the synthesized cell area with scan twins counted. The cell count is
+that of sign-off run 3, which also counts 12,939 registers. For r3 the
+sizing gives (9,119.8 + 12,359.4) / 0.52 = 41,306 um2, which the site grid
+rounds to the figures below (floorplan of r3):
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell area
-     - Die
-     - Core
-     - Centre gap
-     - South band
-   * - 5,000 um2
-     - 229.2 x 152.8 um
-     - 225.1 x 148.5 um
-     - 17.4 um
-     - 29.5 um
-   * - 5,500 um2
-     - 232.5 x 155.0 um
-     - 228.4 x 150.7 um
-     - 20.6 um
-     - 31.7 um
-   * - 6,000 um2
-     - 235.3 x 156.9 um
-     - 231.2 x 152.6 um
-     - 23.4 um
-     - 33.6 um
+   * - Item
+     - Size
+   * - die
+     - 254.340 x 169.560 um
+   * - core
+     - 250.236 x 165.240 um, 41,349.0 um2
+   * - starting utilization
+     - 51.95%
+   * - north band
+     - 35.0 um
+   * - macro band
+     - 84.0 um
+   * - south band
+     - 46.2 um
+   * - centre gap
+     - 42.44 um
+   * - channels
+     - 15 um
 
-These rows come from the sizing function of the floorplan script, run on
-assumed cell areas.
+The plan assumed 5,000 to 6,000 um2 of cells, a die of about 232 x 155 um
+and a south band of 30 to 34 um. The cells came out larger, so the die
+grew and the extra height went to the south band.
+
+After placement, clock trees, hold repair and routing the cells grew
+further. In r3 they take 10,137.6 um2 without taps, and the utilization is
+54.4% (54.9% with taps).
 
 Bands
 ~~~~~
@@ -502,7 +594,7 @@ horizontal bands.
   ``[MY] channel [R0][MY] channel [R0]``. A channel holds the read registers
   and vertical interpolators of its word parity. A centre gap between the
   planes carries the graphics pixels south.
-- South band (the rest, about 30 to 34 um). The horizontal scalers sit under
+- South band (the rest, 46.2 um). The horizontal scalers sit under
   their planes, and the window compare, crossbar and blend tree in the
   middle. The output stage sits over the ``disp_`` pins (west of the middle)
   and the ``cap_`` pins (east). The crossbar fan-out therefore stays out of
@@ -528,11 +620,17 @@ back edges of the middle pair abut.
    * - V1 (east half)
      - the same
 
-Every macro has a 2 um halo. The channels start at 15 um and are widened
-from the global-route congestion map of the first placement. Partial
-blockages hold the cell density in the channels to 60% at the start, to
-leave room for routing and for the ECO cells. The limit is tuned from the
-same map.
+Every macro has a 2 um halo. The channels are 15 um wide, and partial
+blockages hold the cell density in them to 60%, to leave room for routing
+and for the ECO cells. Neither needed to change. The global route of r3 has
+no overflow in real tracks. 51 gcell edges are over the adjusted capacity,
+all with free tracks left, and the fullest edge is at 95%.
+
+The router cannot mend a via dropped onto an SRAM pin whose M4 enclosure
+comes within spacing of the macro's own supply stripes. An M5 keep-out
+0.2 um either side of each column of SRAM pins makes the router leave every
+pin on M4 first. In a trial route before r1 this took 1,145 M4 markers at
+three FIFO pin columns to none.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -565,10 +663,10 @@ Width budget
      - 14.00 um
    * - total
      - 207.76 um
-   * - core width
-     - 225 to 231 um
-   * - left for the centre gap and wider channels
-     - 17 to 23 um
+   * - core width (r3)
+     - 250.24 um
+   * - centre gap (r3)
+     - 42.44 um
 
 The floorplan script stops if the centre gap falls below 6 um.
 
@@ -617,11 +715,11 @@ Power grid
      - follow-pin rails, 0.018 um
    * - M5
      - vertical
-     - VDD and VSS strap pair, 0.12 um wide, 0.072 um apart, 5.4 um pitch,
+     - VDD and VSS strap pair, 0.12 um wide, 0.072 um apart, 2.7 um pitch,
        across the core and over the macros
    * - M8
      - horizontal
-     - 1.6 um straps, 1.0 um apart, 21.6 um pitch
+     - 1.6 um straps, 1.0 um apart, 5.4 um pitch
    * - M9
      - vertical
      - 1.6 um straps, 1.0 um apart, 21.6 um pitch
@@ -630,21 +728,51 @@ M2, M5, M8 and M9 are joined by via stacks. Over each macro the M5 straps
 drop to the macro's M4 supply pins. M6 and M7 carry no supply, and signals
 route up to M7 only.
 
+Each M5-to-M8 stack is limited to 8 rows of cuts. Its M6 pad may be no
+wider than 0.64 um, and its M7 pad encloses V7 only where the V6 and V7
+arrays have the same rows. The 20-row stacks of r1 broke both rules
+(179 M6.W.2 and 48 V7.M7.EN.1 markers in sign-off run 1).
+
 The M5 straps are needed because the follow-pin rails run parallel to M8.
 A 1.6 um M8 strap of one supply covers several rails of the other supply,
 and those rails cannot reach their own net through it. A vertical M5 strap
 crosses every rail and gives each a path to M8 of its own supply (finding
-R8 of the design review). A pair spans 0.312 um in each 5.4 um, about 6% of
-M5. The floorplan script sets the offset of the pairs so that each channel
-(inside its halos), the centre gap and both end regions hold one VDD and
-one VSS strap. The end regions, at 5 um, are narrower than the pitch and set
-the offset.
+R8 of the design review). A pair spans 0.312 um in each 2.7 um, about 12%
+of M5. The floorplan script sets the offset of the pairs so that each
+channel (inside its halos), the centre gap and both end regions hold at
+least one VDD and one VSS strap. In r3 the offset is 1.248 um.
 
 The static IR drop is at most 3% of the supply per rail, about 19 mV at
-0.63 V. The supplies are fed at M9 points on a 40 um bump pitch, not along
-each strap. For the analysis each line buffer adds 3 mW and each FIFO 2 mW,
-so the macros add 8 x 3 + 4 x 2 = 32 mW. Both macro figures are estimates.
-The drop itself is set at sign-off.
+0.63 V. The supplies are fed at bumps on a 40 um pitch, not along each
+strap. The analysis takes a 6 x 4 array centred on the die, VDD and VSS in
+turn, and models each bump as a 16 um pad joined to the M9 straps of its
+net under it. For the power each line buffer adds 3 mW and each FIFO 2 mW
+to its own Liberty power, so the macros add 8 x 3 + 4 x 2 = 32 mW. Both
+macro figures are estimates.
+
+The planned grid, with M5 at 5.4 um and M8 at 21.6 um, was not enough. The
+hotspot is at the FIFO macros on the north edge, where the macros draw most
+of the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid and feed
+     - Drop, VDD
+   * - sign-off run 1
+     - planned grid, one point a bump
+     - 10.43%
+   * - sign-off run 2
+     - planned grid, 16 um pads
+     - 5.01%
+   * - sign-off run 3
+     - M5 at 2.7 um and M8 at 5.4 um, 16 um pads
+     - 1.95% (13.7 mV)
+
+In sign-off run 3 the worst VDD drop is at ``u_fetch_v1`` and the worst VSS
+drop is 1.81% (12.6 mV) at ``u_fetch_v0``. Halving the M8 pitch alone
+changed nothing, and M5 at 2.7 um alone gave 3.26% in a power-only run.
 
 Timing budgets
 --------------
@@ -661,6 +789,11 @@ logic between. The two ready inputs (``fetch_P_req_ready`` and
 ``cap_ready``) are the exception. Each drives the load enable of its output
 register through one gate level, because a registered ready would issue a
 request twice or halve the rate (finding R1 of the design review).
+
+Place and route puts no buffer on the ports at the floorplan. Before the
+clock tree every port that meets logic other than a buffer is given a
+``BUFx2`` at the pin, which is kept. Sign-off run 1 found 23 ports without
+one.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +835,39 @@ SRAM input setup and hold are both 50 ps (55 ps with derate). Both figures
 are estimates.
 
 Synthesis maps to RVT and LVT cells. SLVT cells enter only through timing
-repair and must stay at or below 32% of the cells.
+repair and must stay at or below 32% of the cells. They are 7.6% in r3.
+
+The results of sign-off run 3, in the func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Path
+   * - setup, SS
+     - +29.6 ps
+     - ``rst_fabric_n`` to the enable of the stage 2 clock gate
+   * - output setup, SS
+     - +208.7 ps
+     - ``pt_out_data``
+   * - hold, FF
+     - +12.1 ps
+     - ``pt_in_data`` to stage 1
+   * - hold, SS
+     - +27.6 ps
+     - a scan input
+   * - setup, TT and FF
+     - +135.8 ps and +193.0 ps
+     - ``rst_fabric_n`` to the same gate
+
+The shift mode has at least +539 ps of setup and the same hold slack. The
+flow's own report of r3 on extracted parasitics gives +40.6 ps setup on
+``clk_core`` and +28.7 ps on ``clk_fabric`` at SS, and +13.2, +15.6 and
++15.7 ps of hold at FF on ``clk_core``, ``clk_fabric`` and ``clk_apb``.
+Hold repair added 5,149 buffers in r3, 403 of them at SRAM inputs. Every
+path through an SRAM is an estimate, since the SRAMs have typical views
+only.
 
 ECO
 ---
@@ -727,8 +892,9 @@ the channel capture whole words of both lines, and the horizontal source
 window holds whole pixels of every tap, so the ECO adds gates and no flop
 (finding R9 of the design review). One case needs care. With ``HTAPS`` = 4
 the tag bits of the leftmost window register (source pixel ``i - 1``) load
-nothing in the base, and if synthesis removes them the ECO must add four
-flops. The trial synthesis of the patched RTL shows whether they stay.
+nothing in the base, and synthesis removes them, so the ECO would have to
+add four flops. The trial synthesis of the tag logic showed this, and it is
+one reason ``HTAPS`` is 2.
 
 The ECO is made after netlist freeze. The macros, pins, clock tree and power
 grid are frozen, and the ECO may add at most 150 cells and move at most 400.
@@ -736,29 +902,60 @@ The RTL change is kept as a patch in ``eco/``, which make applies to a copy
 of the RTL. The ECO script works on the frozen base database, and the ECO
 revision has its own sign-off configuration (``igloolik_cmp_eco``) with the
 same limits. Its netlist is proved equivalent to the patched RTL, and the
-counts of added and moved cells are reported from that run. Whether the
-channel density leaves room for the ECO cells is checked at the first
-placement.
+counts of added and moved cells are reported from that run.
 
-Figures waiting for a run
--------------------------
+The ECO has not been made. The patch, the ECO script and its sign-off
+configuration do not exist yet, and whether the channels leave room for
+the ECO cells has not been checked.
+
+Sign-off
+--------
+
+Sign-off run 3 judged r3 in both modes at the slow, typical and fast
+corners. Every check passed except the run record, which needs a run with
+recording on. The timing, clock and IR figures are given above, and the
+rest are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Set by
-   * - ``HTAPS``, cell count and cell area
-     - the first synthesis
-   * - ECO estimate (added cells) for each ``HTAPS``
-     - a trial synthesis of the patched RTL, at the first synthesis
-   * - die and core size, centre gap, south band height, M5 offset
-     - the first floorplan
-   * - channel width and channel density limit
-     - the first placement and its global-route congestion map
-   * - scan chain lengths
-     - the first placement
-   * - clock skew and insertion delay
-     - the first clock tree
-   * - power, static IR drop, timing at both corners
-     - sign-off
+     - Sign-off run 3
+   * - placed cells, without taps
+     - 64,435, 10,137.6 um2
+   * - wire length
+     - 537,488 um
+   * - router violations
+     - 0
+   * - DRC markers beyond those of a stock block
+     - 0
+   * - LVS
+     - clean
+   * - power on the bench workload, TT
+     - 102.1 mW
+   * - of which macros (estimate)
+     - 76.6 mW
+   * - of which leakage
+     - 1.6 mW
+
+The macro power is each macro's Liberty power plus the 32 mW given under
+Power grid. Both parts come from typical-only views and are estimates.
+
+These were not measured or not covered:
+
+- Power and leakage at the slow corner. Sign-off computes power at TT only,
+  from activity of a simulation without cell delays, so glitch power is
+  left out.
+- DRC on the whole die. The deck ran on 89 of the die's 442 windows. The
+  SRAMs are black boxes taken as their LEF pins in DRC and LVS.
+- Device-level LVS. The kit has no LVS deck, so the metal and vias of the
+  GDS were traced to the cell pins and no device was extracted.
+- Antenna rules, which the kit does not have.
+- A full equivalence proof against the RTL. The final netlist is proved
+  equal to the synthesized one, but 1,096 of the 41,315 compare points
+  against the RTL rest on 20,000 random cycles. Both proofs hold
+  ``scan_en`` and ``test_mode`` at 0.
+- Metal density fill.
+- SRAM timing and power at any corner but typical, since the models have
+  no other.
+- The ECO and its figures.

@@ -3,9 +3,12 @@ Runs
 
 One row a run that reached a stage worth recording. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates;
-before the clock tree the clocks are ideal. Hold is the worst hold slack
-at the fast corner, where measured. Area is standard cells without taps,
-in um2. The record of each run that decided something is linked.
+before the clock tree the clocks are ideal, and for the routed runs (r1 to
+r3) the figures are the sign-off command's, on extracted parasitics, for
+the worst clock in the func mode. Hold is the worst hold slack at the fast
+corner, where measured. Area is standard cells without taps, in um2. DRC
+counts markers beyond those of a stock block. The record of each run that
+decided something is linked.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +53,23 @@ in um2. The record of each run that decided something is linked.
      - not run
      - not run
      - :doc:`placement`
+   * - r1
+     - sign-off
+     - 65,171
+     - 10,173.1
+     - +25.2
+     - 0
+     - +3.9
+     - none
+     - 227
+     - :doc:`route`
+   * - r3
+     - sign-off
+     - 64,435
+     - 10,137.6
+     - +29.6
+     - 0
+     - +12.1
+     - none
+     - 0
+     - :doc:`route`
