@@ -44,7 +44,7 @@ GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/write_def.tcl flow
 ROUTE_SCRIPTS = flow/backend.mk tools/layout.mk
 FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl
 
-.PHONY: synth floorplan place-global place cts groute route final pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+.PHONY: synth floorplan place-global place cts groute route final pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -179,6 +179,11 @@ pictures: final
 	  RUN_LOG_NAME_STEM=picture_route
 	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_congestion.tcl STAGE_DEF=5_1_grt.def \
 	  IMAGE=$(RUN_DIR)/congestion.png RUN_LOG_NAME_STEM=picture_congestion
+
+# The small copies in doc/images are made from these pictures; they are the README's and the records'.
+doc-pictures: pictures
+	convert $(RUN_DIR)/route.png -resize 800x -colors 32 PNG8:doc/images/routed.png
+	convert $(RUN_DIR)/congestion.png -resize 800x -colors 32 PNG8:doc/images/congestion.png
 
 # HAND-OFF
 # Each corner's timing view is written in a session of its own, since with both loaded the fast view

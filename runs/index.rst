@@ -73,3 +73,13 @@ decided something is linked.
      - none
      - 0
      - :doc:`route`
+   * - r4
+     - sign-off from clean
+     - 64,435
+     - 10,137.6
+     - +29.6
+     - 0
+     - +12.1
+     - none
+     - 0
+     - :doc:`signoff`

@@ -7,43 +7,45 @@ output stream at two pixels per clock (2.0 Gpixel/s at 1.0 GHz), carries a
 every pixel tagged above the capture permission is black. It is one flat
 hardened block in ASAP7 with 12 SRAM macros, timed at SS, 0.63 V, 100 C.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design (run p3): the four fetch FIFOs on the
-north edge, the eight line buffers of the two video planes in the macro
-band, each pair of macros facing its channel, and the M5 and M9 supply
-straps.
+The four fetch FIFOs sit on the north edge, the eight line buffers of the
+two video planes fill the macro band with each pair of macros facing its
+channel, and the pass-through crosses the band from west to east.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`), made on
-commit `a35fad9` or later commits that changed neither the RTL nor the
-flow settings. The design is **not signed off**: the layout has not yet
-been routed, so most sign-off checks have not run.
+The base revision is **signed off**: `make signoff` from an empty build
+folder on commit `21f92a4` ended in `SIGNOFF PASS`, and the project's own
+checks (scan shift through all ten chains, four-state reset simulation,
+targets check) passed. The figures below come from that run (`runs/signoff.rst`).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| clk_core | 1.0 GHz | +3.3 ps WNS, placed, ideal clock | run p3 |
-| clk_fabric (pass-through) | 1.1 GHz | +8.2 ps WNS, placed, ideal clock | run p3 |
-| clk_apb | 100 MHz | +3,264 ps WNS, placed | run p3 |
-| Throughput | 2.0 pixels a clock | 2.0 (bench workload) | sign-off bench check |
-| Placed cells | about 50,000 | 57,627 (plus 7,422 taps) | run p3 |
-| Starting utilization | 52% | 51.95% at the floorplan | run p3 |
-| Outline | 1.5:1 | 254.34 x 169.56 um | run p3 |
-| SLVT share | at most 32% | 3.7% | run p3 |
-| Setup / hold uncertainty | 30 / 10 ps | in the constraints | `constraints/` |
-| Static IR drop | at most 3% a rail | not yet measured | |
-| Hold, DRC, LVS, antenna | clean | not yet run | |
+| Target | Limit | Measured |
+|---|---|---|
+| clk_core, clk_fabric, clk_apb | 1.0 GHz, 1.1 GHz, 100 MHz | setup slack +29.6 ps worst, SS, func |
+| Hold | 10 ps uncertainty | +12.1 ps worst, FF |
+| Modes | func and scan shift | both signed off at SS, TT and FF |
+| Throughput | 2.0 pixels a clock | 2.0 (bench workload) |
+| Port budgets | 40 to 50% of the period | met; port registers within 10.7 ps of the mean clock arrival |
+| SLVT share | at most 32% | 7.6% |
+| Static IR drop | at most 3% a rail | 1.95% (13.7 mV), supplies fed at bumps on a 40 um pitch |
+| Starting utilization | 52% | 51.96% at the floorplan (54.9% final, with taps) |
+| Outline | 1.5:1 | 254.34 x 169.56 um |
+| Placed cells | about 50,000 | 64,435 (plus taps and fill) |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 26 of 30 and 17 of 20 |
+
+Power on the bench workload is 102 mW at TT. The SRAMs have only typical
+views, so every SRAM timing and power figure is an estimate.
 
 ## Status
 
-- Closed: the specification, reference model and RTL at full size; the
-  self-checking testbench (12 runs, all passing); coverage (90% of lines
-  and branches); the constraints by mode; the flow through detailed
-  placement with scan, its floorplan check and the equivalence proof of
-  the placed netlist.
-- Open: clock tree, routing, GDS and the whole sign-off run; the ECO
-  revision. Open items of the sign-off stand in `signoff/pending`.
+- Closed: specification, reference model, RTL (frozen since commit
+  `6243162`), testbench, constraints by mode, floorplan, scan, clock trees,
+  power grid, routing and the whole sign-off of the base revision.
+- Open: the ECO revision (tag rule of the interpolators) has not been
+  made; its size is estimated at about 104 added cells. Four of the thirty
+  mutants of the main draw survive the bench (listed in `tb/README.rst`).
 
 ## Using it
 
@@ -54,9 +56,10 @@ commands and options live only in `tools/`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test, cases against their generator, the bench with coverage and mutants, the flow through global placement with its checks and equivalence proof, and the early sign-off run |
-| `make place` | Synthesis to detailed placement in `build/flow` |
-| `make picture` | The layout picture of the placed design |
-| `make scan-check reset-check` | Scan shift through every chain and the four-state reset simulation on the placed netlist |
+| `make final` | Synthesis to the routed, streamed layout in `build/flow` |
+| `make signoff` | Everything to GDS, the whole sign-off, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/base` |
+| `make doc-pictures` | The pictures in `doc/images` |
 
 `build/` should be a link to a folder on a scratch disk; the flow redoes a
 stage only when the content of its inputs changes.
