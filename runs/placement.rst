@@ -55,3 +55,18 @@ DEF, and the equivalence proof of its netlist against the RTL passed.
 
 Not checked at this stage: hold, routing congestion and DRC (no clock tree
 and no routing yet), and timing with extracted parasitics.
+
+Checks seen to fail
+-------------------
+
+Each check that CI runs on the placed design was shown once to fail on a
+bad input, in scratch copies outside the repository:
+
+- the floorplan check, on a DEF with one line buffer flipped from MY to R0
+  (two pin edges no longer face each other across a channel; exit 1);
+- the flow's check after global placement, on an unconstrained endpoint, a
+  constraint that matches nothing, two overlapping macros and one
+  disconnected VDD pin;
+- the equivalence step, which passes only on exit 0 (an undecided proof
+  ended with exit 2 and failed the step before the reference's unknown
+  constant was handled).
