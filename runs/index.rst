@@ -32,7 +32,7 @@ decided something is linked.
      - not run
      - not run
      - not run
-     - :doc:`placement`
+     - ``placement.rst``
    * - p2
      - detailed placement
      - 57,620
@@ -42,7 +42,7 @@ decided something is linked.
      - not run
      - not run
      - not run
-     - :doc:`placement`
+     - ``placement.rst``
    * - p3
      - detailed placement
      - 57,627
@@ -52,7 +52,7 @@ decided something is linked.
      - not run
      - not run
      - not run
-     - :doc:`placement`
+     - ``placement.rst``
    * - r1
      - sign-off
      - 65,171
@@ -62,7 +62,7 @@ decided something is linked.
      - +3.9
      - none
      - 227
-     - :doc:`route`
+     - ``route.rst``
    * - r3
      - sign-off
      - 64,435
@@ -72,7 +72,7 @@ decided something is linked.
      - +12.1
      - none
      - 0
-     - :doc:`route`
+     - ``route.rst``
    * - r4
      - sign-off from clean
      - 64,435
@@ -82,4 +82,4 @@ decided something is linked.
      - +12.1
      - none
      - 0
-     - :doc:`signoff`
+     - ``signoff.rst``
