@@ -86,8 +86,9 @@ What each reset does
 - ``disp_valid``, ``disp_sof``, ``disp_eol`` and ``cap_valid`` are low from
   the fourth ``clk_core`` edge after the reset is asserted until after
   release. The synchronized reset follows ``rst_core_n`` on the third edge,
-  and the port registers one edge later, both at assertion and at release. A capture beat that was presented and not yet accepted is
-  withdrawn; this is the only case where a valid falls without a transfer.
+  and the port registers one edge later, both at assertion and at release.
+  A capture beat that was presented and not yet accepted is withdrawn; this
+  is the only case where a valid falls without a transfer.
 - The active configuration returns to its reset values (display disabled,
   every plane disabled). Status levels of the core side clear.
 - The APB side is not affected. An update that was requested and not yet
@@ -119,7 +120,9 @@ What each reset does
   it falls are dropped.
 
 A register access, a fetch response or a pass-through beat presented in the
-first cycle after a reset's release is handled normally.
+first cycle after a reset's release is handled normally (an APB access
+whose setup phase fell inside the reset completes with one wait state, as
+the Registers section says).
 
 Fetch channels
 --------------
