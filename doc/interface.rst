@@ -270,8 +270,9 @@ While capture is enabled (``CTRL.CAP_EN``), every output pixel goes to the
 capture port as well, with one change: a pixel whose tag is above
 ``CAP_PERM`` is replaced by ``32'h0``, tag included. A beat, once presented,
 stays presented and unchanged until accepted. Capture beats wait in an
-8-beat buffer, which includes the beat presented at the port. If a beat is due while the buffer is full, that beat and every
-later beat of the frame are dropped and the sticky ``CAP_OVERFLOW`` status
+8-beat buffer, which includes the beat presented at the port. If a beat is
+due while the buffer is full, that beat and every later beat of the frame
+are dropped and the sticky ``CAP_OVERFLOW`` status
 is set; beats already in the buffer are still delivered, and capture resumes
 with the first beat of the next frame (with ``cap_sof``). A receiver that
 accepts at least one beat every two cycles on average over each line never
@@ -307,11 +308,17 @@ Test ports
 
 ``scan_en``, ``test_mode`` and ``scan_in[9:0]`` are inputs and
 ``scan_out[9:0]`` outputs. In functional use ``scan_en`` and ``test_mode``
-are 0. With ``scan_en`` at 1 every register shifts along its chain. With
-``scan_en`` at 1 every clock gate is open. With ``test_mode`` at 1 the outputs of the
+are 0. With ``scan_en`` at 1 every register shifts along its chain and
+every clock gate is open. With ``test_mode`` at 1 the outputs of the
 ``rst_core_n`` and ``rst_apb_n`` synchronizers are held inactive, so that
 scan shift and capture are not disturbed by those inputs; ``rst_fabric_n``
 still acts.
+
+There are ten chains: chains 0 to 7 on ``clk_core``, chain 8 on
+``clk_fabric`` (the pass-through registers) and chain 9 on ``clk_apb``, from
+``scan_in[n]`` to ``scan_out[n]``. Every scan register gives its inverted
+output to the next, so a chain inverts once per register; the chain order
+and lengths are an output of the layout flow.
 
 Frame timing
 ------------
