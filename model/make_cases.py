@@ -314,12 +314,19 @@ def capture_perm_case():
     frame_timing = timing(64, 96, 8, 16)
     frames = [FrameSpec(frame_timing, planes, bg=0x155, cap_perm=perm) for perm in (3, 0, 3, 1)]
 
+    # g0 seven pairs wide in frames 1 and 3, so that a beat held in the fetch skid between two of
+    # its lines waits an odd number of cycles there
+    narrow = dict(planes, g0=PlaneSpec((0, 0, 14, 2), [row[:14] for row in g0]))
+    for number in (1, 3):
+        frames[number] = FrameSpec(frame_timing, narrow, bg=0x155, cap_perm=frames[number].cap_perm)
+
     # last frame: the two video planes swap roles, so v0 is the one left configured and disabled
     swapped = dict(planes, v0=PlaneSpec((0, 0, 64, 8), v0, enabled=False), v1=PlaneSpec((0, 0, 64, 8), v1))
     frames.append(FrameSpec(frame_timing, swapped, bg=0x155, cap_perm=1))
     return Case("capture_perm", "CAP_PERM 3, 0, 3, 1, 1 on successive frames. The first line of every frame "
                 "and the last 16 pixels of the last line are protected (tags 1 to 3). One video plane is "
-                "configured over the whole screen but disabled: v1 in the first four frames, v0 in the last.",
+                "configured over the whole screen but disabled: v1 in the first four frames, v0 in the last. "
+                "g0 is 16 pixels wide, 14 in frames 1 and 3.",
                 frames)
 
 
@@ -334,6 +341,20 @@ def underflow_g0_case():
     frames = [FrameSpec(frame_timing, planes, bg=0x2AA, capture=False) for _ in range(3)]
     return Case("underflow_g0", "g0 full screen (alpha 16 to 63) over v0 at 2x, g1 a window on top, capture "
                 "off. disp_without_g0.mem holds the frames with g0's coverage removed.", frames, without="g0")
+
+
+def underflow_g1_case():
+    rng = random.Random(808)
+    v0 = random_video(rng, 48, 4)
+    g0 = random_graphics(rng, 32, 4)
+    g1 = random_graphics(rng, 96, 8, alpha=lambda rng: rng.choice((63, 63, rng.randrange(16, 63))))
+    planes = {"v0": PlaneSpec((0, 0, 96, 8), v0, (0x8000, 0x8000)), "g0": PlaneSpec((32, 2, 32, 4), g0),
+              "g1": PlaneSpec((0, 0, 96, 8), g1, pad=8)}
+    frame_timing = timing(96, 128, 8, 14)
+    frames = [FrameSpec(frame_timing, planes, bg=0x2AA, capture=False) for _ in range(3)]
+    return Case("underflow_g1", "underflow_g0 with the graphics planes swapped: g1 full screen (alpha 16 to 63) "
+                "on top of a g0 window and v0 at 2x, capture off. disp_without_g1.mem holds the frames with "
+                "g1's coverage removed.", frames, without="g1")
 
 
 def underflow_v0_case():
@@ -363,7 +384,7 @@ def underflow_v0_2x_case():
 
 
 CASES = [workload_case, scale_case, scale_htaps4_case, eco_case, eco_htaps4_case, blend_case,
-         capture_perm_case, underflow_g0_case, underflow_v0_case, underflow_v0_2x_case]
+         capture_perm_case, underflow_g0_case, underflow_g1_case, underflow_v0_case, underflow_v0_2x_case]
 
 
 # BUILD

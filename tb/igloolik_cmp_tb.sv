@@ -946,6 +946,11 @@ module igloolik_cmp_tb;
              u_display.deviated_beats, u_display.deviated_lines, plane_name(plane), u_fabric.skipped_lines[plane]);
     if (u_display.deviated_beats == 0)
       fail($sformatf("%s: the stall did not make %s underflow", name, plane_name(plane)));
+
+    // Only a few requests are in flight when the held responses run out, so the line that underflows
+    // still has requests to issue, and a graphics channel must skip them.
+    if (plane >= 2 && u_fabric.skipped_lines[plane] == 0)
+      fail($sformatf("%s: %s underflowed and requested the rest of its line", name, plane_name(plane)));
     check_status(7'b110_0000 | (7'h1 << plane), name);
     expect_irq("underflow");
     if (!apb_irq)
@@ -973,6 +978,9 @@ module igloolik_cmp_tb;
 
   task automatic test_underflow();
     underflow_scenario(case_for("underflow_g0"), 2);
+    reset_core_and_apb();
+    u_display.clear();
+    underflow_scenario("underflow_g1", 3);
     reset_core_and_apb();
     u_display.clear();
     underflow_scenario("underflow_v0", 0);
