@@ -74,7 +74,7 @@ decided something is linked.
      - 0
      - ``route.rst``
    * - r4
-     - sign-off from clean
+     - sign-off from clean (21f92a4 and 8387282)
      - 64,435
      - 10,137.6
      - +29.6

@@ -2,7 +2,9 @@ Sign-off from a clean checkout
 ==============================
 
 ``make signoff SIGNOFF_ARGS=--record`` was run on commit 21f92a4 from an
-empty build folder: synthesis to GDS, the whole sign-off in both modes at
+empty build folder, and again on commit 8387282 (after the testbench gained
+the scenarios that catch three more mutants), with the same verdict and the
+same recorded figures: synthesis to GDS, the whole sign-off in both modes at
 the slow, typical and fast corners, the scan shift simulation and the
 four-state reset simulation on the final netlist, and the targets check.
 All four steps passed. Every figure of this run equals that of sign-off run
