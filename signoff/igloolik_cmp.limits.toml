@@ -78,3 +78,9 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze: 254.34 x 169.56 um, from 52% starting utilization at 1.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 43126.0
