@@ -20,6 +20,7 @@ module cmp_tb_fabric
   int     gap_percent [4];
   longint hold_requests_until [4];
   longint hold_responses_until [4];
+  longint pinned_response [4][MAX_FRAMES];   // cycle for the response of a frame's last request, 0 for none
 
   // MEMORY IMAGES
   logic [63:0] image [4][int unsigned];
@@ -39,6 +40,8 @@ module cmp_tb_fabric
   int          current_line [4];
   int          current_beat [4];
   int          skipped_lines [4];
+  longint      first_request [4][MAX_FRAMES];   // cycles in which each frame's first and last requests
+  longint      last_request [4][MAX_FRAMES];    // were presented
 
   // CHANNEL STATE
   longint      cycle;
@@ -51,6 +54,7 @@ module cmp_tb_fabric
   bit          waiting [4];            // presented and not yet accepted
   longint      first_presented [4];
   logic [39:0] waiting_address [4];
+  longint      sole_responses [4][$];  // cycles of responses that were all the channel owed
 
   // RESET OBSERVATION
   longint reset_cycles;
@@ -94,6 +98,9 @@ module cmp_tb_fabric
       reported_reset[p] = 0;
       drain_requests[p] = 0;
       for (int f = 0; f < MAX_FRAMES; f++) begin
+        pinned_response[p][f] = 0;
+        first_request[p][f] = 0;
+        last_request[p][f] = 0;
         frame_enable[p][f] = 0;
         frame_base[p][f] = 0;
         frame_stride[p][f] = 0;
@@ -112,6 +119,17 @@ module cmp_tb_fabric
     image_words[p] = words;
     if (words_read.num() != words)
       fail($sformatf("%s holds %0d words, info.mem says %0d", path, words_read.num(), words));
+  endtask
+
+  // An image written word by word, at any address.
+  task automatic clear_image(input int p);
+    image[p].delete();
+    image_base[p] = 0;
+    image_words[p] = 32'h7FFF_FFFF;
+  endtask
+
+  task automatic write_image(input int p, input logic [39:0] address, input logic [63:0] data);
+    image[p][32'(address[39:3])] = data;
   endtask
 
   function automatic logic [63:0] read_image(input int p, input logic [39:0] address);
@@ -167,6 +185,12 @@ module cmp_tb_fabric
     current_line[p] = 0;
     current_beat[p] = 0;
     skipped_lines[p] = 0;
+    sole_responses[p].delete();
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      pinned_response[p][f] = 0;
+      first_request[p][f] = 0;
+      last_request[p][f] = 0;
+    end
     sequence_on[p] = 1;
   endtask
 
@@ -224,6 +248,8 @@ module cmp_tb_fabric
     end
     if (address == expected_address(p, n, 0, 0) && (frame_complete(p) || skip_allowed[p])) begin
       current_frame[p] = n;
+      if (n < MAX_FRAMES)
+        first_request[p][n] = first_presented[p];
       current_line[p] = 0;
       current_beat[p] = 0;
       advance(p);
@@ -258,8 +284,11 @@ module cmp_tb_fabric
       bit request;
       bit response;
       bit forced;
+      int owed;
+      longint due;
       request = req_valid[p] && req_ready[p];
       response = rsp_valid[p] && rsp_ready[p];
+      owed = outstanding(p) + int'(req_valid[p]);
 
       // handshake rules
       if (checks_on) begin
@@ -296,14 +325,24 @@ module cmp_tb_fabric
       if (req_valid[p] && !waiting[p])
         first_presented[p] = cycle;
       if (request) begin
-        due_queue[p].push_back(cycle + latency[p]);
+        due = cycle + latency[p];
+        if (sequence_on[p] && rst_n) begin
+          check_request(p, req_addr[p]);
+
+          // last request of a frame, whose response waits for its pinned cycle if the round trip allows
+          if (current_frame[p] >= 0 && current_frame[p] < MAX_FRAMES && frame_complete(p)) begin
+            last_request[p][current_frame[p]] = first_presented[p];
+            if (pinned_response[p][current_frame[p]] > cycle &&
+                pinned_response[p][current_frame[p]] <= first_presented[p] + MAX_ROUND_TRIP)
+              due = pinned_response[p][current_frame[p]];
+          end
+        end
+        due_queue[p].push_back(due);
         deadline_queue[p].push_back(first_presented[p] + MAX_ROUND_TRIP);
         address_queue[p].push_back(req_addr[p]);
         accepted[p]++;
         if (!rst_n)
           drain_requests[p]++;
-        if (sequence_on[p] && rst_n)
-          check_request(p, req_addr[p]);
         waiting[p] = 0;
       end else if (req_valid[p]) begin
         waiting[p] = 1;
@@ -321,6 +360,8 @@ module cmp_tb_fabric
         void'(deadline_queue[p].pop_front());
         void'(address_queue[p].pop_front());
         responded[p]++;
+        if (owed == 1)
+          sole_responses[p].push_back(cycle);
       end
       if (outstanding(p) > max_outstanding[p])
         max_outstanding[p] = outstanding(p);

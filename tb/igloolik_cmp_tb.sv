@@ -8,6 +8,8 @@ module igloolik_cmp_tb;
   localparam int  CORE_RESET_CYCLES = 600;
   localparam int  APB_RESET_CYCLES = 4;
   localparam int  APB_RESET_CORE_CYCLES = 40;
+  localparam int  LATE_LINE_BEATS = 192;        // source and display beats a line in the late-line case
+  localparam int  RESTART_CYCLES = 3;           // frame start to the first request of the new frame, by design
 
   // CLOCKS AND RESETS
   logic clk_core;
@@ -532,6 +534,69 @@ module igloolik_cmp_tb;
     end
   endtask
 
+  // Two video planes at 1:1 on a 384 x 4 active area, v1 on lines 0 and 1 and v0 on lines 2
+  // and 3, each source line of one color and tag. v0 has a fourth source line that no output
+  // line reads. The line buffer takes it only behind the reader of the last active line, so
+  // with 192 beats a line against 128 credits its last requests come late in the frame.
+  task automatic make_late_line_case();
+    register_image_t settings;
+    logic [39:0] base;
+    logic [31:0] pixel [2][4];
+    int lines [2];
+    int beat;
+    case_frames = 3;
+    display_beats = LATE_LINE_BEATS * 4;
+    capture_beats = 0;
+    capture_on = 0;
+    register_entries = 0;
+    case_writes.delete();
+    lines[0] = 4;
+    lines[1] = 2;
+    for (int w = 0; w < 128; w++)
+      settings[w] = staged_reset(12'(w * 4));
+    settings[REG_H_ACTIVE >> 2] = 2 * LATE_LINE_BEATS;
+    settings[REG_H_TOTAL >> 2] = 2 * LATE_LINE_BEATS + 32;
+    settings[REG_V_ACTIVE >> 2] = 4;
+    settings[REG_V_TOTAL >> 2] = 8;
+    settings[REG_BG_COLOR >> 2] = 32'h0804_0201;
+    settings[REG_CTRL >> 2] = 1;
+    for (int p = 0; p < 2; p++) begin
+      settings[plane_reg(p, OFF_P_CTRL) >> 2] = 1;
+      settings[plane_reg(p, OFF_STRIDE) >> 2] = 8 * LATE_LINE_BEATS;
+      settings[plane_reg(p, OFF_WIN_Y) >> 2] = p == 0 ? 2 : 0;
+      settings[plane_reg(p, OFF_WIN_W) >> 2] = 2 * LATE_LINE_BEATS;
+      settings[plane_reg(p, OFF_WIN_H) >> 2] = 2;
+      settings[plane_reg(p, OFF_SRC_W) >> 2] = 2 * LATE_LINE_BEATS;
+      settings[plane_reg(p, OFF_SRC_H) >> 2] = lines[p];
+      u_fabric.clear_image(p);
+    end
+    u_display.clear();
+    u_capture.clear();
+    u_display.beats_per_frame = display_beats;
+    u_capture.beats_per_frame = 0;
+
+    // a new base and new colors every frame
+    for (int c = 0; c < case_frames; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        base = 40'h10_0000 * (p + 1) + 40'h1_0000 * c;
+        settings[plane_reg(p, OFF_BASE_LO) >> 2] = base[31:0];
+        settings[plane_reg(p, OFF_BASE_HI) >> 2] = 32'(base[39:32]);
+        for (int l = 0; l < lines[p]; l++) begin
+          pixel[p][l] = {2'(l + c + p), 30'($urandom_range(1, 32'h3FFF_FFFE))};
+          for (int b = 0; b < LATE_LINE_BEATS; b++)
+            u_fabric.write_image(p, base + 40'(8 * (l * LATE_LINE_BEATS + b)), {pixel[p][l], pixel[p][l]});
+        end
+      end
+      case_settings[c] = settings;
+      for (int y = 0; y < 4; y++)
+        for (int b = 0; b < LATE_LINE_BEATS; b++) begin
+          beat = (c * 4 + y) * LATE_LINE_BEATS + b;
+          u_display.expected[beat] = y < 2 ? {2{pixel[1][y]}} : {2{pixel[0][y - 2]}};
+          u_display.expected_flags[beat] = {y == 0 && b == 0, b == LATE_LINE_BEATS - 1};
+        end
+    end
+  endtask
+
   // FRAME PLAN
   // Displayed frame k, and every later one until another assignment, shows
   // case frame source; fetch, display and capture expectations follow it.
@@ -889,6 +954,63 @@ module igloolik_cmp_tb;
     for (int p = 0; p < 4; p++)
       $display("fetch %s: latency %0d, %0d requests, at most %0d in flight", plane_name(p), u_fabric.latency[p],
                u_fabric.accepted[p], u_fabric.max_outstanding[p]);
+    reset_core_and_apb();
+    owed_response_scenario();
+  endtask
+
+  // At the end of every frame but the last, v0 still owes the response to its last request,
+  // and the fabric returns it in the frame start cycle. The channel takes it in the next
+  // cycle, in which it neither issues nor pops, and must still fetch the whole new frame.
+  task automatic owed_response_scenario();
+    longint boundary [MAX_FRAMES];
+    longint start;
+    int reached;
+    string cycles;
+    make_late_line_case();
+    default_fabric();
+    set_watchdog(4000.0 + 3.0 * case_frames * frame_cycles(0) * core_period + 200.0 * APB_PERIOD);
+    step = "late-line settings for displayed frame 0";
+    program_frame(0);
+    assign_frame(0, 0);
+    arm_checkers(case_frames);
+    request_update();
+    fork
+      for (int k = 1; k < case_frames; k++)
+        update_for_frame(k, k);
+
+      // Every channel restarts in the same cycle, so the first request of v1 marks the frame
+      // start, and the next one follows a frame length later.
+      for (int k = 0; k + 1 < case_frames; k++) begin
+        step = $sformatf("frame start of displayed frame %0d", k);
+        wait (u_fabric.first_request[1][k] != 0);
+        boundary[k] = u_fabric.first_request[1][k] - RESTART_CYCLES + frame_cycles(k);
+        u_fabric.pinned_response[0][k] = boundary[k];
+      end
+    join
+    wait_checked(case_frames);
+
+    // the owed response and its frame start, seen at the ports
+    reached = 0;
+    for (int k = 0; k + 1 < case_frames; k++) begin
+      start = u_fabric.first_request[1][k + 1] - RESTART_CYCLES;
+      if (start == boundary[k] && start inside {u_fabric.sole_responses[0]}) begin
+        reached++;
+        $display("backpressure: frame start %0d in cycle %0d, the last v0 request of frame %0d presented %0d cycles before",
+                 k + 1, start, k, start - u_fabric.last_request[0][k]);
+      end else begin
+        cycles = "";
+        foreach (u_fabric.sole_responses[0][i])
+          cycles = $sformatf("%s %0d", cycles, u_fabric.sole_responses[0][i]);
+        $display("backpressure: frame start %0d in cycle %0d, expected %0d; v0 responses that were all it owed:%s",
+                 k + 1, start, boundary[k], cycles);
+      end
+    end
+    $display("backpressure: %0d of %0d frame starts with a v0 response owed and returned in that cycle", reached,
+             case_frames - 1);
+    if (reached != case_frames - 1)
+      fail($sformatf("backpressure: a v0 response owed at a frame start reached %0d of %0d times", reached,
+                     case_frames - 1));
+    check_status(7'b110_0000, "the late-line frames");
   endtask
 
   // A stall of one channel in mid-line, as long as the round trip allows.
