@@ -5,4 +5,8 @@
 # port registers may lie from the mean arrival.
 PNR_CTS_ARGS = -max_skew 25 -repair_clock_nets
 
-PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)"
+# Hold repair otherwise pads ends that already meet the hold margin, which doubled the hold buffers
+# after global route.
+PNR_HOLD_ARGS = -hold_missed_only
+
+PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)"
