@@ -39,12 +39,12 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/floorplan_size.tcl flo
   flow/check_macros.tcl flow/write_def.tcl
 GLOBAL_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/config.mk flow/place_legalize.tcl flow/place_done.tcl flow/check_supply.tcl flow/write_def.tcl flow/report_place.tcl
-CTS_SCRIPTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_done.tcl flow/report_stage.tcl tools/layout.mk
-GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/write_def.tcl flow/report_stage.tcl tools/layout.mk
+CTS_SCRIPTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_done.tcl flow/hold_classes.tcl flow/hold_repair.tcl flow/report_stage.tcl tools/layout.mk
+GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/hold_repair.tcl flow/write_def.tcl flow/report_stage.tcl tools/layout.mk
 ROUTE_SCRIPTS = flow/backend.mk tools/layout.mk
 FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl
 
-.PHONY: synth floorplan place-global place cts groute route final pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+.PHONY: synth floorplan place-global place cts groute route final layout-reports pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -144,12 +144,28 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)")
 	touch $@
 
+# LAYOUT REPORTS
+# Hold buffers by the class of path that they serve, and the paths that need them once they are taken out;
+# each SRAM's clock lead, input hold buffers and write and read slack; and the cells by kind at each stage.
+REPORT_RUN = $(ORFS_BACKEND) run FLOW_SCRIPT_DIR=$(CURDIR)/flow
+KIND_STAGES = 1_synth 3_place 4_cts 5_1_grt 6_final
+layout-reports: final
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_hold.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	  STAGE_SPEF="$(FINAL_SPEF)" MODE_SDC_DIR=$(CURDIR)/constraints RUN_LOG_NAME_STEM=6_final_hold
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_sram.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	  STAGE_SPEF="$(FINAL_SPEF)" RUN_LOG_NAME_STEM=6_final_sram
+	rm -f $(RUN_DIR)/reports/asap7/igloolik_cmp/base/cell_kinds.txt
+	for stage in $(KIND_STAGES); do \
+	  $(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_kinds.tcl STAGE_DB=$$stage.odb RUN_LOG_NAME_STEM=$${stage}_kinds; \
+	done
+	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,6_final_sram,cell_kinds}.txt
+
 # CHECKS
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
   --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains.txt --legal
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(firstword $(wildcard $(RESULTS)/scan_chains_place.txt) $(RESULTS)/scan_chains.txt) --legal
 
 # Synthesis through global placement, with the checks that stop a landing.
 ci-flow: place-global

@@ -1,19 +1,24 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # CLOCK TREE
-# The SRAM clock pins leave their nets before the tree is built and join the register tree after it,
-# through a buffer fed SRAM_CLOCK_LEVELS levels above the flops that drive the SRAM inputs.
+# The SRAM clock pins leave their nets before the tree is built and join it after, on branches of their own
+# that lead the flops driving the SRAM inputs.
 export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_PINS = clk rclk wclk
-export SRAM_CLOCK_LEVELS = 2
-export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export SRAM_CLOCK_LEAD = 12
+export CLOCK_BRANCH_STAGE = 15
+export CLOCK_BRANCH_TOLERANCE = 4
+export CLOCK_BRANCH_REACH = 60
+export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # TIMING REPAIR
-# Both corners are repaired in one session, so hold gets a margin for the fast corner's extraction.
-export HOLD_SLACK_MARGIN = 15
+# Hold lost up to 3 ps from global route to the final extraction, and sign-off found an input's hold
+# 2.5 ps worse than the flow's final report did (runs r3 to h10), so 8 ps covers both.
+export HOLD_SLACK_MARGIN = 8
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE

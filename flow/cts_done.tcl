@@ -83,10 +83,142 @@ proc launching_flops {inst} {
   return [dict values $flops]
 }
 
+# CLOCK BRANCHES
+# Branches are timed at the fast corner, where hold is decided. A branch leaves the tree at the ungated net
+# of the sinks' parity, arriving between CLOCK_BRANCH_REACH and one stage ahead of the target, whose driver
+# stands nearest the sinks, through a buffer beside that driver, so that the tree net carries no more than a stub. It takes
+# more buffers in series near the sinks while it arrives early, and the last one is sized to come closest
+# to the target. A branch that arrives late moves to the next nearest net that arrives earlier.
+proc net_arrival {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [get_property [get_pins [pin_name $driver]] arrival_min_rise]
+}
+
+proc sink_arrival {pins} {
+  estimate_parasitics -placement
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
+}
+
+proc place_at {inst location} {
+  set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  $odb_inst setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+  $odb_inst setPlacementStatus PLACED
+}
+
+proc driver_location {net} {
+  lassign [[[driver_pin $net] getInst] getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc build_branch {iterms parity ungated target name} {
+  set block [ord::get_db_block]
+  set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
+
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lappend pins [pin_name $iterm]
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  set sink_x [expr {$sum_x / [llength $iterms]}]
+  set sink_y [expr {$sum_y / [llength $iterms]}]
+  set near [list [ord::dbu_to_microns $sink_x] [ord::dbu_to_microns $sink_y]]
+
+  # Candidate taps, nearest first
+  set candidates {}
+  dict for {net net_parity} $ungated {
+    set driver [driver_pin $net]
+    if {$net_parity != $parity || $driver eq "NULL"} {
+      continue
+    }
+    set time [net_arrival $net]
+    if {$time > $target - $::env(CLOCK_BRANCH_STAGE) || $time < $target - $::env(CLOCK_BRANCH_REACH)} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list [expr {abs($x - $sink_x) + abs($y - $sink_y)}] $time $net]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 976 "$name: no tree net arrives $::env(CLOCK_BRANCH_STAGE) to $::env(CLOCK_BRANCH_REACH) ps ahead of [format %.1f $target] ps"
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  lassign [lindex $candidates 0] distance tap_time tap
+
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $tap
+  }
+  set cells [lmap cell $::env(CLOCK_BRANCH_BUFFERS) {lindex [get_lib_cells */$cell] 0}]
+  set first [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] \
+    -location [driver_location $tap] -buffer_name ${name} -net_name ${name}]
+  set buffers [list $first]
+  set first_input [[$block findInst [get_full_name $first]] findITerm A]
+
+  set moved_near 0
+  for {set step 0} {$step < 8} {incr step} {
+    set time [sink_arrival $pins]
+    if {$time > $target + $tolerance && [llength $buffers] == 1} {
+      set next ""
+      foreach candidate $candidates {
+        if {[lindex $candidate 1] < $tap_time - $tolerance} {
+          set next $candidate
+          break
+        }
+      }
+      if {$next eq "" && !$moved_near} {
+        # No earlier net is in reach: the buffer goes to the sinks, and the tree net carries the wire.
+        place_at $first $near
+        set moved_near 1
+        continue
+      }
+      if {$next eq ""} {
+        break
+      }
+      lassign $next distance tap_time tap
+      $first_input disconnect
+      $first_input connect $tap
+      place_at $first [driver_location $tap]
+    } elseif {$time < $target - $tolerance} {
+      lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $near \
+        -buffer_name ${name} -net_name ${name}]
+    } else {
+      break
+    }
+  }
+
+  # LAST STAGE SIZE
+  set last [lindex $buffers end]
+  set best ""
+  foreach cell $cells {
+    replace_cell $last $cell
+    set error [expr {abs([sink_arrival $pins] - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $cell]
+    }
+  }
+  replace_cell $last [lindex $best 1]
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  return [list [$tap getName] [llength $buffers] [sink_arrival $pins]]
+}
+
+proc mean_arrival {pins kind} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin $kind}]] / [llength $pins]}]
+}
+
 # SRAM CLOCK PINS BACK ON
-# Each SRAM gets a clock buffer of its own, fed from the tree SRAM_CLOCK_LEVELS levels above the leaf net
-# that clocks most of the flops driving its inputs, and placed at the driver one level down, so that the
-# tree net takes one buffer input and little wire. How far the SRAM leads those flops is reported.
+# Each SRAM leads the flops that drive its inputs by SRAM_CLOCK_LEAD at the fast corner, on a branch of its
+# own, so that its input hold times are met by the lead rather than by buffers, and the register tree
+# keeps its balance.
 estimate_parasitics -placement
 set trees [dict create]
 set hookups [dict create]
@@ -99,48 +231,86 @@ foreach entry $::sram_clock_pins {
   dict set roots $inst_name $root_name
 }
 
-set buffer [lindex [get_lib_cells */$::env(SRAM_CLOCK_BUFFER)] 0]
 set report [open $::env(REPORTS_DIR)/4_sram_clocks.txt w]
-puts $report "instance  tap net  flops  flop_mean_ps  sram_arrival_ps  lead_ps"
+puts $report "instance  tap net  buffers  flops  flop_mean_ps  sram_arrival_ps  lead_ps  fast: flop_mean_ps  target_ps  sram_arrival_ps  lead_ps"
 dict for {inst_name pins} $hookups {
   set inst [$block findInst $inst_name]
   set flops [launching_flops $inst]
   if {![llength $flops]} {
     utl::error FLW 972 "$inst_name: no register drives its inputs"
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $flops {arrival $pin}]] / [llength $flops]}]
-  set ungated [dict get $trees [dict get $roots $inst_name]]
-
-  # The leaf net of most launching flops, then up the tree.
-  set counts [dict create]
-  foreach pin $flops {
-    dict incr counts [$pin getNet]
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set below $leaf
-  set tap [input_net $leaf]
-  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS) && $tap ne "NULL"} {incr level} {
-    set below $tap
-    set tap [input_net $tap]
-  }
-  if {$tap eq "NULL" || ![dict exists $ungated $tap] || [dict get $ungated $tap]} {
-    utl::error FLW 973 "$inst_name: the tree above its flops has no ungated net $::env(SRAM_CLOCK_LEVELS) levels up"
-  }
-
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $tap
-  }
-  lassign [[[driver_pin $below] getInst] getLocation] x y
-  set new [insert_buffer -buffer_cell $buffer -load_pins [lmap pin $pins {get_pins $inst_name/$pin}] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock]
-  set_dont_touch $new
+  set mean [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_max_rise]
+  set mean_fast [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_min_rise]
+  set target [expr {$mean_fast - $::env(SRAM_CLOCK_LEAD)}]
+  lassign [build_branch [lmap pin $pins {$inst findITerm $pin}] 0 [dict get $trees [dict get $roots $inst_name]] $target \
+    sram_clock] tap stages time_fast
   estimate_parasitics -placement
-  set time [get_property [get_pins $inst_name/[lindex $pins 0]] arrival_max_rise]
-  puts $report [format "%s  %s  %d  %.1f  %.1f  %.1f" $inst_name [$tap getName] [llength $flops] $mean $time \
-    [expr {$mean - $time}]]
+  set time [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $inst_name/$pin] arrival_max_rise}]]
+  puts $report [format "%s  %s  %d  %d  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $inst_name $tap $stages [llength $flops] \
+    $mean $time [expr {$mean - $time}] $mean_fast $target $time_fast [expr {$mean_fast - $time_fast}]]
 }
 close $report
-utl::info FLW 974 "[dict size $hookups] SRAMs hung on the register tree, see 4_sram_clocks.txt"
+utl::info FLW 974 "[dict size $hookups] SRAMs on clock branches of their own, see 4_sram_clocks.txt"
+
+# SCAN ORDER BY CLOCK LEAF
+# Within each chain, the flops of one leaf net follow each other, in their placement order, so that most
+# shift paths launch and capture on one clock buffer. The last flop stays last, since it was chosen as one
+# that is not a synchronizer's first stage.
+set chains [dict create]
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+if {![file exists $::env(RESULTS_DIR)/scan_chains_place.txt]} {
+  file copy $chain_file $::env(RESULTS_DIR)/scan_chains_place.txt
+}
+set input [open $chain_file]
+while {[gets $input line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign $line chain position name clock
+  dict lappend chains $chain [list [$block findInst $name] $clock]
+}
+close $input
+
+set output [open $chain_file w]
+puts $output "# chain position instance clock; every stage inverts, since the scan flops have QN only"
+set hops 0
+dict for {chain members} $chains {
+  set last [lindex $members end]
+  set by_leaf [dict create]
+  foreach member [lrange $members 0 end-1] {
+    dict lappend by_leaf [[[lindex $member 0] findITerm CLK] getNet] $member
+  }
+  set ordered [concat {*}[dict values $by_leaf] [list $last]]
+
+  set first_net [[[lindex $members 0 0] findITerm SI] getNet]
+  set old_tail [[[lindex $last 0] findITerm QN] getNet]
+  foreach member $members {
+    [[lindex $member 0] findITerm SI] disconnect
+  }
+  set previous $first_net
+  set position 0
+  set leaf NULL
+  foreach member $ordered {
+    lassign $member inst clock
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+    if {[[$inst findITerm CLK] getNet] ne $leaf} {
+      incr hops
+      set leaf [[$inst findITerm CLK] getNet]
+    }
+    puts $output "$chain $position [$inst getName] $clock"
+    incr position
+  }
+  if {$previous ne $old_tail} {
+    utl::error FLW 978 "chain $chain: its last flop moved"
+  }
+}
+close $output
+utl::info FLW 979 "scan chains ordered by clock leaf: $hops leaf changes along [dict size $chains] chains"
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets are read again so that they count from the mean arrival of the built tree. The old port
@@ -154,7 +324,17 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HOLD BEFORE REPAIR
+source $::env(FLOW_SCRIPT_DIR)/hold_classes.tcl
+set report [open $::env(REPORTS_DIR)/4_hold_before_repair.txt w]
+foreach corner {fast slow} {
+  write_hold_violations $report "corner $corner, flow constraints, hold slack under $::env(HOLD_SLACK_MARGIN) ps" \
+    [hold_violations $::env(HOLD_SLACK_MARGIN) $corner]
+}
+close $report
+
 # REPAIR
+source $::env(FLOW_SCRIPT_DIR)/hold_repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

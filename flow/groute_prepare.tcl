@@ -28,3 +28,6 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [expr {$x_min - $margin}] $y_min [expr {$x_max + $margin}] $y_max
   }
 }
+
+# TIMING REPAIR AFTER GLOBAL ROUTE
+source $::env(FLOW_SCRIPT_DIR)/hold_repair.tcl
