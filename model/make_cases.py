@@ -219,6 +219,12 @@ def workload_case():
                 frames, fetch=True)
 
 
+def workload_eco_case():
+    case = workload_case()
+    return Case("workload_eco", "The content of workload with the ECO tag rule.", case.frames, eco=True,
+                fetch=True)
+
+
 def protected_video(rng, width, height, rectangles):
     image = random_video(rng, width, height)
     for columns, rows, tag in rectangles:
@@ -383,8 +389,13 @@ def underflow_v0_2x_case():
                 "coverage removed.", frames, without="v0")
 
 
-CASES = [workload_case, scale_case, scale_htaps4_case, eco_case, eco_htaps4_case, blend_case,
-         capture_perm_case, underflow_g0_case, underflow_g1_case, underflow_v0_case, underflow_v0_2x_case]
+CASES = [workload_case, workload_eco_case, scale_case, scale_htaps4_case, eco_case, eco_htaps4_case,
+         blend_case, capture_perm_case, underflow_g0_case, underflow_g1_case, underflow_v0_case,
+         underflow_v0_2x_case]
+
+# The ECO-rule copy of each base case whose expected output depends on the tag rule. The other base cases
+# give the same files under either rule (see --rules and model/test_model.py).
+ECO_COPIES = {"workload": "workload_eco", "scale": "eco", "scale_htaps4": "eco_htaps4"}
 
 
 # BUILD
@@ -430,6 +441,20 @@ def build(case):
         if changed < len(files["disp.mem"][1]) // 2:
             raise ValueError(f"{case.name}: removing {case.without} changes only {changed} beats")
     return files
+
+
+def rule_changes(case):
+    """File name -> words that change when the case is built under the other tag rule."""
+    files = build(case)
+    other = Case(case.name, case.summary, case.frames, case.htaps, not case.eco, case.without, case.fetch)
+    flipped = build(other)
+    changes = {}
+    for name, (_, words) in files.items():
+        if name != "info.mem":
+            changed = sum(1 for a, b in zip(words, flipped[name][1]) if a != b)
+            if changed:
+                changes[name] = changed
+    return changes
 
 
 def render(digits, words):
@@ -510,6 +535,23 @@ def readme(cases, built):
             f"     - {case.htaps}, {'ECO' if case.eco else 'base'}",
             f"     - {case.summary} Files: {sum(len(render(*file)) for file in files.values()) // 1024} KB.",
         ]
+    lines += [
+        "",
+        "Tag rules",
+        "---------",
+        "",
+        "The video tag rule is that of the base revision unless the case says ECO (``info.mem`` word 13).",
+        "Each base case whose files depend on the rule has an ECO-rule copy with the same frames:",
+        "",
+    ]
+    lines += [f"- ``{copy}`` of ``{name}``" for name, copy in ECO_COPIES.items()]
+    lines += [
+        "",
+        "Every other case gives the same files under either rule, so the bench of the ECO revision runs",
+        "it as it is: its video is at 1:1, where a two-tap filter mixes no other source pixel, or has",
+        "tag 0 only. ``python3 model/make_cases.py --rules`` counts the words of each case that the other",
+        "rule changes.",
+    ]
     return "\n".join(lines) + "\n"
 
 
@@ -517,9 +559,18 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
+    parser.add_argument("--rules", action="store_true",
+                        help="count the words of each case that the other tag rule changes, and write nothing")
     arguments = parser.parse_args(argv)
 
     cases = [make() for make in CASES]
+    if arguments.rules:
+        for case in cases:
+            changes = rule_changes(case)
+            rule = "ECO" if case.eco else "base"
+            counts = ", ".join(f"{name} {count}" for name, count in changes.items()) or "no word changes"
+            print(f"{case.name}: {rule} rule, HTAPS {case.htaps}; under the other rule {counts}")
+        return 0
     built = {case.name: build(case) for case in cases}
     outputs = {os.path.join(case.name, filename): render(*content)
                for case in cases for filename, content in built[case.name].items()}

@@ -110,6 +110,41 @@ def test_video_tags():
     assert scaled_frame(2, eco=True)[2][1] >> 30 == 0
 
 
+# Tags of a 4 x 3 source, its pixels next to higher ones: (1, 0) is 2, (0, 1) is 3, (3, 1) is 1.
+TAG_SOURCE = [[model.pack(tag, 100, 200, 300) for tag in row] for row in ([0, 2, 0, 0], [3, 0, 0, 1], [0, 0, 0, 0])]
+
+
+def eco_tags(htaps, step):
+    config = make_config(16, 8, {0: video_plane(0, 0, 8, 6, TAG_SOURCE, step, step)})
+    pixels = model.compose(config, [TAG_SOURCE, None, None, None], htaps, eco=True)
+    return [[pixel >> 30 for pixel in row[:8]] for row in pixels[:6]]
+
+
+def test_eco_tags_count_only_nonzero_weights():
+    # 2x: even u has p = 0 and odd u p = 32; even v has q = 0 and odd v q = 32
+    two = eco_tags(2, 0x8000)
+    assert two[0][0] == 0  # source (0, 0) at both phases 0, beside tag 2 and above tag 3
+    assert two[0][1] == 2  # p = 32 takes column 1 too
+    assert two[1][0] == 3  # q = 32 takes line 1 too
+    assert two[1][1] == 3  # both: columns 0 and 1 of lines 0 and 1
+    assert two[2][4] == 0  # source (2, 1) at phase 0, beside tag 1
+    assert two[2][5] == 1
+    # bottom edge: at v = 5, q = 32 but both lines clamp to line 2, so line 1 does not count
+    assert two[5][6] == two[5][7] == 0
+    # four taps take columns cx(i - 1) to cx(i + 1) at p = 0, and cx(i + 2) only where p is not 0
+    four = eco_tags(4, 0x8000)
+    assert four[0][0] == 2  # columns 0, 0 and 1
+    assert four[0][2] == 2  # i = 1: columns 0 to 2
+    assert four[0][4] == 2  # i = 2: columns 1 to 3
+    assert four[0][6] == 0  # i = 3: columns 2, 3 and 3
+    assert four[2][4] == 1  # i = 2 on line 1: columns 1 to 3
+    assert four[2][2] == 3  # i = 1 on line 1: columns 0 to 2
+    assert four[2][3] == 3
+    # 1:1: every phase is 0, so two taps keep each pixel's own tag
+    one = eco_tags(2, 0x10000)
+    assert [row[:4] for row in one[:3]] == [[pixel >> 30 for pixel in row] for row in TAG_SOURCE]
+
+
 def test_one_to_one_is_exact():
     rng = random.Random(1)
     source = make_cases.random_video(rng, 8, 3, (1, 1, 1, 1))
@@ -250,6 +285,56 @@ def test_cases_replay_from_their_files():
     for name in names:
         errors = model.replay_case(os.path.join(CASES, name))
         assert not errors, (name, errors)
+
+
+def test_eco_copies_cover_the_tag_rule():
+    # A base case whose files change under the ECO rule has an ECO copy of the same frames; no other does.
+    cases = {case.name: case for case in (make() for make in make_cases.CASES)}
+    for name, case in cases.items():
+        if case.eco:
+            continue
+        changes = make_cases.rule_changes(case)
+        if name not in make_cases.ECO_COPIES:
+            assert not changes, (name, changes)
+            continue
+        assert changes, name
+        copy = cases[make_cases.ECO_COPIES[name]]
+        assert copy.eco and copy.htaps == case.htaps
+        as_eco = make_cases.Case(name, case.summary, case.frames, case.htaps, True, case.without, case.fetch)
+        expected, built = make_cases.build(as_eco), make_cases.build(copy)
+        assert set(expected) == set(built), name
+        for file in expected:
+            if not file.startswith(("mem_", "info")):  # unfetched memory words are random per case name
+                assert expected[file] == built[file], (name, file)
+
+
+def test_eco_case_content():
+    # Protected pixels next to unprotected ones at phase 0 in both planes, 1:1 and 2x, and the two rules
+    # differ at 2x. An unprotected pixel at phase 0 keeps its own tag.
+    case = make_cases.eco_case()
+    memories, bases = make_cases.layout(case, case.name)
+    writes = make_cases.register_writes(case, bases)
+    eco = model.run_frames(writes, memories, len(case.frames), case.htaps, True)
+    base = model.run_frames(writes, memories, len(case.frames), case.htaps, False)
+    kept, differ = set(), set()
+    for frame, eco_result, base_result in zip(case.frames, eco, base):
+        for index, name in enumerate(("v0", "v1")):
+            source, plane = frame.planes[name].image, eco_result.config.planes[index]
+            height, width = len(source), len(source[0])
+            for v, u in itertools.product(range(plane.win_h), range(plane.win_w)):
+                x, y = plane.win_x + u, plane.win_y + v
+                if eco_result.pixels[y][x] != base_result.pixels[y][x]:
+                    differ.add(plane.step_x)
+                position_x, position_y = u * plane.step_x, v * plane.step_y
+                if (position_x | position_y) & 0xFC00:
+                    continue
+                i, a = min(position_x >> 16, width - 1), min(position_y >> 16, height - 1)
+                own = source[a][i] >> 30
+                if max(source[a][min(i + 1, width - 1)], source[min(a + 1, height - 1)][i]) >> 30 > own:
+                    assert eco_result.pixels[y][x] >> 30 == own
+                    kept.add(plane.step_x)
+    assert kept == {0x10000, 0x8000}
+    assert differ == {0x8000}
 
 
 def test_blend_case_content():
