@@ -3,7 +3,7 @@ Igloolik-CMP design plan
 
 Igloolik-CMP is one flat hardened block (top module ``igloolik_cmp``) in
 ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) with ``clk_core`` at
-1.0 GHz. It holds 64,435 placed standard cells (run r3, against 50,000
+1.0 GHz. It holds 60,342 placed standard cells (run r5, against 50,000
 planned) and 12 SRAM macros. It
 fetches two video planes and two graphics planes, scales the video planes up,
 blends all four in a fixed pipeline and drives a display port and a masked
@@ -14,8 +14,10 @@ structure behind it, the floorplan and clocking, and the sizes and margins
 that the implementation is held to.
 
 A measured figure names the run that made it: the synthesis record, the
-placements p1 to p3 and the routed runs r1 to r3, listed in *Runs*. The
-routed runs r1, r2 and r3 were judged by sign-off runs 1, 2 and 3. Timing
+placements p1 to p3, the routed runs r1 to r3, the clock and hold trials h0
+to h11 and the routed run r5, listed in *Runs*. The routed runs r1, r2, r3
+and r5 were judged by sign-off runs 1, 2, 3 and 5, run 5 from an empty
+build folder. Timing
 is at the slow corner (SS, 0.63 V, 100 C) unless another corner is named.
 Figures that rest on the typical-only SRAM models are marked as estimates.
 The block is flat, with no hardened sub-block, so it is timed in one piece.
@@ -318,8 +320,8 @@ Clocks, resets and crossings
 
 The three clocks are mutually asynchronous. The trees are built and
 balanced by place and route with a 25 ps skew bound, and no trunk is drawn
-by hand. The final trees of r3 are these, with each arrival taken midway
-between the early and late figure:
+by hand. The final trees of r5 are these, with each arrival taken midway
+between the early and late figure (r3 in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -331,21 +333,24 @@ between the early and late figure:
      - Furthest register from the mean, either corner (ps)
    * - ``clk_core``
      - 11,718
-     - 335 to 376
-     - 185 to 215
-     - 21
+     - 317 to 392 (335 to 376)
+     - 175 to 218 (185 to 215)
+     - 42 (21)
    * - ``clk_fabric``
      - 514
-     - 335 to 349
-     - 187 to 200
-     - 10
+     - 339 to 352 (335 to 349)
+     - 190 to 202 (187 to 200)
+     - 9 (10)
    * - ``clk_apb``
      - 719
-     - 278 to 289
-     - 157 to 171
-     - 9
+     - 280 to 291 (278 to 289)
+     - 160 to 171 (157 to 171)
+     - 8 (9)
 
-Sign-off run 3 measured these figures on the trees:
+Sign-off run 5 measured these figures on the trees (run 3 in parentheses).
+The furthest ``clk_core`` registers are not port registers, and their
+spread grew with the setup repair after the tree, which the layout tool
+may do by small changes to the tree. The cause was not traced further.
 
 .. list-table::
    :header-rows: 1
@@ -354,32 +359,132 @@ Sign-off run 3 measured these figures on the trees:
      - Measured
      - Limit
    * - clock skew
-     - 31.5 ps
+     - 46.4 ps (31.5 ps)
      -
    * - port registers from the mean arrival, ``clk_core``
-     - 8.4 ps
+     - 14.5 ps (8.4 ps)
      - 50 ps
    * - port registers from the mean arrival, ``clk_fabric``
-     - 10.7 ps
+     - 10.7 ps (10.7 ps)
      - 45.45 ps
    * - port registers from the mean arrival, ``clk_apb``
-     - 4.7 ps
+     - 9.8 ps (4.7 ps)
      - 500 ps
    * - clock slew at a register, TT
-     - 38.7 ps
+     - 39.2 ps (38.7 ps)
      - 60 ps
 
 The SRAM clock pins are taken off the clock nets before the tree is built,
 so that the macros do not get a tree balanced apart from the registers.
-After the tree each SRAM clock pin is given its own clock buffer, fed from
-the register tree one level above the flops that launch its inputs. The
-aim was for the SRAM clock to arrive slightly before those flops, so that
-the 50 ps SRAM hold (an estimate, from the typical-only model) needs few
-hold buffers. In r3 the SRAM lead over its launching flops ranges from
--21 to +27 ps, and 403 hold buffers sit at SRAM inputs. A trial with the
-tap one level higher gave a lead of +6 to +81 ps and only 14 hold buffers
-at SRAM inputs, but spread the registers by 61 ps, which risks the port
-register limit above, so it was not kept.
+After the tree each SRAM gets a clock branch of its own, which leads the
+flops that launch into its inputs by 12 ps at the fast corner, where hold
+is decided. The SRAM model asks for 50 ps of hold (an estimate, from the
+typical-only view), and the lead takes the place of hold buffers at the
+macro inputs. The branch starts at the tree net, 15 to 60 ps ahead of the
+target, whose driver stands nearest the macro, through a buffer beside
+that driver, so that the tree net carries only a stub and the registers
+keep their balance. More buffers in series near the macro and the size of
+the last one bring it to within 4 ps of the target on placement estimates.
+Where no such net is near, the first buffer stands at the macro and the
+tree net carries the wire (``u_fetch_g1``).
+
+The branch wire does not scale with the corner, and routing lengthens it,
+so the routed leads spread wider than the target. These are the leads of
+r3 and r5 on the final extraction, with the hold buffers on the nets into
+each macro and the worst slack at SS of the paths into the macro (write)
+and out of it (read). All are estimates, since the SRAM views are typical
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lead SS, r3 / r5 (ps)
+     - Lead FF, r3 / r5 (ps)
+     - Hold buffers, r3 / r5
+     - Write slack, r3 / r5 (ps)
+     - Read slack, r3 / r5 (ps)
+   * - ``u_fetch_g0``
+     - -2.8 / 56.7
+     - 2.3 / 30.2
+     - 1 / 0
+     - 393 / 420
+     - 627 / 678
+   * - ``u_fetch_g1``
+     - -2.1 / 29.0
+     - 1.1 / 15.7
+     - 3 / 35
+     - 408 / 442
+     - 534 / 552
+   * - ``u_fetch_v0``
+     - 6.0 / 22.2
+     - 7.3 / 15.8
+     - 0 / 11
+     - 440 / 462
+     - 550 / 556
+   * - ``u_fetch_v1``
+     - -1.9 / 49.0
+     - -0.2 / 24.6
+     - 4 / 20
+     - 399 / 425
+     - 590 / 636
+   * - ``u_video_v0`` ram0
+     - 32.0 / 37.0
+     - 15.9 / 19.9
+     - 8 / 0
+     - 205 / 132
+     - 685 / 683
+   * - ``u_video_v0`` ram1
+     - 31.4 / 18.4
+     - 15.6 / 12.4
+     - 7 / 0
+     - 188 / 162
+     - 683 / 663
+   * - ``u_video_v0`` ram2
+     - 21.4 / 36.1
+     - 6.6 / 19.5
+     - 82 / 0
+     - 133 / 134
+     - 672 / 684
+   * - ``u_video_v0`` ram3
+     - 17.1 / 25.6
+     - 3.0 / 11.7
+     - 108 / 0
+     - 173 / 144
+     - 667 / 681
+   * - ``u_video_v1`` ram0
+     - 9.5 / 23.9
+     - -3.4 / 11.6
+     - 207 / 0
+     - 135 / 211
+     - 666 / 683
+   * - ``u_video_v1`` ram1
+     - 15.1 / 18.1
+     - 2.0 / 10.3
+     - 187 / 0
+     - 173 / 223
+     - 672 / 676
+   * - ``u_video_v1`` ram2
+     - 26.2 / 22.7
+     - 11.4 / 11.1
+     - 77 / 0
+     - 177 / 194
+     - 686 / 686
+   * - ``u_video_v1`` ram3
+     - 24.4 / 21.4
+     - 10.3 / 10.5
+     - 77 / 0
+     - 195 / 222
+     - 686 / 684
+
+The lead is the mean clock arrival of the launching flops less the arrival
+at the macro's clock pin, and the hold buffers are counted along each input
+net back to its first cell that is not one (``make layout-reports``). Every
+lead is positive at both corners in r5. At FF they lie between 10 and 30 ps
+and at SS between 18 and 57 ps. The four FIFOs are the widest, since their
+branches are mostly wire. The window that was designed for, 8 to 16 ps at
+FF, holds on placement estimates for all twelve and after routing for
+eight. The hold buffers that remain at SRAM inputs are all at the FIFOs.
 
 Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
 It is two plain flops that assert and release on the clock, followed by one
@@ -475,7 +580,7 @@ The block has full scan with ten chains, each in one clock domain:
      - ``clk_apb``
      - the register file, 719
 
-The lengths are those of r3.
+The lengths are those of r3 and r5.
 
 Synthesis maps to plain flops. After the floorplan each flop is replaced by
 its scan twin (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``). These have a
@@ -483,8 +588,13 @@ QN output only, so every chain stage inverts. The chains are stitched by
 location after global placement, in a serpentine over 10 um bands from north
 to south, and no chain ends on the first flop of a synchronizer. A chain is
 reversed when that brings its last flop nearer its ``scan_out`` pin (after
-p2, where chain 8 ended at the east end). The scan enable is a buffer tree
-of fanout 32.
+p2, where chain 8 ended at the east end). Once the clock tree is built,
+each chain keeps its flops and its last flop, and the flops of one clock
+leaf are put next to each other, in their serpentine order, so that most
+shift paths launch and capture on one clock buffer. In r5 the ten chains
+change leaf 695 times, where the serpentine alone left a hold buffer on
+1,965 scan hops in r3. The placement order stays in ``scan_chains_place.txt``
+for the floorplan check. The scan enable is a buffer tree of fanout 32.
 
 Synthesis ties the unused ``scan_out`` ports and some constant registers to
 one shared constant net. The stitching moves each ``scan_out`` to its chain
@@ -575,8 +685,85 @@ and a south band of 30 to 34 um. The cells came out larger, so the die
 grew and the extra height went to the south band.
 
 After placement, clock trees, hold repair and routing the cells grew
-further. In r3 they take 10,137.6 um2 without taps, and the utilization is
-54.4% (54.9% with taps).
+further. The planned size of the block is the one measured at ``HTAPS`` =
+2, the smallest value accepted, in run r5 (``make layout-reports``). Cells
+are counted without taps and fill, by the name that the flow gives what it
+adds, or else by the master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Synthesis
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed
+   * - logic
+     - 40,755
+     - 42,960
+     - 42,902
+     - 42,901
+     - 42,901
+   * - flops
+     - 12,939
+     - 12,939
+     - 12,939
+     - 12,939
+     - 12,939
+   * - clock gates
+     - 51
+     - 51
+     - 51
+     - 51
+     - 51
+   * - clock buffers, SRAM branches included
+     - 0
+     - 0
+     - 679
+     - 679
+     - 679
+   * - hold buffers
+     - 0
+     - 0
+     - 910
+     - 1,019
+     - 1,019
+   * - other repair buffers
+     - 198
+     - 979
+     - 875
+     - 875
+     - 875
+   * - port buffers
+     - 0
+     - 0
+     - 1,191
+     - 1,191
+     - 1,191
+   * - scan enable buffers
+     - 0
+     - 418
+     - 407
+     - 407
+     - 407
+   * - ties
+     - 2
+     - 280
+     - 280
+     - 280
+     - 280
+   * - total
+     - 53,945
+     - 57,627
+     - 60,234
+     - 60,342
+     - 60,342
+
+The logic grows at placement by repair of slew, capacitance and setup,
+and the ties by the constants of the scan swap. In r3 the routed block had
+64,435 cells, 5,149 of them hold buffers. In r5 the cells take
+9,801.3 um2 without taps, and the utilization is 53.6% (54.1% with taps).
 
 Bands
 ~~~~~
@@ -835,9 +1022,10 @@ SRAM input setup and hold are both 50 ps (55 ps with derate). Both figures
 are estimates.
 
 Synthesis maps to RVT and LVT cells. SLVT cells enter only through timing
-repair and must stay at or below 32% of the cells. They are 7.6% in r3.
+repair and must stay at or below 32% of the cells. They are 9.8% in r5
+(7.6% in r3).
 
-The results of sign-off run 3, in the func mode:
+The results of sign-off run 5, in the func mode (run 3 in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -846,28 +1034,100 @@ The results of sign-off run 3, in the func mode:
      - Worst slack
      - Path
    * - setup, SS
-     - +29.6 ps
+     - +26.6 ps (+29.6 ps)
      - ``rst_fabric_n`` to the enable of the stage 2 clock gate
-   * - output setup, SS
-     - +208.7 ps
-     - ``pt_out_data``
    * - hold, FF
-     - +12.1 ps
+     - +1.4 ps (+12.1 ps)
+     - ``pt_in_data`` to stage 1
+   * - hold, TT
+     - +11.9 ps
      - ``pt_in_data`` to stage 1
    * - hold, SS
-     - +27.6 ps
-     - a scan input
+     - +18.0 ps (+27.6 ps)
+     - ``active_line_count`` to ``active_win_y``, a scan input
    * - setup, TT and FF
-     - +135.8 ps and +193.0 ps
+     - +134.5 ps and +192.1 ps (+135.8 ps and +193.0 ps)
      - ``rst_fabric_n`` to the same gate
 
-The shift mode has at least +539 ps of setup and the same hold slack. The
-flow's own report of r3 on extracted parasitics gives +40.6 ps setup on
-``clk_core`` and +28.7 ps on ``clk_fabric`` at SS, and +13.2, +15.6 and
-+15.7 ps of hold at FF on ``clk_core``, ``clk_fabric`` and ``clk_apb``.
-Hold repair added 5,149 buffers in r3, 403 of them at SRAM inputs. Every
-path through an SRAM is an estimate, since the SRAMs have typical views
-only.
+The shift mode has at least +535 ps of setup and the same hold slack. The
+flow's own report of r5 on extracted parasitics gives +46.6 ps setup on
+``clk_core`` and +26.4 ps on ``clk_fabric`` at SS, and +5.9, +4.5 and
++12.5 ps of hold at FF on ``clk_core``, ``clk_fabric`` and ``clk_apb``.
+The hold margin is now spent where it costs cells: at FF the input
+``pt_in_data`` keeps +1.4 ps, which the 8 ps margin of the flow left after
+the final extraction.
+Every path through an SRAM is an estimate, since the SRAMs have typical
+views only.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the tree and again after global route, each time
+after setup, with the delay cells ``HB1xp67`` to ``HB4xp67``, which are
+barred from every other use. The margin is 8 ps: hold lost up to 3 ps from
+global route to the final extraction, and sign-off found an input's hold
+2.5 ps worse than the flow's final report did (runs r3 to h10 in *Runs*,
+record *Hold repair and the SRAM clocks*). Before each repair the
+constraints are read again, so that the port delays count from the mean
+arrival on the parasitics of that moment, as in sign-off.
+
+Each hold buffer is put in the class of the worst hold path through it, at
+FF on the final extraction: port (an input or output at either end), sram
+(into a macro), crossing (launch and capture clocks differ), shift (into a
+scan input) or functional. The class of a path, the first that fits, and
+the counts come from ``make layout-reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r3
+     - r5
+     - Cause
+     - Fix
+   * - port
+     - 1,780
+     - 807
+     - An input counts from the mean clock arrival with a minimum delay of
+       0 and shares no clock path with its register, so the 5% derates
+       open a tenth of the insertion delay (36 ps at SS, 20 ps at FF), and
+       the 10 ps uncertainty and the hold time come on top. Nearly all are
+       the fetch response inputs and ``pt_in_data``.
+     - Explained, not removable within the port budgets. Delay cells give
+       the delay in fewer cells. Early clock branches for the input
+       registers (run h1) only moved the hold to the next stage.
+   * - sram
+     - 1,136
+     - 66
+     - 50 ps SRAM hold against SRAM clocks 21 ps early to 27 ps late
+     - SRAM clock branches with a lead (Clocks, resets and crossings)
+   * - shift
+     - 1,965
+     - 66
+     - 1,085 of the 1,230 scan hops that drew buffers met hold but not the
+       15 ps margin, and the rest hopped between clock leaves
+     - Chains ordered by clock leaf after the tree (Test), margin 8 ps
+   * - functional
+     - 268
+     - 80
+     - Short register-to-register paths across leaves, most within the
+       margin
+     - Margin 8 ps, delay cells
+   * - crossing
+     - 0
+     - 0
+     - none
+     -
+   * - total
+     - 5,149
+     - 1,019
+     -
+     -
+
+With all hold buffers taken out, r5 has 540 ends under 0 ps at FF in the
+func mode: 496 at ports (worst -39.0 ps, and -56.4 ps at SS), 23 shift and
+21 functional ends. The sram class has none, since the leads meet the SRAM
+hold, and 58 SRAM inputs fall inside the 8 ps margin.
 
 ECO
 ---
@@ -911,20 +1171,20 @@ the ECO cells has not been checked.
 Sign-off
 --------
 
-Sign-off run 3 judged r3 in both modes at the slow, typical and fast
-corners. Every check passed except the run record, which needs a run with
-recording on. The timing, clock and IR figures are given above, and the
-rest are these:
+Sign-off run 5 judged r5, built from an empty folder on commit 4d17e70,
+in both modes at the slow, typical and fast corners, and every check
+passed (``SIGNOFF PASS``, with the run recorded). The timing, clock and IR
+figures are given above, and the rest are these (run 3 in parentheses):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off run 3
+     - Sign-off run 5
    * - placed cells, without taps
-     - 64,435, 10,137.6 um2
+     - 60,342, 9,801.3 um2 (64,435, 10,137.6 um2)
    * - wire length
-     - 537,488 um
+     - 524,744 um (537,488 um)
    * - router violations
      - 0
    * - DRC markers beyond those of a stock block
@@ -932,11 +1192,13 @@ rest are these:
    * - LVS
      - clean
    * - power on the bench workload, TT
-     - 102.1 mW
+     - 101.8 mW (102.1 mW)
    * - of which macros (estimate)
      - 76.6 mW
    * - of which leakage
      - 1.6 mW
+   * - static IR drop
+     - 1.95% (1.95%)
 
 The macro power is each macro's Liberty power plus the 32 mW given under
 Power grid. Both parts come from typical-only views and are estimates.
@@ -952,7 +1214,7 @@ These were not measured or not covered:
   GDS were traced to the cell pins and no device was extracted.
 - Antenna rules, which the kit does not have.
 - A full equivalence proof against the RTL. The final netlist is proved
-  equal to the synthesized one, but 1,096 of the 41,315 compare points
+  equal to the synthesized one, but 1,093 of the 41,315 compare points
   against the RTL rest on 20,000 random cycles. Both proofs hold
   ``scan_en`` and ``test_mode`` at 0.
 - Metal density fill.

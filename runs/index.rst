@@ -4,8 +4,11 @@ Runs
 One row a run that reached a stage worth recording. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates;
 before the clock tree the clocks are ideal, and for the routed runs (r1 to
-r3) the figures are the sign-off command's, on extracted parasitics, for
-the worst clock in the func mode. Hold is the worst hold slack at the fast
+r3, r5) the figures are the sign-off command's, on extracted parasitics,
+for the worst clock in the func mode. The hold trials h5 to h11 started from
+the placement of r3; figures marked "flow" are the layout tool's own, and
+the trials h0 to h4, h7 and h8, which ``hold.rst`` lists, are not in the
+table. Hold is the worst hold slack at the fast
 corner, where measured. Area is standard cells without taps, in um2. DRC
 counts markers beyond those of a stock block. The record of each run that
 decided something is linked.
@@ -80,6 +83,66 @@ decided something is linked.
      - +29.6
      - 0
      - +12.1
+     - none
+     - 0
+     - ``signoff.rst``
+   * - h5
+     - global route
+     - 60,310
+     - not measured
+     - +23.4 / +8.8 (flow)
+     - 0
+     - +5.2 (flow)
+     - none
+     - not run
+     - ``hold.rst``
+   * - h6
+     - final report
+     - 60,329
+     - not measured
+     - +69.1 / +27.6 (flow)
+     - 0
+     - +3.8 (flow)
+     - none
+     - not run
+     - ``hold.rst``
+   * - h9
+     - slack and clocks sign-off
+     - 60,178
+     - not measured
+     - +53.0 / +22.4 (flow)
+     - 0
+     - -2.2
+     - none
+     - not run
+     - ``hold.rst``
+   * - h10
+     - slack and clocks sign-off
+     - 60,197
+     - not measured
+     - +49.3 / +26.9 (flow)
+     - 0
+     - -0.45
+     - none
+     - not run
+     - ``hold.rst``
+   * - h11
+     - slack sign-off
+     - 60,342
+     - 9,801.3
+     - +26.6
+     - 0
+     - +1.4
+     - none
+     - not run
+     - ``hold.rst``
+   * - r5
+     - sign-off from clean (4d17e70)
+     - 60,342
+     - 9,801.3
+     - +26.6
+     - 0
+     - +1.4
      - none
      - 0
      - ``signoff.rst``

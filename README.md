@@ -16,27 +16,27 @@ channel, and the pass-through crosses the band from west to east.
 ## Targets and results
 
 The base revision is **signed off**: `make signoff` from an empty build
-folder on commit `8387282` ended in `SIGNOFF PASS`, and the project's own
-checks (scan shift through all ten chains, four-state reset simulation,
-targets check) passed. The figures below come from that run; an earlier run
-on `21f92a4` gave the same figures (`runs/signoff.rst`).
+folder on commit `4d17e70` (layout r5) ended in `SIGNOFF PASS`, and the
+project's own checks (scan shift through all ten chains, four-state reset
+simulation, targets check) passed. The figures below come from that run
+(`runs/signoff.rst`, run 5).
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core, clk_fabric, clk_apb | 1.0 GHz, 1.1 GHz, 100 MHz | setup slack +29.6 ps worst, SS, func |
-| Hold | 10 ps uncertainty | +12.1 ps worst, FF |
+| clk_core, clk_fabric, clk_apb | 1.0 GHz, 1.1 GHz, 100 MHz | setup slack +26.6 ps worst, SS, func |
+| Hold | 10 ps uncertainty | +1.4 ps worst, FF, with 1,019 hold buffers |
 | Modes | func and scan shift | both signed off at SS, TT and FF |
 | Throughput | 2.0 pixels a clock | 2.0 (bench workload) |
-| Port budgets | 40 to 50% of the period | met; port registers within 10.7 ps of the mean clock arrival |
-| SLVT share | at most 32% | 7.6% |
+| Port budgets | 40 to 50% of the period | met; port registers within 14.5 ps of the mean clock arrival |
+| SLVT share | at most 32% | 9.8% |
 | Static IR drop | at most 3% a rail | 1.95% (13.7 mV), supplies fed at bumps on a 40 um pitch |
-| Starting utilization | 52% | 51.96% at the floorplan (54.9% final, with taps) |
-| Outline | 1.5:1 | 254.34 x 169.56 um |
-| Placed cells | about 50,000 | 64,435 (plus taps and fill) |
+| Starting utilization | 52% | 51.96% at the floorplan (54.1% final, with taps) |
+| Outline | 1.5:1, die at most 43,126 um2 | 254.34 x 169.56 um, 43,125.9 um2 |
+| Placed cells | about 50,000 | 60,342 (plus taps and fill) |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 19 of 20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 20 of 20 |
 
-Power on the bench workload is 102 mW at TT. The SRAMs have only typical
+Power on the bench workload is 101.8 mW at TT. The SRAMs have only typical
 views, so every SRAM timing and power figure is an estimate.
 
 ## Status
@@ -44,10 +44,14 @@ views, so every SRAM timing and power figure is an estimate.
 - Closed: specification, reference model, RTL (frozen since commit
   `6243162`), testbench, constraints by mode, floorplan, scan, clock trees,
   power grid, routing and the whole sign-off of the base revision.
-- Open: the ECO revision (tag rule of the interpolators) has not been
-  made; its size is estimated at about 104 added cells. Four mutants
-  survive the bench: three that no allowed input can tell from the design,
-  and one still without a test (all in `tb/README.rst`).
+- Hold closure: hold buffers fell from 5,149 to 1,019 (SRAM clock
+  branches that lead their launching flops, scan chains ordered by clock
+  leaf, delay cells, an 8 ps margin). Most of the rest sit at input ports,
+  whose hold gap comes from the port budgets and the 5% derates
+  (`runs/hold.rst`). Hold at FF is +1.4 ps.
+- Open: the ECO revision (tag rule of the interpolators) is not yet laid
+  out and signed off. Three mutants survive the bench, and
+  `tb/README.rst` argues why no allowed input can tell them from the design.
 
 ## Using it
 
