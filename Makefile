@@ -204,26 +204,33 @@ doc-pictures: pictures
 # HAND-OFF
 # Each corner's timing view is written in a session of its own, since with both loaded the fast view
 # takes the slow clock-to-output. The views come from a copy of the constraints without the input
-# driving cells, which the model would otherwise count into every arc.
-HANDOFF = build/handoff/base
+# driving cells, which the model would otherwise count into every arc. Each revision gets a folder.
 HANDOFF_WORK = $(RUN_DIR)/handoff
 VIEW_RUN = $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl
-handoff: final
-	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	sed '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF_WORK)/common.sdc
-	cp constraints/func.sdc $(HANDOFF_WORK)/func.sdc
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+
+# $(1) revision, $(2) flow variant, $(3) its results folder
+define handoff_views
+	rm -rf build/handoff/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p build/handoff/$(1) $(HANDOFF_WORK)/$(1)
+	sed '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF_WORK)/$(1)/common.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/$(1)/
+	cp $(3)/6_final.gds build/handoff/$(1)/$(TOP).gds
+	cp $(3)/6_final.v build/handoff/$(1)/$(TOP).v
 	for corner in slow fast; do \
-	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(TOP)_$$corner.spef; \
-	  $(VIEW_RUN) CORNERS=$$corner VIEW_SDC=$(HANDOFF_WORK)/func.sdc VIEW_LIB=$(abspath $(HANDOFF))/$(TOP)_$$corner.lib \
-	    RUN_LOG_NAME_STEM=handoff_$$corner; \
+	  cp $(3)/6_final.spef build/handoff/$(1)/$(TOP)_$$corner.spef; \
+	  $(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=$$corner VIEW_SDC=$(HANDOFF_WORK)/$(1)/func.sdc \
+	    VIEW_LIB=$(abspath build/handoff/$(1))/$(TOP)_$$corner.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
 	done
-	$(VIEW_RUN) CORNERS=slow VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_func.sdc \
-	  VIEW_LEF=$(abspath $(HANDOFF))/$(TOP).lef RUN_LOG_NAME_STEM=handoff_func
-	$(VIEW_RUN) CORNERS=slow VIEW_SDC=$(CURDIR)/constraints/shift.sdc VIEW_SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_shift.sdc \
-	  RUN_LOG_NAME_STEM=handoff_shift
-	ls -l $(HANDOFF)
+	$(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=slow VIEW_SDC=$(HANDOFF_WORK)/$(1)/func.sdc \
+	  VIEW_SDC_OUT=$(abspath build/handoff/$(1))/$(TOP)_func.sdc VIEW_LEF=$(abspath build/handoff/$(1))/$(TOP).lef \
+	  RUN_LOG_NAME_STEM=handoff_func
+	$(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=slow VIEW_SDC=$(HANDOFF_WORK)/$(1)/shift.sdc \
+	  VIEW_SDC_OUT=$(abspath build/handoff/$(1))/$(TOP)_shift.sdc RUN_LOG_NAME_STEM=handoff_shift
+	ls -l build/handoff/$(1)
+endef
+
+handoff: final eco-layout
+	$(call handoff_views,base,base,$(RESULTS))
+	$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS))
 
 clean-flow:
 	rm -rf $(RUN_DIR)
@@ -247,11 +254,12 @@ ci-model:
 	python3 model/make_cases.py --check
 
 # SIGN-OFF
-# The layout is rebuilt as far as its stamps ask, then judged by the sign-off command and the project's own
-# checks on the final netlist. Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS = signoff-run signoff-scan signoff-reset signoff-targets
+# Both revisions are rebuilt as far as their stamps ask, then judged by the sign-off command and the
+# project's own checks on each final netlist. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS = signoff-run signoff-scan signoff-reset signoff-targets \
+  eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets
 .PHONY: $(SIGNOFF_STEPS)
-signoff: final
+signoff: final eco-layout
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
@@ -268,8 +276,26 @@ signoff-scan signoff-reset: signoff-%:
 signoff-targets:
 	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def --run $(RUN)
 
+# The ECO's run has a folder of its own, since a run empties its folder.
+ECO_SIGNOFF_CONFIG = signoff/igloolik_cmp_eco.toml
+eco-signoff-run:
+	TMPDIR=/tmp signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco $(SIGNOFF_ARGS)
+
+eco-signoff-checks: eco-checks
+
+eco-signoff-equivalence: eco-equivalence
+
+eco-signoff-targets:
+	python3 scripts/check_targets.py --def $(ECO_RESULTS)/6_final.def --clocks $(ECO_REPORTS)/6_final_clocks.rpt \
+	  --run $(RUN)
+
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early
+
+# ECO REVISION
+# The patched RTL and its bench (eco/eco.mk), and the ECO on the routed base layout (flow/eco.mk).
+include eco/eco.mk
+include flow/eco.mk
