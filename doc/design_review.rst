@@ -191,6 +191,19 @@ Results so far
   were not enough (5.0%); the grid was built at 2.7 um and 5.4 um.
 - R13: sign-off's tap rule passes on the placed and the final layout; the
   farthest cell is 12.4 um from a tap (limit 30 um).
-- R9: the ECO estimate for ``HTAPS = 2`` is about 104 cells, from a
-  synthesis of the tag logic alone, slightly above the planning figure of
-  100 and inside the limit of 150. The ECO itself has not been run.
+- R9: the ECO estimate for ``HTAPS = 2`` was about 104 cells, from a
+  synthesis of the tag logic alone. The ECO on the routed base (r5) added
+  135 cells, of which 131 are the patch and 4 came from slew and timing
+  repair, removed 34, resized 15 and moved 2 (limits 150 added and 400
+  moved), and added no flop, as the fix intended. In a synthesis of the
+  whole patched design the tag logic takes 146 cells against 40 in the
+  base, more than the estimate, because synthesis maps the maxima with the
+  rest of the design. The ECO's sign-off run passed its ``goals`` and
+  ``frozen`` checks.
+- R12: the ECO revision's bench passes 12 of 12 runs on the patched RTL,
+  with the ``eco`` case (protected regions at 1:1 and 2x, both phases) and
+  ``workload_eco``. Pixels at phase 0 next to a protected pixel keep their
+  own tag. The ECO-rule runs fail on the base RTL and the base-rule runs on
+  the patched RTL, so the bench tells the two rules apart. The sign-off
+  command's mutant run on the ECO design caught 27 of 30 and 20 of 20,
+  both mutants drawn in the changed logic among them.

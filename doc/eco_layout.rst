@@ -250,6 +250,13 @@ run`` with ``--only``, on a configuration that points at the variant.
      - 0
      - 0
 
+Run e3 took the stage as it stands on r5, the base after the hold
+closure (60,342 cells), inside the clean ``make signoff`` of commit
+29202bb. It added 135 cells (131 of the patch, 4 of repair), removed 34,
+resized 15 and moved 2, and sign-off of the ECO passed with +26.4 ps of
+setup and +1.3 ps of hold. Its record is *ECO revision on the routed base*
+in the run records.
+
 In run e2 the patch put new loads on the output of ``rd_upper[0]`` of each
 vertical scaler, which also starts the read-limit paths of the line
 buffer, and on the sum bits of the horizontal phase adder, whose cells are

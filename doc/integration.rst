@@ -41,7 +41,8 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 3 measured these mean arrivals, from the clock pin:
+delay. Sign-off run 5 measured these mean arrivals, from the clock pin, and
+the ECO revision's sign-off gave the same within 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -55,16 +56,16 @@ delay. Sign-off run 3 measured these mean arrivals, from the clock pin:
      - 261
      - 205
    * - ``clk_fabric``
-     - 347
-     - 253
-     - 199
+     - 350
+     - 256
+     - 202
    * - ``clk_apb``
-     - 282
+     - 283
      - 206
      - 162
 
-The port registers of every clock are within 11 ps of its mean arrival at
-every corner (sign-off run 3).
+The port registers of every clock are within 15 ps of its mean arrival at
+every corner (14.5 ps on ``clk_core`` at SS, sign-off run 5).
 
 Resets
 ------
@@ -77,7 +78,7 @@ Resets
      - Minimum low time
    * - ``rst_core_n``
      - asynchronous, active low
-     - 300 ``clk_core`` cycles
+     - 600 ``clk_core`` cycles
    * - ``rst_apb_n``
      - asynchronous, active low
      - 4 ``clk_apb`` cycles and at least 40 ``clk_core`` cycles
@@ -195,10 +196,13 @@ block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
        ``clk_apb``)
      - 50%
 
-With these budgets sign-off run 3 has at least +29.6 ps of setup slack at
-SS and +12.1 ps of hold slack at FF. Both worst paths start at
-``clk_fabric`` inputs (``rst_fabric_n`` and ``pt_in_data``). The worst
-output setup slack is +208.7 ps, on ``pt_out_data``.
+With these budgets the base has at least +26.6 ps of setup slack at SS and
++1.4 ps of hold slack at FF (sign-off run 5), and the ECO revision +26.4 ps
+and +1.3 ps. All four worst paths start at ``clk_fabric`` inputs
+(``rst_fabric_n`` and ``pt_in_data``). The hold slack at ``pt_in_data`` is
+small because the hold buffers there are sized to the block's own 8 ps
+repair margin, so the chip's clock at the ``clk_fabric`` pin must not be
+later than its data by more than the uncertainty already in the budget.
 
 Pins
 ----
@@ -242,9 +246,9 @@ Power
    * - static IR drop, limit
      - 3% per rail
    * - static IR drop, measured
-     - 1.95% (13.7 mV) on VDD, 1.81% (12.6 mV) on VSS
+     - 1.95% (13.7 mV) on VDD, 1.80% (12.6 mV) on VSS
    * - total power, bench workload, TT
-     - 102.1 mW
+     - 101.8 mW
    * - macros, in that total
      - 76.6 mW (estimate)
    * - leakage, TT
@@ -252,7 +256,8 @@ Power
    * - power and leakage, slow corner
      - not measured
 
-The measured figures are from sign-off run 3. The drop assumes bumps on a
+The measured figures are from sign-off run 5 and hold for both revisions
+(the ECO's run gave the same power and drop). The drop assumes bumps on a
 40 um pitch, a 6 x 4 array centred on the block with VDD and VSS in turn,
 each a 16 um pad joined to the M9 straps of its net under it. The chip must
 feed the block at least that densely. Fed at one point a bump the drop was
@@ -265,12 +270,41 @@ buffer and 2 mW for each FIFO, 32 mW in all. Both parts rest on
 typical-only SRAM models and are estimates. The power comes from a
 simulation without cell delays, so glitch power is left out.
 
+Revisions
+---------
+
+Both revisions have the same outline, pins, macros, clock trees and power
+grid, and the same LEF, so one can replace the other in the chip floorplan
+without change. They differ only in the tag that each video scaler gives
+its output pixel, which capture uses to black out protected content:
+
+- Base (``igloolik_cmp``). The tag of the source pixel at the integer
+  position on the upper line. A scaled pixel next to protected content can
+  carry an unprotected tag, so capture may show a blend of protected and
+  unprotected source pixels at the edge of a protected region.
+- ECO (``igloolik_cmp_eco``). The highest tag of the source pixels that
+  the filter mixes with a weight that is not zero (*Igloolik-CMP
+  interface*, section Video scaling). Capture blacks out every scaled pixel
+  to which a protected pixel contributes, and a pixel at phase 0 keeps its
+  own tag.
+
+Take the ECO revision where the content-protection review asks that no
+protected source pixel contributes to a captured pixel. Take the base
+where the tag of the integer source position is enough. Display output is
+the same in both. Nothing outside the tag changes, and the register map,
+resets, clocks and port timing are the same.
+
+The ECO was made on the routed base layout: 135 cells added, 34 removed,
+15 resized and 2 moved, with 0 router violations, and its final netlist is
+proved equal to the patched RTL (*Igloolik-CMP ECO layout*). Both
+revisions pass sign-off with the same limits.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision from the routed
-layout and puts them in ``build/handoff/base/``. It was last run on r3,
-the layout of sign-off run 3.
+``make handoff`` builds the views of both revisions from their routed
+layouts, into ``build/handoff/base/`` and ``build/handoff/eco/``. Each
+holds the same set of files:
 
 .. list-table::
    :header-rows: 1
@@ -290,29 +324,30 @@ the layout of sign-off run 3.
    * - constraints, functional and scan shift
      - ``igloolik_cmp_func.sdc``, ``igloolik_cmp_shift.sdc``
 
-ASAP7 has one set of RC rules, so both parasitics files hold the same
-extraction. The timing models are extracted from the routed block in the
-func mode. Paths through the SRAMs rest on their typical-only models, but
-no port path reaches an SRAM. The models leave out those path exceptions
-of the constraints that name a through point or an end point, so they can
-be tighter than the block.
+The slow corner is SS, 0.63 V, 100 C, and the fast corner FF. Each timing
+model is written in a session of its own with only its corner loaded, in
+the func mode, from a copy of the constraints without the
+``set_driving_cell`` lines, since a model would otherwise count the input
+driver into every arc. The two SDC files are written the same way. The
+port delays in them count from the mean arrival of each clock at the
+block's registers (Clocks above), so the chip must time the block with its
+clock latency at the boundary, for example with the mean arrivals given
+there. ASAP7 has one set of RC rules, so both parasitics files hold the
+same extraction. Paths through the SRAMs rest on their typical-only
+models, but no port path reaches an SRAM. The models leave out those path
+exceptions of the constraints that name a through point or an end point,
+so they can be tighter than the block.
 
-ECO revision
-------------
+Not in the layout
+-----------------
 
-The ECO revision changes the tag that each video scaler gives its output
-pixel. The base takes the tag of the source pixel at the integer position
-on the upper line. The ECO takes the highest tag of the source pixels that
-the filter mixes with a weight that is not zero, as given in
-*Igloolik-CMP interface*, section Video scaling. Capture then blacks out a
-scaled pixel whenever any protected pixel contributes to it.
-
-The change is made on the frozen base database. The macros, pins, clock
-tree and power grid stay as they are, and at most 150 cells are added and
-400 moved. The ECO netlist is proved equivalent to the changed RTL, and the
-counts of added and moved cells are reported with it. The revision is
-delivered as a full second set of views in ``build/handoff/eco/``. Its LEF
-matches the base, so the chip floorplan needs no change when one revision
-replaces the other.
-
-The ECO revision has not been made yet, so its views do not exist.
+- Metal density fill. The GDS has the flow's filler cells but no metal
+  fill, which the chip's fill step must add over the block.
+- Layout of the SRAMs. The kit's SRAM views have no layout, so the GDS
+  holds the macros as empty cells at their LEF outlines and pins, and the
+  memory layouts must be merged at the chip.
+- Bumps and pads. The block ends at its M9 straps, and the chip grid and
+  bumps above them must feed it at least as densely as described under
+  Power.
+- Antenna diodes. The kit has no antenna rules, so none were checked or
+  inserted.

@@ -292,8 +292,9 @@ alone on top of it.
 
 We chose ``HTAPS`` = 2. Both values give more than 50,000 placed cells,
 and 2 comes nearer. Its ECO estimate is slightly above the planning figure of 100 and
-inside the limit of 150, while 4 is worse on both counts. The ECO run's own
-count of added cells will replace the estimate.
+inside the limit of 150, while 4 is worse on both counts. The ECO on r5
+added 135 cells, 131 of them the patch and 4 repair (ECO below), so the
+estimate was about 30 cells short, and the limit held.
 
 Clocks, resets and crossings
 ----------------------------
@@ -502,13 +503,15 @@ valid flops of the pass-through directly.
 The minimum reset lengths of *Igloolik-CMP interface*, section Clocks and
 resets, are derived as follows:
 
-- ``rst_core_n``, 300 ``clk_core`` cycles. Three cycles reach all regions
+- ``rst_core_n``, 600 ``clk_core`` cycles. Three cycles reach all regions
   (two synchronizer flops and the copy). Each fetch channel then drains.
   Every request in flight at the reset was presented before it, so its
-  response arrives within the 250-cycle maximum round trip. A run of 256
-  quiet cycles (``FETCH_QUIET_CYCLES``, no request accepted and no response)
-  therefore proves that nothing is owed, whatever the counts hold at
-  power-up. 3 + 256 = 259 cycles, rounded up to 300 for margin.
+  response arrives within the 250-cycle maximum round trip, and a request
+  still presented may be accepted and answered as late as that. A run of
+  256 quiet cycles (``FETCH_QUIET_CYCLES``, no request accepted and no
+  response) after the last response proves that nothing is owed, whatever
+  the counts hold at power-up. 3 + 250 + 256 = 509 cycles, rounded up to
+  600 for margin.
 - ``rst_apb_n``, 4 ``clk_apb`` cycles and at least 40 ``clk_core`` cycles.
   Three cycles reach the register file, and the staged registers clear one
   cycle after a pending request falls. The core side must see the request
@@ -1164,9 +1167,51 @@ revision has its own sign-off configuration (``igloolik_cmp_eco``) with the
 same limits. Its netlist is proved equivalent to the patched RTL, and the
 counts of added and moved cells are reported from that run.
 
-The ECO has not been made. The patch, the ECO script and its sign-off
-configuration do not exist yet, and whether the channels leave room for
-the ECO cells has not been checked.
+The patch is ``eco/rtl.patch`` (*ECO revision igloolik_cmp_eco*), and the
+stage that lays it into the routed base is ``make eco-layout``
+(*Igloolik-CMP ECO layout*). The stage finds the 40 tag registers whose
+next state changed by an equivalence sweep of the two synthesized
+netlists, copies their new fan-in cones into the base database next to the
+existing nets that they read, sweeps the old cones, places the new cells
+with every other cell locked, routes the touched nets again and repairs
+slew and timing on them. On r5 it gave these figures (sign-off of the ECO,
+``igloolik_cmp_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO on r5
+     - Limit
+   * - cells added
+     - 135 (131 of the patch, 4 of repair)
+     - 150
+   * - cells removed, resized
+     - 34, 15
+     -
+   * - cells moved
+     - 2
+     - 400
+   * - nets rerouted
+     - 358
+     -
+   * - flops added
+     - 0
+     -
+   * - setup slack, func SS
+     - +26.4 ps
+     - 0
+   * - hold slack, FF
+     - +1.3 ps
+     - 0
+   * - router violations
+     - 0
+     - 0
+
+The channels took the new cells: 122 of them lie within 5 um of a macro,
+and no net on a macro pin was touched. Ports, pins, outline, clock tree,
+M8, M9, V7 and V8 are unchanged, which sign-off's ``frozen`` check
+confirmed.
 
 Sign-off
 --------
@@ -1220,4 +1265,7 @@ These were not measured or not covered:
 - Metal density fill.
 - SRAM timing and power at any corner but typical, since the models have
   no other.
-- The ECO and its figures.
+
+The ECO revision's own sign-off run judged its layout the same way, with
+the same limits and the ``frozen`` table and goals of the ECO, and every
+check passed. Its figures are given under ECO above.

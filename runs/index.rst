@@ -146,3 +146,13 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - e3
+     - ECO on r5, sign-off from clean (29202bb)
+     - 60,443
+     - 9,810.2
+     - +26.4
+     - 0
+     - +1.3
+     - none
+     - 0
+     - ``eco.rst``

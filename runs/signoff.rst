@@ -1,6 +1,139 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 6: release 1.0, both revisions
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on commit 29202bb in a fresh
+clone with an empty build folder. It built the base (the same layout as r5,
+since no base stage changed) and the ECO on it (run e3 in ``eco.rst``), ran
+the sign-off command on ``igloolik_cmp`` and ``igloolik_cmp_eco``, and the
+project's own checks on both final netlists. All eight steps passed, and
+both records are in ``signoff.csv``, each under its own name. The locked
+limits were found and compared this time.
+
+Base, ``igloolik_cmp``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  crossings    7 of 7 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 155 s
+    PASS  macros       11 of 11 items passed, 208 s
+    PASS  bench        17 of 17 items passed, 210 s
+    PASS  parasitics   3 of 3 items passed, 216 s
+    PASS  electrical   13 of 13 items passed, 217 s
+    PASS  slack        36 of 36 items passed, 228 s
+    PASS  corners      11 of 11 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 251 s
+    PASS  lvs          7 of 7 items passed, 321 s
+    PASS  routing      6 of 6 items passed, 578 s
+    PASS  gatesim      24 of 24 items passed, 709 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    PASS  power        5 of 5 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 762 s
+    PASS  rtl          7 of 7 items passed, 823 s
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  exceptions   3 of 3 items passed, 979 s
+    PASS  constrained  19 of 19 items passed, 979 s
+    PASS  clocks       22 of 22 items passed, 979 s
+    PASS  sdc          22 of 22 items passed, 980 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ECO, ``igloolik_cmp_eco``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  design       14 of 14 items passed, 146 s
+    PASS  bench        17 of 17 items passed, 151 s
+    PASS  crossings    7 of 7 items passed, 151 s
+    PASS  macros       11 of 11 items passed, 156 s
+    PASS  parasitics   3 of 3 items passed, 197 s
+    PASS  electrical   13 of 13 items passed, 199 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  slack        36 of 36 items passed, 208 s
+    PASS  corners      11 of 11 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 237 s
+    PASS  frozen       9 of 9 items passed, 265 s
+    PASS  mutants      2 of 2 items passed, 327 s
+    PASS  lvs          7 of 7 items passed, 353 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  gatesim      24 of 24 items passed, 620 s
+    PASS  power        5 of 5 items passed, 667 s
+    PASS  drc          3 of 3 items passed, 716 s
+    PASS  ir           2 of 2 items passed, 797 s
+    PASS  rtl          7 of 7 items passed, 838 s
+    PASS  exceptions   3 of 3 items passed, 865 s
+    PASS  constrained  19 of 19 items passed, 866 s
+    PASS  clocks       22 of 22 items passed, 866 s
+    PASS  sdc          22 of 22 items passed, 867 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS igloolik_cmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks: the scan shift passed on all ten chains of both netlists,
+every control output was known after reset on the base RTL, the patched
+RTL and both final netlists, the targets check passed 11 of 11 rows on
+each, and the proof of the ECO's final netlist against the patched RTL
+ended ``EQUIVALENT (exit 0)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup slack, func SS
+     - +26.6 ps
+     - +26.4 ps
+   * - hold slack, FF
+     - +1.4 ps
+     - +1.3 ps
+   * - port registers from the mean, worst clock
+     - 14.5 ps
+     - 14.2 ps
+   * - placed cells, without taps
+     - 60,342
+     - 60,443
+   * - cell area, without taps
+     - 9,801.3 um2
+     - 9,810.2 um2
+   * - cells added, removed, resized, moved
+     -
+     - 135, 34, 15, 2
+   * - nets rerouted
+     -
+     - 358
+   * - power on the workload, TT
+     - 101.8 mW
+     - 101.8 mW
+   * - static IR drop
+     - 1.95%
+     - 1.95%
+   * - coverage, lines and branches
+     - 99.5%, 98.8%
+     - 99.5%, 98.8%
+   * - mutants, main and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
 Run 5: base revision after the hold closure
 -------------------------------------------
 

@@ -1,0 +1,114 @@
+ECO revision on the routed base
+===============================
+
+Run e3 is ``make eco-layout`` on the routed base r5, inside the clean
+``make signoff`` of commit 29202bb, with the final RTL patch. Runs e1 and
+e2 had taken the stage on r3, the base before the hold closure
+(*Igloolik-CMP ECO layout*). The stage found the changed registers with an
+equivalence sweep of the two synthesized netlists, proved its logic patch
+against the patched netlist, and laid it into the base database. The
+figures come from the stage's summary (``eco_summary.txt``) and from the
+ECO's sign-off run (*Sign-off from a clean checkout*).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e3 (stage summary)
+     - Sign-off of the ECO
+   * - changed registers
+     - 40 of 28,395 compare points: ``top_tag`` (16 bits a plane) and
+       ``tag_3`` (4 bits a plane) of both video planes
+     -
+   * - patch
+     - 143 cells copied from the cones, 133 after remapping for area, 131
+       taken, reading 133 nets of the base
+     -
+   * - cells added
+     - 135 (131 of the patch, 4 of slew and timing repair, no delay cell)
+     - 135 (at most 150)
+   * - cells removed
+     - 34 (the old tag cones and their hold buffers)
+     - 34
+   * - cells resized
+     - 15
+     - 15
+   * - cells moved
+     - 2
+     - 2 (at most 400)
+   * - nets rerouted
+     - 189 whose wiring differs
+     - 358
+   * - flops added
+     - 0
+     -
+
+The two counts of rerouted nets differ in what they take as a change: the
+stage counts nets whose wiring differs, and sign-off counts every net with
+a changed pin or wire.
+
+Timing
+------
+
+Worst slack in ps, over all paths and over the paths into the changed
+registers, from the stage's own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - base, its SPEF
+     - 26.4 / 187.7
+     - 194.1 / 532.1
+     - 18.6 / 67.7
+     - 4.5 / 25.7
+   * - ECO, global routes, before repair
+     - -148.3 / -148.3
+     - 189.5 / 405.9
+     - 19.0 / 115.1
+     - 6.7 / 39.0
+   * - ECO, repaired on global routes
+     - 18.7 / 18.7
+     - 189.5 / 445.8
+     - 19.0 / 115.1
+     - 6.7 / 39.0
+   * - ECO, routed and extracted
+     - -22.5 / -22.5
+     - 194.1 / 443.7
+     - 18.6 / 124.7
+     - 4.5 / 43.6
+   * - ECO, final, after the second round
+     - 23.0 / 23.0
+     - 194.0 / 443.5
+     - 18.7 / 124.8
+     - 4.5 / 43.6
+
+Sign-off of the base gave +26.6 ps setup and +1.4 ps hold, and of the ECO
++26.4 ps and +1.3 ps. The new logic reads ``rd_upper[0]`` of each vertical
+scaler and the sum bits of the horizontal phase adder, so before repair it
+loaded a read-limit path of the line buffer (-148.3 ps on global routes).
+The repair sized cells and added four buffers on the touched nets, and the
+second round mended the 45 ps that the global-route estimate had been
+early on those paths.
+
+Router near the macros
+----------------------
+
+- 122 of the new cells lie within 5 um of a macro, and the most that
+  legalization moved a new cell from its first place was 26.5 um.
+- 289 nets were touched, none on a macro pin.
+- Detailed routing ended with 0 violations, with the warning DRT-9916
+  twice, which the base route also gives. No retry and no antenna repair
+  were needed.
+- M8, M9, V7 and V8 kept every shape (793, 24, 5,673 and 732), and the
+  pins, macros and die are unchanged.
+
+Not done: a patch that adds a flop is not supported, since none is
+needed; the stage stops and names such a register.
