@@ -156,3 +156,13 @@ decided something is linked.
      - none
      - 0
      - ``eco.rst``
+   * - r7
+     - release sign-off of v1.0, both revisions
+     - 60,342 and 60,443
+     - 9,801.3 and 9,810.2
+     - +26.6 and +26.4
+     - 0
+     - +1.4 and +1.3
+     - none
+     - 0
+     - ``signoff.rst``

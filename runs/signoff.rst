@@ -1,6 +1,27 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 7: release check of v1.0
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was run on the tag ``v1.0``
+(commit 0e5ea45) in a fresh clone with an empty build folder. With
+``--release`` nothing may be open and the figures must match the record.
+Both configurations passed, and all eight steps of ``make signoff``
+passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       9 of 9 items passed, 162 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    8 passed, 0 failed
+
+The build was the same as in run 6, so every figure there stands.
+
 Run 6: release 1.0, both revisions
 ----------------------------------
 

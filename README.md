@@ -23,7 +23,9 @@ that they mix with a weight that is not zero. Both are **signed off**:
 project's own checks passed on both final netlists (scan shift through all
 ten chains, four-state reset simulation, targets check, and the proof of
 the ECO netlist against the patched RTL). The figures below come from that
-run (`runs/signoff.rst`); the release commit is tagged `v1.0`.
+run (`runs/signoff.rst`); the release commit is tagged `v1.0`, and
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder on that
+tag passed for both configurations (run 7).
 
 | Target | Limit | Base | ECO |
 |---|---|---|---|
