@@ -49,6 +49,12 @@ ECO_RESYNTH_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LIBS),'r
   'set_dont_use {$(ECO_RESYNTH_DONT_USE)}' 'read_rtl -top eco_cut {input}' 'link_design eco_cut' \
   'synthesize -goal area' 'write_netlist {output}' > {log} 2>&1
 
+# For a metal-only ECO the patch is mapped onto the free spare types of the base alone; scripts/eco_cones.py
+# puts their names in place of {masters}.
+ECO_SPARE_RESYNTH_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LIBS),'read_liberty $(lib)') \
+  'set_dont_use {*}' 'unset_dont_use {{masters}}' 'read_rtl -top eco_cut {input}' 'link_design eco_cut' \
+  'synthesize -goal area' 'write_netlist {output}' > {log} 2>&1
+
 # LAYOUT
 # The layout tool's own command by which estimates on global routes follow the extraction rules, and
 # the moves of its setup repair, in its own words: sizes, threshold voltages and buffers, on the failing

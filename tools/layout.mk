@@ -9,4 +9,10 @@ PNR_CTS_ARGS = -max_skew 25 -repair_clock_nets
 # after global route.
 PNR_HOLD_ARGS = -hold_missed_only
 
-PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)"
+# Repair of the detailed route for timing alone, since slew and load are met there, with only the ends
+# under the hold margin getting delay cells. flow/route_done.tcl fills in the margins and the extraction
+# options for the words in capitals.
+PNR_ROUTE_REPAIR = repair_routed_timing -skip_design -hold_args {$(PNR_HOLD_ARGS)} -hold_margin HOLD_MARGIN \
+  -setup_margin SETUP_MARGIN -extract_args EXTRACT_ARGS
+
+PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" ROUTE_REPAIR_COMMAND="$(PNR_ROUTE_REPAIR)"
