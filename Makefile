@@ -37,12 +37,12 @@ ROUTE_CORES ?= 8
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/floorplan_size.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/check_supply.tcl \
   flow/check_macros.tcl flow/write_def.tcl
-GLOBAL_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
+GLOBAL_SCRIPTS = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/spares.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/config.mk flow/place_legalize.tcl flow/place_done.tcl flow/check_supply.tcl flow/write_def.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_done.tcl flow/hold_classes.tcl flow/hold_repair.tcl flow/report_stage.tcl tools/layout.mk
 GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/hold_repair.tcl flow/write_def.tcl flow/report_stage.tcl tools/layout.mk
-ROUTE_SCRIPTS = flow/backend.mk tools/layout.mk
-FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl
+ROUTE_SCRIPTS = flow/backend.mk flow/route_done.tcl tools/layout.mk
+FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl scripts/spare_report.py
 
 .PHONY: synth floorplan place-global place cts groute route final layout-reports pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
@@ -60,7 +60,7 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/netlist.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE),$(STAMPS)/synth.done))
-$(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),,$(STAMPS)/floorplan.sha))
+$(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),$(SPARE_PATH_PLACES),$(STAMPS)/floorplan.sha))
 $(eval $(call stamp,place,$(STAMPS)/place-global.sha $(PLACE_SCRIPTS),,$(STAMPS)/place-global.sha))
 $(eval $(call stamp,cts,$(STAMPS)/place.sha $(CTS_SCRIPTS),,$(STAMPS)/place.sha))
 $(eval $(call stamp,groute,$(STAMPS)/cts.sha $(GROUTE_SCRIPTS),,$(STAMPS)/cts.sha))
@@ -142,6 +142,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_BACKEND) do-gds
 	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)")
+	python3 scripts/spare_report.py list --def $(RESULTS)/6_final.def --out $(RESULTS)/spares.tsv
 	touch $@
 
 # LAYOUT REPORTS
@@ -215,6 +216,7 @@ define handoff_views
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/$(1)/
 	cp $(3)/6_final.gds build/handoff/$(1)/$(TOP).gds
 	cp $(3)/6_final.v build/handoff/$(1)/$(TOP).v
+	python3 scripts/spare_report.py list --def $(3)/6_final.def --out build/handoff/$(1)/$(TOP)_spares.tsv
 	for corner in slow fast; do \
 	  cp $(3)/6_final.spef build/handoff/$(1)/$(TOP)_$$corner.spef; \
 	  $(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=$$corner VIEW_SDC=$(HANDOFF_WORK)/$(1)/func.sdc \
@@ -228,9 +230,10 @@ define handoff_views
 	ls -l build/handoff/$(1)
 endef
 
-handoff: final eco-layout
+handoff: final eco-layout eco-layout-cells
 	$(call handoff_views,base,base,$(RESULTS))
 	$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS))
+	$(call handoff_views,eco_cells,$(ECO_CELLS_VARIANT),$(ECO_CELLS_RESULTS))
 
 clean-flow:
 	rm -rf $(RUN_DIR)
@@ -254,12 +257,15 @@ ci-model:
 	python3 model/make_cases.py --check
 
 # SIGN-OFF
-# Both revisions are rebuilt as far as their stamps ask, then judged by the sign-off command and the
-# project's own checks on each final netlist. Every step runs, and the target fails if any of them failed.
+# The base and both ECO revisions are rebuilt as far as their stamps ask, then judged by the sign-off
+# command and the project's own checks on each final netlist. Every step runs, and the target fails if
+# any of them failed. The metal-only revision has open items on its pending list, so it never takes
+# --release; the revision with new cells is the delivered one.
 SIGNOFF_STEPS = signoff-run signoff-scan signoff-reset signoff-targets \
-  eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets
+  eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets \
+  eco-cells-signoff-run eco-cells-signoff-checks eco-cells-signoff-equivalence eco-cells-signoff-targets
 .PHONY: $(SIGNOFF_STEPS)
-signoff: final eco-layout
+signoff: final eco-layout eco-layout-cells
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
@@ -276,18 +282,29 @@ signoff-scan signoff-reset: signoff-%:
 signoff-targets:
 	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def --run $(RUN)
 
-# The ECO's run has a folder of its own, since a run empties its folder.
+# Each ECO revision's run has a folder of its own, since a run empties its folder.
 ECO_SIGNOFF_CONFIG = signoff/igloolik_cmp_eco.toml
+ECO_CELLS_SIGNOFF_CONFIG = signoff/igloolik_cmp_eco_cells.toml
 eco-signoff-run:
-	TMPDIR=/tmp signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco $(SIGNOFF_ARGS)
+	TMPDIR=/tmp signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco $(filter-out --release,$(SIGNOFF_ARGS))
+
+eco-cells-signoff-run:
+	TMPDIR=/tmp signoff run $(ECO_CELLS_SIGNOFF_CONFIG) --out build/signoff-eco-cells $(SIGNOFF_ARGS)
 
 eco-signoff-checks: eco-checks
+eco-cells-signoff-checks: eco-cells-checks
 
 eco-signoff-equivalence: eco-equivalence
+eco-cells-signoff-equivalence: eco-cells-equivalence
 
+# $(1) flow variant
+eco_targets_command = python3 scripts/check_targets.py --def $(call eco_folder,results,$(1))/6_final.def \
+  --clocks $(call eco_folder,reports,$(1))/6_final_clocks.rpt --run $(RUN)
 eco-signoff-targets:
-	python3 scripts/check_targets.py --def $(ECO_RESULTS)/6_final.def --clocks $(ECO_REPORTS)/6_final_clocks.rpt \
-	  --run $(RUN)
+	$(call eco_targets_command,$(ECO_VARIANT))
+
+eco-cells-signoff-targets:
+	$(call eco_targets_command,$(ECO_CELLS_VARIANT))
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci

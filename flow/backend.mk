@@ -10,7 +10,8 @@ export SRAM_CLOCK_PINS = clk rclk wclk
 export SRAM_CLOCK_LEAD = 12
 export CLOCK_BRANCH_STAGE = 15
 export CLOCK_BRANCH_TOLERANCE = 4
-export CLOCK_BRANCH_REACH = 60
+export CLOCK_BRANCH_REACH = 100
+export CLOCK_BRANCH_TRIALS = 40
 export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
@@ -20,6 +21,16 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 8
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
+
+# REPAIR AFTER ROUTING
+# The repair after global route leaves some ends 4 to 7 ps under its margin once the detailed route is
+# extracted, and sign-off reads input ports 2.5 ps worse again, so hold is repaired once more on the
+# extracted route, to 10 ps. A metal-only ECO can add no delay cell, so the base keeps this margin. Setup
+# is repaired there to 22 ps, since the routed base must keep 15 ps at sign-off and s10 came out at
+# 15.9 ps without it.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
+export ROUTE_HOLD_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 22
 
 # GLOBAL ROUTE
 # Keep-out on M5 beside the SRAM pin columns, in um from the pins.

@@ -78,9 +78,34 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/place_done.tcl
+
+# SPARE CELLS
+# Islands on a grid over the logic rows, and along the read paths of the video planes, in the channels
+# between their line buffers and under each buffer (or, with cones, where the logic in front of the
+# interpolator tag registers lies). The read-path mix holds twice the ECO patch of one plane mapped onto
+# the spare types, a few cells of each other type, and buffers for the patch's long nets.
+export SPARE_SUFFIX = ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 16
+export SPARE_PLANES = v0 v1
+export SPARE_PATH_MIX = NOR2x1:32 OR3x1:30 OR2x2:28 AO21x1:22 AND2x2:22 AND3x1:12 NAND2x1:10 OAI21x1:8 \
+  OA21x2:6 INVx1:6 AO22x1:4 OAI22x1:2 INVx2:2 BUFx2:8 BUFx4f:8 NAND2x2:2 NOR2x2:2 AOI21x1:2 AOI22x1:2 \
+  XOR2x1:2 XNOR2x1:2 SDFHx1:2 HB1xp67:4
+export SPARE_GRID_MIX = INVx1:2 INVx2:1 BUFx2:1 BUFx4f:2 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 \
+  OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:1 HB1xp67:1
+export SPARE_GRID_PITCH = 30 24
+export SPARE_PATH_PLACES ?= cones
+export SPARE_CHANNEL_ISLANDS = 4
+export SPARE_MIN_CHANNEL = 5
+export SPARE_EDGE_OFFSET = 3
+export SPARE_CONE_REGISTERS = u_vertical.top_tag* u_horizontal.tag_3*
+export SPARE_CONE_DEPTH = 6
+export SPARE_CONE_BUCKET = 12
+export SPARE_MACRO_CLEARANCE = 3
+export SPARE_ISLAND_WIDTH = 6
 
 # SCAN CHAINS
 export SCAN_CHAINS = 10

@@ -86,9 +86,11 @@ proc launching_flops {inst} {
 # CLOCK BRANCHES
 # Branches are timed at the fast corner, where hold is decided. A branch leaves the tree at the ungated net
 # of the sinks' parity, arriving between CLOCK_BRANCH_REACH and one stage ahead of the target, whose driver
-# stands nearest the sinks, through a buffer beside that driver, so that the tree net carries no more than a stub. It takes
-# more buffers in series near the sinks while it arrives early, and the last one is sized to come closest
-# to the target. A branch that arrives late moves to the next nearest net that arrives earlier.
+# stands near the sinks, through a buffer beside that driver, so that the tree net carries no more than a
+# stub. Of the nearest such nets, the one that brings the sinks closest to the target is taken. The branch
+# takes more buffers in series near the sinks while it arrives early, and the last one is sized to come
+# closest to the target. The first buffer never moves to the sinks: the tree net would then carry the
+# branch's wire and arrive late at its own registers.
 proc net_arrival {net} {
   set driver [driver_pin $net]
   if {$driver eq "NULL"} {
@@ -162,36 +164,31 @@ proc build_branch {iterms parity ungated target name} {
   set buffers [list $first]
   set first_input [[$block findInst [get_full_name $first]] findITerm A]
 
-  set moved_near 0
+  # An early branch can take more buffers, a late one cannot be mended, so lateness counts three times.
+  set best ""
+  foreach candidate [lrange $candidates 0 [expr {$::env(CLOCK_BRANCH_TRIALS) - 1}]] {
+    lassign $candidate distance time net
+    $first_input disconnect
+    $first_input connect $net
+    place_at $first [driver_location $net]
+    set arrival [sink_arrival $pins]
+    set miss [expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $candidate]
+    }
+  }
+  lassign [lindex $best 1] distance tap_time tap
+  $first_input disconnect
+  $first_input connect $tap
+  place_at $first [driver_location $tap]
+
   for {set step 0} {$step < 8} {incr step} {
     set time [sink_arrival $pins]
-    if {$time > $target + $tolerance && [llength $buffers] == 1} {
-      set next ""
-      foreach candidate $candidates {
-        if {[lindex $candidate 1] < $tap_time - $tolerance} {
-          set next $candidate
-          break
-        }
-      }
-      if {$next eq "" && !$moved_near} {
-        # No earlier net is in reach: the buffer goes to the sinks, and the tree net carries the wire.
-        place_at $first $near
-        set moved_near 1
-        continue
-      }
-      if {$next eq ""} {
-        break
-      }
-      lassign $next distance tap_time tap
-      $first_input disconnect
-      $first_input connect $tap
-      place_at $first [driver_location $tap]
-    } elseif {$time < $target - $tolerance} {
-      lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $near \
-        -buffer_name ${name} -net_name ${name}]
-    } else {
+    if {$time >= $target - $tolerance} {
       break
     }
+    lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $near \
+      -buffer_name ${name} -net_name ${name}]
   }
 
   # LAST STAGE SIZE

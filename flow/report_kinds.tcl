@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set path $::env(REPORTS_DIR)/cell_kinds.txt
-set kinds {logic flops clock_gates clock_buffers hold_buffers repair_buffers port_buffers scan_enable_buffers ties}
+set kinds {logic flops clock_gates clock_buffers hold_buffers repair_buffers port_buffers scan_enable_buffers ties spares}
 if {![file exists $path]} {
   set report [open $path w]
-  puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" stage {*}[lmap kind $kinds {string range $kind 0 7}] total]
+  puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" stage {*}[lmap kind $kinds {string range $kind 0 7}] total]
 } else {
   set report [open $path a]
 }
@@ -14,6 +14,7 @@ proc cell_kind {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   switch -glob -- $name {
+    spare_* { return spares }
     hold* { return hold_buffers }
     clkbuf* - clkload* - sram_clock* { return clock_buffers }
     port_buffer* { return port_buffers }
@@ -41,6 +42,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   dict incr counts [cell_kind $inst]
 }
-puts $report [format "%-14s %8d %8d %8d %8d %8d %8d %8d %8d %8d %8d" [file rootname $stage] {*}[dict values $counts] \
+puts $report [format "%-14s %8d %8d %8d %8d %8d %8d %8d %8d %8d %8d %8d" [file rootname $stage] {*}[dict values $counts] \
   [tcl::mathop::+ {*}[dict values $counts]]]
 close $report

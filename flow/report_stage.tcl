@@ -131,18 +131,23 @@ foreach corner {slow fast} {
 
 # CLOCK ARRIVAL AT REGISTERS
 # Midway between early and late, as the port budgets count it.
+set register_spread [dict create]
 foreach corner {slow fast} {
   foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set head "($clock ^) r "
     set times {}
+    set names {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [$pin instance] is_macro]} {
+      # SRAM clock pins lead their flops by design and are left out.
+      set odb_inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {[get_property [$pin instance] is_macro] || [[$odb_inst getMaster] getType] eq "BLOCK"} {
         continue
       }
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       set at [string first $head $text]
       if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
         lappend times [expr {($early + $late) / 2}]
+        lappend names [get_full_name $pin]
       }
     }
     if {![llength $times]} {
@@ -153,6 +158,11 @@ foreach corner {slow fast} {
     set high [tcl::mathfunc::max {*}$times]
     note [format "%-10s %-4s registers %5d  insertion %.1f to %.1f ps, mean %.1f ps, furthest from mean %.1f ps" \
       $clock $corner [llength $times] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+    set earliest [lindex $names [lsearch -exact $times $low]]
+    set latest [lindex $names [lsearch -exact $times $high]]
+    note [format "%-10s %-4s earliest %s, latest %s" $clock $corner $earliest $latest]
+    dict set register_spread "$clock $corner" [format "registers %s %s %d low %.1f high %.1f earliest %s latest %s" \
+      $clock $corner [llength $times] $low $high $earliest $latest]
   }
 }
 with_output_to_variable text {report_clock_skew -digits 1}
@@ -204,6 +214,9 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     }
   }
   puts $clocks_report "tree $clock $counts"
+}
+dict for {key line} $register_spread {
+  puts $clocks_report $line
 }
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   foreach corner {slow fast} {

@@ -363,7 +363,9 @@ def check_chains(checks, design, path):
         checks.expect(broken == 0, f"chain {index} has {broken} broken links")
     core_lengths = [len(chains.get(i, [])) for i in range(8)]
     checks.expect(max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains are not balanced: {core_lengths}")
-    flops = {n for n, c in design["components"].items() if c["master"] and c["master"].startswith("SDF")}
+    # Spare scan flops stay off the chains until an ECO takes one.
+    flops = {n for n, c in design["components"].items()
+             if c["master"] and c["master"].startswith("SDF") and not n.startswith("spare_")}
     checks.expect(flops == seen, f"{len(flops - seen)} scan flops outside the chains, {len(seen - flops)} chain members missing")
 
 

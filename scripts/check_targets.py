@@ -221,7 +221,7 @@ def check_final(table, final_def, masters, grid, ceiling):
 def read_clock_report(path):
     if not os.path.isfile(path):
         raise Unmeasured(f"no file {path}")
-    report = {"trees": {}, "skew": {}, "latency": {}, "slew": {}}
+    report = {"trees": {}, "skew": {}, "skew_pins": {}, "latency": {}, "slew": {}, "registers": {}}
     block = None
     lines = open(path).read().splitlines()
     if not lines or not lines[0].startswith("stage "):
@@ -237,12 +237,20 @@ def read_clock_report(path):
                 raise Unmeasured(f"{path}: unparsed line: {line}")
             clock, corner, worst, pins, missing, pin = match.groups()
             report["slew"][(clock, corner)] = (float(worst), int(pins), int(missing), pin)
+        elif line.startswith("registers "):
+            match = re.match(r"registers (\S+) (\S+) (\d+) low (-?[\d.]+) high (-?[\d.]+) earliest (\S+) latest (\S+)$", line)
+            if not match:
+                raise Unmeasured(f"{path}: unparsed line: {line}")
+            clock, corner, count, low, high, earliest, latest = match.groups()
+            report["registers"][(clock, corner)] = (int(count), float(low), float(high), earliest, latest)
         elif line.startswith("== "):
             block = (words[1], words[2], words[3])
         elif block and block[0] == "skew":
-            match = re.match(r"\s*(-?[\d.]+)\s+(source latency|target latency|CRPR|setup skew)\b", line)
+            match = re.match(r"\s*(-?[\d.]+)\s+(source latency|target latency|CRPR|setup skew)\b\s*(\S*)", line)
             if match:
                 report["skew"].setdefault(block[1:], {})[match.group(2)] = float(match.group(1))
+                if match.group(3):
+                    report["skew_pins"].setdefault(block[1:], {})[match.group(2)] = match.group(3)
         elif block and block[0] == "latency":
             if line.strip() == "rise -> rise":
                 block = ("latency_rise",) + block[1:]
@@ -276,10 +284,20 @@ def check_clocks(table, clock_report):
             if "source latency" not in skew or "target latency" not in skew or latency is None:
                 table.fail(target, limit, clock_report, "no skew or latency figure")
                 continue
-            # The skew of the report carries the setup uncertainty, which is taken back out here.
+            registers = report["registers"].get((clock, corner))
+            if registers is None:
+                table.fail(target, limit, clock_report, "no clock arrival figures of the registers")
+                continue
+            # The skew of the report carries the setup uncertainty, which is taken back out here. It is the
+            # timer's worst setup skew, and its end can be a clock gate's enable check rather than a register.
             tree_skew = skew["source latency"] + skew["target latency"] + skew.get("CRPR", 0.0)
+            pins = report["skew_pins"].get((clock, corner), {})
+            count, low, high, earliest, latest = registers
             buffers = tree.get("buffers", 0) + tree.get("inverters", 0)
-            measured = (f"skew {tree_skew:.1f} ps, insertion {latency[0]:.1f} to {latency[1]:.1f} ps, "
+            measured = (f"worst setup skew of the timer {tree_skew:.1f} ps ({pins.get('source latency', '?')} to "
+                        f"{pins.get('target latency', '?')}), register clock arrivals {low:.1f} to {high:.1f} ps "
+                        f"({high - low:.1f} ps between any two of {count} registers, SRAMs left out), "
+                        f"insertion {latency[0]:.1f} to {latency[1]:.1f} ps, "
                         f"{buffers} buffers, {tree.get('sinks', 0)} sinks ({tree.get('port_sinks', 0)} on the port)")
             if buffers == 0 or tree.get("sinks", 0) == 0:
                 table.add(target, limit, f"no clock tree: {measured}", clock_report, "FAIL")

@@ -324,12 +324,31 @@ PINS = {"and": ("A", "B"), "or": ("A", "B"), "xor": ("A", "B"), "ao": ("A1", "A2
         "oa": ("A1", "A2", "B"), "and3": ("A", "B", "C"), "or3": ("A", "B", "C"),
         "ao22": ("A1", "A2", "B1", "B2"), "oa22": ("A1", "A2", "B1", "B2")}
 SEARCH_LIMIT = 200
+FORMS = FORMS_2 + FORMS_3 + FORMS_4
+
+
+def function_of(master):
+    """Function part of a cell name: NAND2 of NAND2x1_ASAP7_75t_R."""
+    match = re.match(r"^([A-Z0-9]+?)x\d", master)
+    return match.group(1) if match else master
+
+
+def restrict_forms(masters):
+    """The forms whose function one of the given masters has, each taking the smallest such master."""
+    by_function = {}
+    for master in sorted(masters, key=lambda name: (len(name), name)):
+        by_function.setdefault(function_of(master), master)
+    forms = []
+    for master, kind, inverted in FORMS:
+        if function_of(master) in by_function:
+            forms.append((by_function[function_of(master)], kind, inverted))
+    return forms
 
 
 def search(target, divisors):
     """A cell of one of the forms whose inputs are divisors and whose output is the target."""
     values = list(divisors)
-    for master, kind, inverted in FORMS_2 + FORMS_3 + FORMS_4:
+    for master, kind, inverted in FORMS:
         goal = MASK ^ target if inverted else target
         found = find_form(kind, goal, values, divisors)
         if found:
@@ -541,6 +560,17 @@ class Patch:
 
 
 def build(args):
+    global FORMS, INVERTER
+    allowed = None
+    if args.masters:
+        allowed = set(args.masters.split())
+        FORMS = restrict_forms(allowed)
+        inverters = sorted((m for m in allowed if function_of(m) == "INV"), key=lambda name: (len(name), name))
+        if not inverters:
+            fail("the allowed cells hold no inverter")
+        INVERTER = inverters[0]
+        if not args.resynthesize:
+            fail("a patch on a fixed set of cells needs the command that maps onto them")
     library = Library(args.lib)
     base = Netlist(args.base, library)
     patched = Netlist(args.patched, library)
@@ -614,7 +644,7 @@ def build(args):
     # A second patch from the first, mapped again for area, where a command for that is given
     if args.resynthesize:
         folder = os.path.join(args.proof, "resynthesis")
-        inputs, netlist = resynthesize(copy, library, folder, args.resynthesize)
+        inputs, netlist = resynthesize(copy, library, folder, args.resynthesize, allowed)
         other = new_patch()
         values = netlist.propagate(list(netlist.outputs), lambda leaf: other.values[inputs[leaf[5:]]],
                                    lambda name, pin, ins: library.functions[netlist.cells[name][0]][pin](ins))
@@ -623,8 +653,15 @@ def build(args):
         resynthesized = len(other.cells)
         other.resubstitute(by_value)
         print(f"resynthesis of the copy: {resynthesized} new cells, {len(other.cells)} after resubstitution")
-        if len(other.cells) < len(patch.cells):
+        # On a fixed set of cells only the mapped patch can serve, unless the copy keeps to the set too.
+        copy_fits = allowed is None or all(master in allowed for master, _, _ in copy.cells.values())
+        if len(other.cells) < len(patch.cells) or not copy_fits:
             patch = other
+
+    if allowed is not None:
+        outside = sorted({master for master, _, _ in patch.cells.values()} - allowed)
+        if outside:
+            fail(f"the patch uses cells outside the allowed set: {outside}")
 
     for register, ref in patch.roots.items():
         if patch.values[ref] != patched_values[patched.aliases.get(roots[register], roots[register])]:
@@ -690,7 +727,7 @@ def copy_cones(patch, netlist, roots, values, leaf_ref, existing):
     patch.sweep()
 
 
-def resynthesize(patch, library, folder, command):
+def resynthesize(patch, library, folder, command, masters=None):
     """The new cells as one module of expressions, mapped again by the given command."""
     os.makedirs(folder, exist_ok=True)
     inputs = {}
@@ -719,6 +756,10 @@ def resynthesize(patch, library, folder, command):
         handle.write("\n".join(lines + body + ["endmodule"]) + "\n")
     for word, path in (("{input}", source), ("{output}", result), ("{log}", os.path.join(folder, "resynthesis.log"))):
         command = command.replace(word, path)
+    if "{masters}" in command:
+        if not masters:
+            fail("the remap command names the allowed cells, but none are given")
+        command = command.replace("{masters}", " ".join(sorted(masters)))
     status = subprocess.run(command, shell=True)
     if status.returncode != 0 or not os.path.exists(result):
         fail(f"resynthesis of the patch failed; see {folder}")
@@ -853,6 +894,7 @@ def main():
     first.add_argument("--lib", action="append", required=True)
     first.add_argument("--prefix", default="eco")
     first.add_argument("--resynthesize", help="command that maps {input} to {output}, with its log in {log}")
+    first.add_argument("--masters", help="the only cells that the patch may use, parted by spaces")
     first.add_argument("--out", required=True, help="patch for the layout script")
     first.add_argument("--proof", required=True, help="folder for the proof netlists")
     first.add_argument("--summary", required=True)

@@ -92,6 +92,23 @@ def frozen_shapes(statements):
             for layer, items in shapes.items()}
 
 
+def layer_pieces(statement):
+    """Pieces of a net's wiring by the layers that they touch."""
+    pieces = collections.defaultdict(collections.Counter)
+    for piece in re.split(r"\+ ROUTED|\bNEW\b", statement.partition("+ ROUTED")[1] + statement.partition("+ ROUTED")[2])[1:]:
+        words = piece.replace(";", " ").split()
+        if not words:
+            continue
+        layers = {words[0]} | {via_layer(word) for word in words[1:]}
+        for layer in layers - {None}:
+            pieces[layer][" ".join(words)] += 1
+    return pieces
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
 def read_figures(path):
     figures = {}
     for line in open(path):
@@ -109,6 +126,7 @@ def main():
     parser.add_argument("--log", required=True, help="log of the layout script")
     parser.add_argument("--drc", required=True, help="violations left by the detailed route")
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--touched", help="nets that the ECO routed again; every other net must keep its wiring")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -140,6 +158,24 @@ def main():
     gone_nets = sorted(set(base_nets) - set(eco_nets))
     rerouted = sorted(name for name in set(base_nets) & set(eco_nets) if base_nets[name][1] != eco_nets[name][1])
     repinned = sorted(name for name in set(base_nets) & set(eco_nets) if base_nets[name][0] != eco_nets[name][0])
+
+    # HELD NETS AND LAYERS
+    # Every net outside the list of the ECO keeps its pins and wiring, and the layers that changed are those
+    # where the wiring of some net differs.
+    held_changed = []
+    if args.touched:
+        touched = {line.strip() for line in open(args.touched) if line.strip()}
+        held_changed = sorted(name for name in set(rerouted) | set(repinned) | set(new_nets) | set(gone_nets)
+                              if plain(name) not in touched)
+    base_statements = {statement.split()[1]: statement for statement in base["NETS"]}
+    eco_statements = {statement.split()[1]: statement for statement in eco["NETS"]}
+    changed_layers = collections.Counter()
+    for name in set(rerouted) | set(new_nets) | set(gone_nets):
+        before = layer_pieces(base_statements.get(name, ""))
+        after = layer_pieces(eco_statements.get(name, ""))
+        for layer in set(before) | set(after):
+            if before.get(layer) != after.get(layer):
+                changed_layers[layer] += 1
 
     # FROZEN
     base_frozen = frozen_shapes(base["SPECIALNETS"])
@@ -179,6 +215,10 @@ def main():
         f"  rerouted  {len(rerouted):6d}  (wiring differs; {len(repinned)} of them with other pins)",
         f"  new       {len(new_nets):6d}",
         f"  removed   {len(gone_nets):6d}",
+        f"  held      {len(held_changed):6d}  nets outside the ECO's list with other pins or wiring"
+        + ("" if args.touched else " (no list given)"),
+        f"  layers changed: " + (", ".join(f"{layer} ({count} nets)" for layer, count in sorted(changed_layers.items()))
+                                 or "none"),
         "",
         "frozen",
         f"  die area {'same' if die_same else 'CHANGED'}, pins {'same' if pins_same else 'CHANGED'}, "
@@ -229,9 +269,13 @@ def main():
         lines += ["", "cells resized:"] + [f"  {name} {base_cells[name][0]} -> {eco_cells[name][0]}" for name in resized]
     if moved:
         lines += ["", "cells moved:"] + [f"  {name}" for name in moved]
+    if held_changed:
+        lines += ["", "held nets that changed:"] + [f"  {name}" for name in held_changed]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[: lines.index("cells added:")]))
+    if held_changed:
+        fail(f"{len(held_changed)} nets outside the ECO's list changed, first {held_changed[0]}")
 
 
 if __name__ == "__main__":

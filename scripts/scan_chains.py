@@ -49,6 +49,9 @@ def read_scan_cells(path):
         pins = dict(PIN.findall(match.group(3)))
         if "SI" not in pins and not match.group(1).startswith("SDF"):
             continue
+        # A spare scan flop whose scan input is still tied is on no chain.
+        if re.fullmatch(r"\\?spare_\S+", match.group(2)) and re.fullmatch(r"spare_\S+_lo_\d+", pins.get("SI", "").strip()):
+            continue
         outputs = [pin for pin in ("Q", "QN") if pin in pins]
         name = match.group(2)
         if name.startswith("\\"):

@@ -8,20 +8,21 @@ def = "build/flow/results/asap7/igloolik_cmp/eco/6_final.def"
 gds = "build/flow/results/asap7/igloolik_cmp/eco/6_final.gds"
 
 # ECO
-# The ECO is made on the routed base layout. Ports, pins, outline and clock tree stay, and so do the top
-# two metals and the vias above and below M8, which carry the power grid alone.
+# A metal-only change of the routed base: every cell stays in its place, fill included, and the patch
+# takes spare cells of the base. Ports, pins, outline and clock tree stay, and so do the top two metals and
+# the vias above and below M8, which carry the power grid alone.
 [frozen]
 start = "build/flow/results/asap7/igloolik_cmp/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 400
+max = 0
 
 # POWER
 # The supplies are fed at bumps, not along every strap. Written by flow/power_sources.py from the final

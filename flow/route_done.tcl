@@ -1,0 +1,18 @@
+# TIMING ON THE EXTRACTED ROUTE
+# Port delays are read again first, as before the earlier hold repairs. ROUTE_REPAIR_COMMAND is the
+# layout tool's own repair of a routed design, which extracts, repairs, routes the changed nets and
+# extracts again.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+set words [list HOLD_MARGIN $::env(ROUTE_HOLD_MARGIN) SETUP_MARGIN $::env(ROUTE_SETUP_MARGIN) \
+  EXTRACT_ARGS [list [list -ext_model_file $::env(RCX_RULES)]]]
+{*}[string map $words $::env(ROUTE_REPAIR_COMMAND)]
+set_dont_use $delay_cells
