@@ -270,3 +270,6 @@ foreach island $islands {
   incr ties $tie_count
 }
 puts "spare cells: $total in [llength $islands] islands, with $ties tie cells"
+
+# The spares' supply pins join the grid nets now, since the checks after this stage read them.
+global_connect
