@@ -172,6 +172,112 @@ Second review
        late line is still written, never discarded.
      - ``underflow`` (video stall in a 2x vertical scale)
 
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+Release 1.1 puts spare cells into the base and makes the ECO revision a
+metal-only change. The spare plan and the metal-only method (*Igloolik-CMP
+design plan*, sections Spare cells and ECO) were reviewed against the
+requirements in a fresh reading that started from the requirements and the
+plan alone, with the scripts that the plan describes. The review ran
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare flop ``DFFHQNx1`` cannot join a scan chain, the read-path
+       islands hold no flop, and the way to a clock leaf is not given.
+     - serious
+     - The spare flop is the scan twin ``SDFHx1``, two a plane on the read
+       paths and one in every grid island, with clock, scan and data pins
+       tied. *Igloolik-CMP integration notes* give the way to a leaf and
+       into a chain.
+     - the spare list of the release run; scan shift through all ten
+       chains on both ECO netlists. No trial ECO connected a spare flop.
+   * - E2
+     - A hold miss of the ECO cannot be mended, since no delay cell is a
+       spare, and the base keeps only a few ps of hold.
+     - serious
+     - Hold is repaired after detailed routing to 10 ps, and the base is
+       held to +5 ps in sign-off. ``HB1xp67`` delay cells are spares, and
+       the ECO puts one in front of a changed register under 8 ps.
+     - sign-off of the base (hold at FF in both modes); the ECO stage's
+       hold figures. The hold step was not exercised, since every changed
+       register kept +39 ps or more.
+   * - E3
+     - x1 spares reach about 19 um before their edges pass 60 ps, the
+       repair acts on slow edges only, and there is no rule for giving up.
+     - serious
+     - Repair with the strongest spare buffer near the driver, to one stop
+       margin of 5 ps. Three attempts, then the revision goes on the
+       pending list and the ECO with new cells, which needs every mask, is
+       delivered.
+     - the metal-only attempts (*Runs*, ECO revision): -348, -243 and
+       -139 ps. Not closed.
+   * - E4
+     - Routing with every other wire held is not shown to be possible,
+       and nothing checks that the other wires are held.
+     - serious
+     - The other nets' wires stand as special wiring while the router
+       runs. ``scripts/eco_report.py`` fails when a net outside the
+       stage's list changed, and lists the layers that changed.
+     - the ECO summary: 0 held nets changed, 0 router violations, M1 to
+       M7 and V1 to V6 changed. The check caught 45 moved nets of an
+       earlier form of the stage. Free tracks in the channels were not
+       measured.
+   * - E5
+     - The ECO's proof may rest on simulation and never covers scan mode.
+     - moderate
+     - The ECO netlist is proved equal to the patched RTL by a full proof
+       that passes on exit 0 alone, with ``scan_en`` at 0, and scan mode
+       is simulated.
+     - ``eco-equivalence`` (EQUIVALENT); scan shift on the ECO netlist.
+       A proof of base against ECO netlist was not run.
+   * - E6
+     - The south read-path islands do not sit where the horizontal part of
+       the patch lands, and spares can drift in later steps.
+     - moderate
+     - The read-path islands stand where the logic in front of the tag
+       registers lies after global placement; spares are fixed after
+       legalization.
+     - attempt 3 against attempts 1 and 2; the mean distance from a gate's
+       place to its spare fell from 12.7 to 11.8 um. No distance limit is
+       checked.
+   * - E7
+     - Tie cells hold about 40 inputs each, old-cone gates are tied without
+       bound, and antennas are not checked.
+     - moderate
+     - A tie cell holds at most 16 inputs. Old-cone gates go to the
+       nearest tie net.
+     - sign-off's electrical check on the base and both ECOs. The kit has
+       no antenna rules, so antennas stay unchecked.
+   * - E8
+     - The plan says both that the ECO added 135 cells and that it adds
+       none, and gives no metal-only figures.
+     - moderate
+     - The plan states which revision is delivered and gives the figures
+       of both.
+     - *Igloolik-CMP design plan*, ECO; the release run
+   * - E9
+     - The hand-off does not carry what a later metal fix needs.
+     - moderate
+     - The hand-off of each revision carries its spare list with states,
+       and the integration notes give the spare map, the changed masks and
+       the way to a clock leaf and a chain.
+     - ``make handoff``; *Igloolik-CMP integration notes*
+   * - E10
+     - The spares are not in the cell and area counts.
+     - minor
+     - The cell table by kind counts spares and spare ties.
+     - ``make layout-reports`` on the release base
+
 Results so far
 --------------
 
@@ -207,3 +313,11 @@ Results so far
   the patched RTL, so the bench tells the two rules apart. The sign-off
   command's mutant run on the ECO design caught 27 of 30 and 20 of 20,
   both mutants drawn in the changed logic among them.
+- E1 to E10: in sign-off run 8 the base holds 1,036 spares in 57 islands
+  with 168 tie cells (1.95% of the placed cells), its hold at FF is
+  +8.8 ps in both modes and setup at SS +32.9 ps. The metal-only ECO added
+  and moved no cell, kept every base layer, changed no net outside its
+  list, and its netlist is proved equal to the patched RTL, but it misses
+  setup at SS by 113.2 ps after three attempts (E3), so the ECO with new
+  cells is delivered. E1's flop trial and E4's track count were not done,
+  the hold step of E2 was never needed, and antennas stay unchecked (E7).

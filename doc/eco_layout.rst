@@ -4,11 +4,22 @@ Igloolik-CMP ECO layout
 The ECO revision of Igloolik-CMP changes the tag rule of the video scalers.
 In each video plane the tag registers ``top_tag`` of the vertical scaler and
 ``tag_3`` of the horizontal scaler get a new next-state function, and no
-register is added. We do not lay the design out again for this. The ECO
+register is added. We do not lay the design out again for this. An ECO
 stage takes the routed base database, rebuilds only the logic in front of
-the registers whose next state changed, and writes the result as the flow
-variant ``eco``, which then gets its final report, netlist, SPEF and GDS
-from the stock flow in the same way as the base.
+the registers whose next state changed, and writes the result as a flow
+variant, which then gets its final report, netlist, SPEF and GDS from the
+stock flow in the same way as the base.
+
+There are two stages. This note describes the one with new cells, which
+release 1.0 delivered and release 1.1 delivers again, now as
+``eco-layout-cells`` with the flow variant ``eco_cells``. The metal-only
+stage of release 1.1 (``eco-layout``, variant ``eco``) shares its first
+steps, the changed registers and the proved patch, maps the patch onto the
+free spare cells of the base and routes only the changed nets. It is
+described in *Igloolik-CMP design plan*, section ECO, and its runs in the
+run record of the ECO revision. Where the text below names ``eco-layout``
+and the variant ``eco`` for release 1.0, release 1.1 has
+``eco-layout-cells`` and ``eco_cells``.
 
 The patched RTL comes from the ECO's own make include (target ``eco-rtl``)
 and its design file ``eco/igloolik_cmp_eco.json``. The stage is in

@@ -41,8 +41,9 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 5 measured these mean arrivals, from the clock pin, and
-the ECO revision's sign-off gave the same within 1 ps:
+delay. Sign-off run 8 measured these mean arrivals on the base of release
+1.1, from the clock pin, and the ECO revision's sign-off gave the same
+within 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +53,22 @@ the ECO revision's sign-off gave the same within 1 ps:
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 360
-     - 261
-     - 205
+     - 352
+     - 255
+     - 199
    * - ``clk_fabric``
-     - 350
-     - 256
-     - 202
+     - 385
+     - 281
+     - 220
    * - ``clk_apb``
-     - 283
-     - 206
-     - 162
+     - 338
+     - 238
+     - 181
 
-The port registers of every clock are within 15 ps of its mean arrival at
-every corner (14.5 ps on ``clk_core`` at SS, sign-off run 5).
+The port registers of every clock are within 36 ps of its mean arrival at
+every corner (35.0 ps on ``clk_fabric`` at SS, ``u_pass.stage2_valid``,
+against 45.5 ps allowed, sign-off run 8). In release 1.0 they were within
+15 ps.
 
 Resets
 ------
@@ -273,17 +276,18 @@ simulation without cell delays, so glitch power is left out.
 Revisions
 ---------
 
-Both revisions have the same outline, pins, macros, clock trees and power
-grid, and the same LEF, so one can replace the other in the chip floorplan
-without change. They differ only in the tag that each video scaler gives
-its output pixel, which capture uses to black out protected content:
+Release 1.1 delivers the base and one ECO revision. Both have the same
+outline, pins, macros, clock trees and power grid, and the same LEF, so one
+can replace the other in the chip floorplan without change. They differ
+only in the tag that each video scaler gives its output pixel, which
+capture uses to black out protected content:
 
 - Base (``igloolik_cmp``). The tag of the source pixel at the integer
   position on the upper line. A scaled pixel next to protected content can
   carry an unprotected tag, so capture may show a blend of protected and
   unprotected source pixels at the edge of a protected region.
-- ECO (``igloolik_cmp_eco``). The highest tag of the source pixels that
-  the filter mixes with a weight that is not zero (*Igloolik-CMP
+- ECO (``igloolik_cmp_eco_cells``). The highest tag of the source pixels
+  that the filter mixes with a weight that is not zero (*Igloolik-CMP
   interface*, section Video scaling). Capture blacks out every scaled pixel
   to which a protected pixel contributes, and a pixel at phase 0 keeps its
   own tag.
@@ -294,16 +298,65 @@ where the tag of the integer source position is enough. Display output is
 the same in both. Nothing outside the tag changes, and the register map,
 resets, clocks and port timing are the same.
 
-The ECO was made on the routed base layout: 135 cells added, 34 removed,
-15 resized and 2 moved, with 0 router violations, and its final netlist is
-proved equal to the patched RTL (*Igloolik-CMP ECO layout*). Both
-revisions pass sign-off with the same limits.
+The delivered ECO revision was made on the routed base of release 1.1 with
+new cells placed among the locked base cells (``make eco-layout-cells``),
+so it changes every mask and needs a full mask set. A metal-only form of
+the same change (``igloolik_cmp_eco``), built from the base's spare cells
+in the signal metals alone, is routed and proved but misses setup at SS by
+113 ps, so it is not delivered (*Igloolik-CMP design plan*, ECO).
+
+What changed from release 1.0 for integration:
+
+- The base carries spare cells (below) and its own figures for cells,
+  power and clock arrival. The outline, pins, port budgets and views are
+  as before.
+- Hold is repaired once more after routing, and the base keeps at least
+  5 ps of hold at FF in both modes.
+- The ECO revision's name in the hand-off is ``eco_cells``. The metal-only
+  form stands beside it in ``eco``, for reference only.
+
+Spares and later metal fixes
+----------------------------
+
+The base holds 1,036 spare cells in 57 islands, with 168 ``TIELOx1`` cells
+that tie their inputs, 16 inputs at most on a tie cell. The outputs are
+free. ``igloolik_cmp_spares.tsv`` in each revision's hand-off lists every
+spare with its master, place (um), island and state (free, used or tie),
+as that revision leaves it. The islands are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Where
+     - Cells each
+   * - 30 grid islands
+     - a 30 x 24 um grid over the core, clear of the macros by 3 um
+     - 20: 3 INV, 3 BUF, 2 NAND2, 2 NOR2, AND2, OR2, AOI21, OAI21, AOI22,
+       OAI22, XOR2, XNOR2, ``SDFHx1``, ``HB1xp67``
+   * - 27 read-path islands, 13 or 14 a video plane
+     - where the logic in front of the interpolator tag registers lies, in
+       the channels beside the line buffers and in the south band under them
+     - 218 a plane in all, mostly NOR2, OR3, OR2, AO21 and AND2, with 16
+       buffers, two ``SDFHx1`` and four ``HB1xp67``
+
+A metal fix takes a free spare, moves its inputs from the tie net to its
+nets, and routes only the nets whose pins change, with every other wire
+held: that changes M1 to M7 and V1 to V6 and keeps every cell, M8, M9, V7
+and V8. ``make eco-layout`` does this for a patch of gates, from a change
+to the RTL. A spare flop (``SDFHx1``, QN only) joins its clock at the
+nearest leaf net of the tree (``clkbuf_leaf_*``) and a scan chain between
+two neighbours of the chain order file (``scan_chains.txt`` of the
+results), where every stage inverts. Neither was done in this release.
+The gates of the tag cones that the metal-only form left unused have their
+inputs on the nearest tie net and can serve as spares of that form.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from their routed
-layouts, into ``build/handoff/base/`` and ``build/handoff/eco/``. Each
+``make handoff`` builds the views of each revision from its routed
+layout, into ``build/handoff/base/``, ``build/handoff/eco_cells/`` (the
+delivered ECO) and ``build/handoff/eco/`` (the metal-only form). Each
 holds the same set of files:
 
 .. list-table::
@@ -323,6 +376,8 @@ holds the same set of files:
      - ``igloolik_cmp_slow.spef``, ``igloolik_cmp_fast.spef``
    * - constraints, functional and scan shift
      - ``igloolik_cmp_func.sdc``, ``igloolik_cmp_shift.sdc``
+   * - spare cells and their states
+     - ``igloolik_cmp_spares.tsv``
 
 The slow corner is SS, 0.63 V, 100 C, and the fast corner FF. Each timing
 model is written in a session of its own with only its corner loaded, in

@@ -15,7 +15,9 @@ that the implementation is held to.
 
 A measured figure names the run that made it: the synthesis record, the
 placements p1 to p3, the routed runs r1 to r3, the clock and hold trials h0
-to h11 and the routed run r5, listed in *Runs*. The routed runs r1, r2, r3
+to h11, the routed run r5 of release 1.0, the spare and repair runs s1 to
+s14, the ECO attempts e4 to e6 and the release run r8 of 1.1, listed in
+*Runs*. The routed runs r1, r2, r3
 and r5 were judged by sign-off runs 1, 2, 3 and 5, run 5 from an empty
 build folder. Timing
 is at the slow corner (SS, 0.63 V, 100 C) unless another corner is named.
@@ -321,8 +323,10 @@ Clocks, resets and crossings
 
 The three clocks are mutually asynchronous. The trees are built and
 balanced by place and route with a 25 ps skew bound, and no trunk is drawn
-by hand. The final trees of r5 are these, with each arrival taken midway
-between the early and late figure (r3 in parentheses):
+by hand. The final trees of the release 1.1 base are these, with each
+arrival taken midway between the early and late figure, flops only
+(r5 of release 1.0 in parentheses, where its figure counted the SRAM clock
+pins too):
 
 .. list-table::
    :header-rows: 1
@@ -333,47 +337,29 @@ between the early and late figure (r3 in parentheses):
      - Insertion, fast (ps)
      - Furthest register from the mean, either corner (ps)
    * - ``clk_core``
-     - 11,718
-     - 317 to 392 (335 to 376)
-     - 175 to 218 (185 to 215)
-     - 42 (21)
+     - 11,706
+     - 344 to 373 (317 to 392)
+     - 187 to 213 (175 to 218)
+     - 20 (42)
    * - ``clk_fabric``
      - 514
-     - 339 to 352 (335 to 349)
-     - 190 to 202 (187 to 200)
-     - 9 (10)
+     - 348 to 393 (339 to 352)
+     - 199 to 222 (190 to 202)
+     - 36 (9)
    * - ``clk_apb``
      - 719
-     - 280 to 291 (278 to 289)
-     - 160 to 171 (157 to 171)
-     - 8 (9)
+     - 335 to 342 (280 to 291)
+     - 177 to 191 (160 to 171)
+     - 10 (8)
 
-Sign-off run 5 measured these figures on the trees (run 3 in parentheses).
-The furthest ``clk_core`` registers are not port registers, and their
-spread grew with the setup repair after the tree, which the layout tool
-may do by small changes to the tree. The cause was not traced further.
+The 42 ps spread of ``clk_core`` in release 1.0 was that of the SRAM clock
+pins, which the figure counted as registers: they lead their flops by
+design and lag them where a branch is late. The flops alone lie within
+15 to 20 ps of their mean in every run of release 1.1 from s10 on (*Runs*,
+spare cells). The furthest ``clk_fabric`` flop of 1.1 is ``u_pass.stage2_valid``,
+36 ps ahead of the mean at SS.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Measured
-     - Limit
-   * - clock skew
-     - 46.4 ps (31.5 ps)
-     -
-   * - port registers from the mean arrival, ``clk_core``
-     - 14.5 ps (8.4 ps)
-     - 50 ps
-   * - port registers from the mean arrival, ``clk_fabric``
-     - 10.7 ps (10.7 ps)
-     - 45.45 ps
-   * - port registers from the mean arrival, ``clk_apb``
-     - 9.8 ps (4.7 ps)
-     - 500 ps
-   * - clock slew at a register, TT
-     - 39.2 ps (38.7 ps)
-     - 60 ps
+SIGNOFF_CLOCKS_TABLE
 
 The SRAM clock pins are taken off the clock nets before the tree is built,
 so that the macros do not get a tree balanced apart from the registers.
@@ -381,111 +367,118 @@ After the tree each SRAM gets a clock branch of its own, which leads the
 flops that launch into its inputs by 12 ps at the fast corner, where hold
 is decided. The SRAM model asks for 50 ps of hold (an estimate, from the
 typical-only view), and the lead takes the place of hold buffers at the
-macro inputs. The branch starts at the tree net, 15 to 60 ps ahead of the
-target, whose driver stands nearest the macro, through a buffer beside
-that driver, so that the tree net carries only a stub and the registers
-keep their balance. More buffers in series near the macro and the size of
-the last one bring it to within 4 ps of the target on placement estimates.
-Where no such net is near, the first buffer stands at the macro and the
-tree net carries the wire (``u_fetch_g1``).
+macro inputs. The branch starts at a tree net 15 to 100 ps ahead of the
+target, through a buffer beside that net's driver, so that the tree net
+carries only a stub and the registers keep their balance. Of the 40 nearest
+such nets, the one that brings the macro nearest its target on placement
+estimates is taken, a late arrival counting three times an early one, and
+more buffers in series near the macro and the size of the last one bring
+it closer. The first buffer never moves to the macro. In release 1.0 it
+did where no net was near, and with the placement of the spares that put
+three branches' wires on one tree net and made its registers 100 ps late
+(run s1).
 
 The branch wire does not scale with the corner, and routing lengthens it,
 so the routed leads spread wider than the target. These are the leads of
-r3 and r5 on the final extraction, with the hold buffers on the nets into
-each macro and the worst slack at SS of the paths into the macro (write)
-and out of it (read). All are estimates, since the SRAM views are typical
-only.
+r5 and of the release 1.1 base on the final extraction, with the hold
+buffers on the nets into each macro and the worst slack at SS of the paths
+into the macro (write) and out of it (read). All are estimates, since the
+SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Lead SS, r3 / r5 (ps)
-     - Lead FF, r3 / r5 (ps)
-     - Hold buffers, r3 / r5
-     - Write slack, r3 / r5 (ps)
-     - Read slack, r3 / r5 (ps)
+     - Lead SS, r5 / 1.1 (ps)
+     - Lead FF, r5 / 1.1 (ps)
+     - Hold buffers, r5 / 1.1
+     - Write slack, r5 / 1.1 (ps)
+     - Read slack, r5 / 1.1 (ps)
    * - ``u_fetch_g0``
-     - -2.8 / 56.7
-     - 2.3 / 30.2
-     - 1 / 0
-     - 393 / 420
-     - 627 / 678
+     - 56.7 / 42.7
+     - 30.2 / 14.0
+     - 0 / 78
+     - 420 / 372
+     - 678 / 634
    * - ``u_fetch_g1``
-     - -2.1 / 29.0
-     - 1.1 / 15.7
-     - 3 / 35
-     - 408 / 442
-     - 534 / 552
+     - 29.0 / 38.8
+     - 15.7 / 11.0
+     - 35 / 84
+     - 442 / 348
+     - 552 / 585
    * - ``u_fetch_v0``
-     - 6.0 / 22.2
-     - 7.3 / 15.8
-     - 0 / 11
-     - 440 / 462
-     - 550 / 556
+     - 22.2 / 39.4
+     - 15.8 / 12.1
+     - 11 / 79
+     - 462 / 337
+     - 556 / 575
    * - ``u_fetch_v1``
-     - -1.9 / 49.0
-     - -0.2 / 24.6
-     - 4 / 20
-     - 399 / 425
-     - 590 / 636
+     - 49.0 / 43.6
+     - 24.6 / 13.5
+     - 20 / 74
+     - 425 / 363
+     - 636 / 631
    * - ``u_video_v0`` ram0
-     - 32.0 / 37.0
-     - 15.9 / 19.9
-     - 8 / 0
-     - 205 / 132
-     - 685 / 683
+     - 37.0 / 21.3
+     - 19.9 / 11.6
+     - 0 / 0
+     - 132 / 178
+     - 683 / 676
    * - ``u_video_v0`` ram1
-     - 31.4 / 18.4
-     - 15.6 / 12.4
-     - 7 / 0
-     - 188 / 162
-     - 683 / 663
+     - 18.4 / 110.1
+     - 12.4 / 43.0
+     - 0 / 0
+     - 162 / 127
+     - 663 / 763
    * - ``u_video_v0`` ram2
-     - 21.4 / 36.1
-     - 6.6 / 19.5
-     - 82 / 0
-     - 133 / 134
-     - 672 / 684
+     - 36.1 / 39.7
+     - 19.5 / 18.1
+     - 0 / 0
+     - 134 / 154
+     - 684 / 694
    * - ``u_video_v0`` ram3
-     - 17.1 / 25.6
-     - 3.0 / 11.7
-     - 108 / 0
-     - 173 / 144
-     - 667 / 681
+     - 25.6 / 56.0
+     - 11.7 / 21.2
+     - 0 / 0
+     - 144 / 164
+     - 681 / 709
    * - ``u_video_v1`` ram0
-     - 9.5 / 23.9
-     - -3.4 / 11.6
-     - 207 / 0
-     - 135 / 211
-     - 666 / 683
+     - 23.9 / 62.4
+     - 11.6 / 25.5
+     - 0 / 0
+     - 211 / 227
+     - 683 / 716
    * - ``u_video_v1`` ram1
-     - 15.1 / 18.1
-     - 2.0 / 10.3
-     - 187 / 0
-     - 173 / 223
-     - 672 / 676
+     - 18.1 / 16.3
+     - 10.3 / 9.6
+     - 0 / 0
+     - 223 / 225
+     - 676 / 666
    * - ``u_video_v1`` ram2
-     - 26.2 / 22.7
-     - 11.4 / 11.1
-     - 77 / 0
-     - 177 / 194
-     - 686 / 686
+     - 22.7 / 13.4
+     - 11.1 / 7.6
+     - 0 / 0
+     - 194 / 196
+     - 686 / 668
    * - ``u_video_v1`` ram3
-     - 24.4 / 21.4
-     - 10.3 / 10.5
-     - 77 / 0
-     - 195 / 222
-     - 686 / 684
+     - 21.4 / 23.4
+     - 10.5 / 13.0
+     - 0 / 0
+     - 222 / 241
+     - 684 / 680
 
 The lead is the mean clock arrival of the launching flops less the arrival
 at the macro's clock pin, and the hold buffers are counted along each input
 net back to its first cell that is not one (``make layout-reports``). Every
-lead is positive at both corners in r5. At FF they lie between 10 and 30 ps
-and at SS between 18 and 57 ps. The four FIFOs are the widest, since their
-branches are mostly wire. The window that was designed for, 8 to 16 ps at
-FF, holds on placement estimates for all twelve and after routing for
-eight. The hold buffers that remain at SRAM inputs are all at the FIFOs.
+lead is positive at both corners. The window that was designed for, 8 to
+16 ps at FF, holds after routing for seven of the twelve in release 1.1
+(eight in r5). Four lie above it (``u_video_v0`` ram1 at 43.0 ps, ram2,
+ram3 and ``u_video_v1`` ram0) and one below (``u_video_v1`` ram2 at
+7.6 ps). The FIFO branches came out 11 to 17 ps late on the placement
+estimates of the tree stage, so hold repair there gave their inputs 315
+buffers, although after routing they lead by 11 to 14 ps. Tuning the
+branches on global-route or routed figures would remove both, and was not
+done.
 
 Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
 It is two plain flops that assert and release on the clock, followed by one
@@ -671,7 +664,7 @@ rounds to the figures below (floorplan of r3):
    * - core
      - 250.236 x 165.240 um, 41,349.0 um2
    * - starting utilization
-     - 51.95%
+     - 51.96%
    * - north band
      - 35.0 um
    * - macro band
@@ -689,9 +682,10 @@ grew and the extra height went to the south band.
 
 After placement, clock trees, hold repair and routing the cells grew
 further. The planned size of the block is the one measured at ``HTAPS`` =
-2, the smallest value accepted, in run r5 (``make layout-reports``). Cells
-are counted without taps and fill, by the name that the flow gives what it
-adds, or else by the master.
+2, the smallest value accepted, on the base of release 1.1 (run s14, the
+same layout as the release run, ``make layout-reports``). Cells are counted
+without taps and fill, by the name that the flow gives what it adds, or
+else by the master. Spares are the spare cells and their tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -702,13 +696,16 @@ adds, or else by the master.
      - Clock tree
      - Global route
      - Routed
+     - Routed, 1.0 (r5)
    * - logic
      - 40,755
      - 42,960
-     - 42,902
-     - 42,901
+     - 42,882
+     - 42,883
+     - 42,883
      - 42,901
    * - flops
+     - 12,939
      - 12,939
      - 12,939
      - 12,939
@@ -720,23 +717,27 @@ adds, or else by the master.
      - 51
      - 51
      - 51
+     - 51
    * - clock buffers, SRAM branches included
      - 0
      - 0
-     - 679
-     - 679
+     - 641
+     - 641
+     - 641
      - 679
    * - hold buffers
      - 0
      - 0
-     - 910
-     - 1,019
+     - 1,234
+     - 1,340
+     - 1,387
      - 1,019
    * - other repair buffers
      - 198
      - 979
-     - 875
-     - 875
+     - 877
+     - 877
+     - 877
      - 875
    * - port buffers
      - 0
@@ -744,11 +745,13 @@ adds, or else by the master.
      - 1,191
      - 1,191
      - 1,191
+     - 1,191
    * - scan enable buffers
      - 0
      - 418
-     - 407
-     - 407
+     - 404
+     - 404
+     - 404
      - 407
    * - ties
      - 2
@@ -756,17 +759,30 @@ adds, or else by the master.
      - 280
      - 280
      - 280
+     - 280
+   * - spares
+     - 0
+     - 1,204
+     - 1,204
+     - 1,204
+     - 1,204
+     - 0
    * - total
      - 53,945
-     - 57,627
-     - 60,234
-     - 60,342
+     - 58,831
+     - 61,703
+     - 61,810
+     - 61,857
      - 60,342
 
 The logic grows at placement by repair of slew, capacitance and setup,
-and the ties by the constants of the scan swap. In r3 the routed block had
-64,435 cells, 5,149 of them hold buffers. In r5 the cells take
-9,801.3 um2 without taps, and the utilization is 53.6% (54.1% with taps).
+and the ties by the constants of the scan swap. The spares (1,036 cells and
+168 tie cells) are 1.95% of the routed cells. The hold buffers grew from
+1,019 to 1,387, 315 of them at the FIFO inputs, whose clock branches were
+tuned late on placement estimates (Clocks, resets and crossings), and 47
+of them from the repair after routing. The starting utilization is 51.96%
+(floorplan of r3 and of release 1.1), and the routed utilization 53.9%
+(54.5% with taps).
 
 Bands
 ~~~~~
@@ -890,6 +906,145 @@ Pins
      - 257
      - ``pt_out_`` on the macro band
      - M4, 0.288 um, 73.7 um
+
+Spare cells
+-----------
+
+The interpolator tag change of the ECO (see ECO) waits for the
+content-protection review, which can end after the base's masks are made.
+The base therefore carries spare cells, and the ECO revision is made in the
+signal metals alone (M1 to M7 and their vias), with only the spares that
+the base already has.
+
+Types and mix
+~~~~~~~~~~~~~
+
+The spare types are the small gates that a general fix needs and that the
+ECO's own patch maps onto: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4f``,
+``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AND2x2``, ``OR2x2``,
+``AND3x1``, ``OR3x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1``, the scan flop
+``SDFHx1``, whose twin every base flop is, and the delay cell ``HB1xp67``
+for hold, all RVT. The patch of the ECO, mapped by synthesis onto these
+types alone, has 176 gates. The two video planes are the same modules, so
+each plane takes half of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Patch, both planes
+     - Read-path spares, each plane
+     - Grid island
+   * - NOR2
+     - 32
+     - 32 + 2 (x2)
+     - 2
+   * - OR3
+     - 30
+     - 30
+     -
+   * - OR2
+     - 27
+     - 28
+     - 1
+   * - AO21
+     - 21
+     - 22
+     -
+   * - AND2
+     - 21
+     - 22
+     - 1
+   * - AND3
+     - 11
+     - 12
+     -
+   * - NAND2
+     - 10
+     - 10 + 2 (x2)
+     - 2
+   * - OAI21
+     - 8
+     - 8
+     - 1
+   * - OA21
+     - 6
+     - 6
+     -
+   * - INV
+     - 5
+     - 6 + 2 (x2)
+     - 2 + 1 (x2)
+   * - AO22
+     - 4
+     - 4
+     -
+   * - OAI22
+     - 1
+     - 2
+     - 1
+   * - AOI21, AOI22, XOR2, XNOR2
+     - 0
+     - 2 each
+     - 1 each
+   * - BUF
+     - 0
+     - 8 (x2) + 8 (x4f)
+     - 1 (x2) + 2 (x4f)
+   * - SDFH (scan flop)
+     - 0
+     - 2
+     - 1
+   * - HB1 (delay cell)
+     - 0
+     - 4
+     - 1
+   * - total
+     - 176
+     - 218
+     - 20
+
+Each plane's read-path islands hold every type of the patch at least twice
+over its share. The buffers are for the long nets of a patch: the tag cones
+of a plane span about 50 x 90 um, from the source window of the horizontal
+scaler in the south band to the read registers in the channels.
+
+Places
+~~~~~~
+
+The read-path islands of a plane stand where its ECO lands. After global
+placement the gates in front of the plane's 20 interpolator tag registers
+(``top_tag`` of the vertical scaler, ``tag_3`` of the horizontal one) are
+traced back over six levels, about 50 cells a plane. Their places are
+counted on a 12 um grid, each square that holds some gets an island at
+their mean place, and the plane's mix is dealt out over the islands in
+proportion to the count. That gives 13 or 14 islands a plane, in the
+channels beside the line buffers and in the south band under them. The
+grid islands stand on a 30 x 24 um grid over the core, at every point 3 um
+or more clear of a macro and of the core edge, which leaves 30 of them, in
+the south and north bands, the centre gap and the channels.
+
+The first placement of the read-path islands, four along each channel and
+one under each line buffer (``SPARE_PATH_PLACES = channels``), is kept as an
+option. It served the first two attempts at the metal-only ECO (see ECO).
+
+Every island has ``TIELOx1`` cells, each tying at most 16 inputs of the
+island's cells, clock, scan and data pins of the flops included, so that no
+clock reaches a spare flop until an ECO connects it to a leaf. The outputs
+are left free. Gates, tie cells and tie nets are dont_touch, so that no
+optimization sizes, buffers or removes them. The flops are not, since the
+tree builder stops on a dont_touch flop.
+
+The spares go in after global placement, after the scan chains are
+stitched (``flow/spares.tcl``), so the floorplan, its starting
+utilization of 51.96%, the outline goal and the channel blockages stay as
+designed. Each island is laid out in rows 6 um wide around its centre, the
+legalizer places the spares with the other cells, and they are then fixed,
+so that the tree and the repairs move round them. ``make final`` writes
+``spares.tsv`` (``scripts/spare_report.py list``) beside the final DEF: one
+row for every spare, with its master, place, island and state, and the
+hand-off carries it.
 
 Power grid
 ----------
@@ -1159,77 +1314,152 @@ nothing in the base, and synthesis removes them, so the ECO would have to
 add four flops. The trial synthesis of the tag logic showed this, and it is
 one reason ``HTAPS`` is 2.
 
-The ECO is made after netlist freeze. The macros, pins, clock tree and power
-grid are frozen, and the ECO may add at most 150 cells and move at most 400.
-The RTL change is kept as a patch in ``eco/``, which make applies to a copy
-of the RTL. The ECO script works on the frozen base database, and the ECO
-revision has its own sign-off configuration (``igloolik_cmp_eco``) with the
-same limits. Its netlist is proved equivalent to the patched RTL, and the
-counts of added and moved cells are reported from that run.
+The ECO is made after netlist freeze, as a metal-only change of the routed
+base. The RTL change is kept as a patch in ``eco/``, which make applies to
+a copy of the RTL. Macros, pins, outline, clock tree, power grid and every
+cell of the base stay where they are, and only the signal metals M1 to M7
+and their vias may change. The ECO revision has its own sign-off
+configuration (``igloolik_cmp_eco``), whose ``frozen`` table keeps ports,
+pins, pin order, outline, clock tree and the base layers (every cell, fill
+included, in its place), and the layers M8, M9, V7 and V8. Its goals allow
+no cell added and none moved.
 
-The patch is ``eco/rtl.patch`` (*ECO revision igloolik_cmp_eco*), and the
-stage that lays it into the routed base is ``make eco-layout``
-(*Igloolik-CMP ECO layout*). The stage finds the 40 tag registers whose
-next state changed by an equivalence sweep of the two synthesized
-netlists, copies their new fan-in cones into the base database next to the
-existing nets that they read, sweeps the old cones, places the new cells
-with every other cell locked, routes the touched nets again and repairs
-slew and timing on them. On r5 it gave these figures (sign-off of the ECO,
-``igloolik_cmp_eco``):
+The stage is ``make eco-layout`` (``flow/eco_spares.tcl``, flow variant
+``eco``), on the routed base database:
+
+1. The patched RTL is synthesized as the base is. An equivalence sweep of
+   the two synthesized netlists finds the registers whose next state
+   changed.
+2. Their new fan-in cones are mapped again onto the free spare types of the
+   base alone, with every net that the base already computes taken from
+   there, and the patch is proved equal to the patched cones
+   (``scripts/eco_cones.py``).
+3. Each patch gate takes a free spare of its function. A gate's place is
+   the mean of the pins that it joins, and the nearest pairs of gate and
+   spare go first over all gates of a function, a spare of another drive
+   strength counting 5 um further. The places are found again from the
+   spares taken, over four rounds.
+4. The spares' inputs leave their tie nets for the patch's nets, their
+   outputs drive the new nets, and the changed registers take the new data
+   nets. The gates of the old cones that nothing reads any more stay where
+   they are, with their inputs on the nearest tie net and their outputs
+   free.
+5. Only the nets whose pins changed are routed again. Every other signal
+   and clock net is dont_touch while the detailed router runs, which holds
+   its wires.
+6. Timing is repaired with spares alone: a patch net whose loads see an
+   edge slower than 60 ps gets the strongest free spare buffer within
+   20 um of its driver, for up to three rounds, each routed as in step 5.
+7. The database, DEF, netlist, SPEF and GDS go to the variant's own result
+   folder, with ``spares.tsv`` and a report of the spares used by type and
+   of those left near each read path.
+
+The ECO netlist is proved equal to the patched RTL, and the ECO bench, scan
+shift, four-state reset and target checks run on it as on the base.
+
+The release 1.0 stage, which adds the patch as new cells placed into the
+base with every other cell locked, stays as ``make eco-layout-cells``
+(flow variant ``eco_cells``, configuration ``igloolik_cmp_eco_cells``, at
+most 150 cells added and 400 moved). It is the fallback where the
+metal-only revision cannot close.
+
+Three attempts at the metal-only revision missed setup at SS on the paths
+into the tag registers (stage timing, *Runs*, ECO revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Spares
+     - Repair
+     - Setup SS
+   * - e4
+     - islands along the channels and under the line buffers
+     - none
+     - -348.3 ps
+   * - e5
+     - the same
+     - 79 spare buffers
+     - -243.4 ps
+   * - e6
+     - islands where the tag logic lies (the base of release 1.1)
+     - 75 spare buffers
+     - -139.2 ps
+
+The patch chains six to eight gates, and the x1 spares lie 12 to 15 um on
+average and up to 60 um from where the gates want to be, so each hop drives
+5 to 13 fF of wire. The release 1.0 patch at ideal places routed at -13 ps
+before sizing. The metal-only revision is therefore on the pending list,
+and the revision with new cells is delivered. Both were made on the base of
+release 1.1 in run r8:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ECO on r5
+     - New cells (delivered)
+     - Metal-only
      - Limit
-   * - cells added
-     - 135 (131 of the patch, 4 of repair)
-     - 150
-   * - cells removed, resized
-     - 34, 15
-     -
-   * - cells moved
-     - 2
-     - 400
-   * - nets rerouted
-     - 358
-     -
-   * - flops added
+   * - cells added, removed, resized, moved
+     - 136, 34, 12, 1
+     - 0, 0, 0, 0
+     - 150 added, 400 moved; metal-only 0 and 0
+   * - spares taken
      - 0
+     - 174 gates, 75 buffers
      -
-   * - setup slack, func SS
-     - +26.4 ps
+   * - gates left unused, inputs tied
+     - 34 removed instead
+     - 34
+     -
+   * - nets rerouted (sign-off)
+     - 362
+     - 528
+     -
+   * - nets outside the ECO's list changed
+     - not checked
      - 0
-   * - hold slack, FF
-     - +1.3 ps
      - 0
+   * - layers changed
+     - every layer up to M7
+     - M1 to M7, V1 to V6
+     - metal-only: none of the base layers
+   * - setup SS, hold FF
+     - +33.4 ps, +8.9 ps
+     - -113.2 ps, +9.0 ps
+     - 0, 0
    * - router violations
      - 0
      - 0
+     - 0
+   * - proof against the patched RTL
+     - equivalent
+     - equivalent
+     -
 
-The channels took the new cells: 122 of them lie within 5 um of a macro,
-and no net on a macro pin was touched. Ports, pins, outline, clock tree,
-M8, M9, V7 and V8 are unchanged, which sign-off's ``frozen`` check
-confirmed.
+Ports, pins, pin order, outline, clock tree, M8, M9, V7 and V8 are
+unchanged in both, and the metal-only revision also keeps every base
+layer, which sign-off's ``frozen`` check confirmed.
 
 Sign-off
 --------
 
-Sign-off run 5 judged r5, built from an empty folder on commit 4d17e70,
-in both modes at the slow, typical and fast corners, and every check
-passed (``SIGNOFF PASS``, with the run recorded). The timing, clock and IR
-figures are given above, and the rest are these (run 3 in parentheses):
+Sign-off run 8 judged the base of release 1.1 and both ECO forms, built
+from an empty folder on commit 1733e4c, in both modes at the slow, typical
+and fast corners. The base and the ECO with new cells passed every check
+(``SIGNOFF PASS``, with the runs recorded), and the metal-only ECO is open
+on its setup row alone. The timing, clock and IR figures are given above,
+and the rest are these (run 5 of release 1.0 in parentheses):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off run 5
+     - Sign-off run 8, base
    * - placed cells, without taps
-     - 60,342, 9,801.3 um2 (64,435, 10,137.6 um2)
+     - 61,857, 9,942.8 um2 (60,342, 9,801.3 um2)
    * - wire length
-     - 524,744 um (537,488 um)
+     - 528,005 um (524,744 um)
    * - router violations
      - 0
    * - DRC markers beyond those of a stock block
@@ -1237,7 +1467,7 @@ figures are given above, and the rest are these (run 3 in parentheses):
    * - LVS
      - clean
    * - power on the bench workload, TT
-     - 101.8 mW (102.1 mW)
+     - 101.5 mW (101.8 mW)
    * - of which macros (estimate)
      - 76.6 mW
    * - of which leakage
@@ -1259,13 +1489,13 @@ These were not measured or not covered:
   GDS were traced to the cell pins and no device was extracted.
 - Antenna rules, which the kit does not have.
 - A full equivalence proof against the RTL. The final netlist is proved
-  equal to the synthesized one, but 1,093 of the 41,315 compare points
+  equal to the synthesized one, but 1,095 of the 41,315 compare points
   against the RTL rest on 20,000 random cycles. Both proofs hold
   ``scan_en`` and ``test_mode`` at 0.
 - Metal density fill.
 - SRAM timing and power at any corner but typical, since the models have
   no other.
 
-The ECO revision's own sign-off run judged its layout the same way, with
-the same limits and the ``frozen`` table and goals of the ECO, and every
-check passed. Its figures are given under ECO above.
+The ECO revisions' own sign-off runs judged their layouts the same way,
+with the same limits and the ``frozen`` table and goals of each. Their
+figures are given under ECO above.

@@ -112,3 +112,70 @@ Router near the macros
 
 Not done: a patch that adds a flop is not supported, since none is
 needed; the stage stops and names such a register.
+
+Release 1.1: metal-only attempts
+--------------------------------
+
+In release 1.1 the ECO revision is to be a metal-only change of a base with
+spare cells (``make eco-layout``, *Igloolik-CMP design plan*, section ECO).
+The patch is mapped onto the free spare types of the base (174 gates
+against 131 with every cell), each gate takes a free spare of its function
+by distance, and only the nets whose pins change are routed again, with
+every other wire held. Three attempts were made (e4 to e6), each from a
+full base run. The figures are the stage's own timing at SS over the paths into the
+40 changed registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Base
+     - Read-path islands
+     - Repair
+     - Routed
+     - After repair
+   * - 1
+     - s13
+     - 4 along each channel, 1 under each line buffer
+     - none
+     - -348.3 ps
+     - -348.3 ps (66 slew misses)
+   * - 2
+     - s13
+     - as attempt 1
+     - spare buffers on nets with edges over 60 ps (79 taken)
+     - -348.3 ps
+     - -243.4 ps (17 slew misses)
+   * - 3
+     - s14
+     - where the logic in front of the tag registers lies
+     - as attempt 2 (75 taken)
+     - -225.1 ps
+     - -139.2 ps (none)
+
+Sign-off of attempt 3 read -113.2 ps at SS (7 of 27,329 endpoints, worst
+``u_video_v0.u_horizontal.phase[1]`` to ``tag_3[2]``), and passed every
+other check it ran, ``frozen`` (base layers, clock tree, M8, M9, V7, V8)
+and ``equiv`` among them. No cell was added or moved. Hold at the changed
+registers stayed at +39 ps or more at FF, so no spare delay cell was
+taken. Trials on the bases s1 and s10, before the review fixes of the
+spare plan, gave -200.7 and -233.4 ps with no repair.
+
+The cause is the same in all three. The patch chains six to eight gates
+from the source window and the read registers to the tag registers, and a
+gate's spare lies 12 to 15 um on average and up to 50 to 60 um from the
+place that its pins ask for. Each hop then drives 5 to 13 fF of wire from
+an x1 gate, with edges of 100 to 300 ps before repair. A spare buffer
+sharpens the edges but adds its own stage. In release 1.0 the same logic
+at its ideal places routed at -13 ps before sizing, so the metal-only
+revision would need x2 spares of every patch type at the gates' own
+places. The revision stays on the pending list with -113.2 ps, and the ECO
+revision with new cells (``make eco-layout-cells``) is the delivered one.
+
+The router held every other wire in attempts 1 to 3:
+``scripts/eco_report.py`` found no net outside the stage's list with
+another pin or wire. An earlier form of the stage only made the other
+nets dont_touch, and the router still moved 45 of them to make way, which
+the same check caught and failed on. The stage now detaches those wires
+while it routes and lets their shapes stand as special wiring, and attaches
+them again after.

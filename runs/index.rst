@@ -157,7 +157,7 @@ decided something is linked.
      - 0
      - ``eco.rst``
    * - r7
-     - release sign-off of v1.0, both revisions
+     - release sign-off of 1.0 (0e5ea45), both revisions
      - 60,342 and 60,443
      - 9,801.3 and 9,810.2
      - +26.6 and +26.4
@@ -166,3 +166,33 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - s1 to s14
+     - spare cells, repair after routing, SRAM branches (flow figures)
+     - 61,744 to 63,126
+     -
+     - see ``spares.rst``
+     - 0
+     - +6.3 to +10.1 (flow)
+     - none
+     - not run
+     - ``spares.rst``
+   * - e4 to e6
+     - metal-only ECO attempts 1 to 3, on s13 and s14
+     - 61,857 (no cell added)
+     -
+     - -348.3, -243.4, -139.2 (stage, changed registers)
+     -
+     - +39 or more (changed registers)
+     - none
+     - 0 router violations
+     - ``eco.rst``
+   * - r8
+     - sign-off of 1.1 from clean (1733e4c): base, ECO with new cells, metal-only ECO
+     - 61,857, 61,959, 61,857
+     - 9,942.8, 9,951.7, 9,942.8
+     - +32.9, +33.4, -113.2
+     - 0, 0, open
+     - +8.8, +8.9, +9.0
+     - none
+     - 0
+     - ``release11.rst``

@@ -1,11 +1,20 @@
 Sign-off from a clean checkout
 ==============================
 
-Run 7: release check of v1.0
-----------------------------
+Run 8: release 1.1, record
+--------------------------
 
-``make signoff SIGNOFF_ARGS=--release`` was run on the tag ``v1.0``
-(commit 0e5ea45) in a fresh clone with an empty build folder. With
+``make signoff SIGNOFF_ARGS=--record`` was run on commit 1733e4c in a fresh
+clone with an empty build folder: ``SIGNOFF PASS`` for ``igloolik_cmp`` and
+``igloolik_cmp_eco_cells``, ``SIGNOFF OPEN`` for ``igloolik_cmp_eco`` on its
+one pending row, and 12 of 12 steps passed. The figures and their
+comparison with release 1.0 are in ``release11.rst``.
+
+Run 7: release check of 1.0
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was run on commit 0e5ea45, the
+release commit of 1.0, in a fresh clone with an empty build folder. With
 ``--release`` nothing may be open and the figures must match the record.
 Both configurations passed, and all eight steps of ``make signoff``
 passed::
