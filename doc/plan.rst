@@ -1344,9 +1344,11 @@ The stage is ``make eco-layout`` (``flow/eco_spares.tcl``, flow variant
    nets. The gates of the old cones that nothing reads any more stay where
    they are, with their inputs on the nearest tie net and their outputs
    free.
-5. Only the nets whose pins changed are routed again. Every other signal
-   and clock net is dont_touch while the detailed router runs, which holds
-   its wires.
+5. Only the nets whose pins changed are routed again. While the detailed
+   router runs, every other net's wire is detached and its shapes stand as
+   special wiring, which the router takes as fixed, and the wires are
+   attached again after. A check then fails the stage if any net outside
+   its list changed pin or wire.
 6. Timing is repaired with spares alone: a patch net whose loads see an
    edge slower than 60 ps gets the strongest free spare buffer within
    20 um of its driver, for up to three rounds, each routed as in step 5.
