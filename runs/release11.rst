@@ -163,9 +163,14 @@ The metal-only ECO used 174 gates of the patch (32 NOR2, 29 OR3, 27 OR2,
 1 OAI22) and 75 spare buffers (46 ``BUFx4f``, 29 ``BUFx2``). Its summary
 in the run folder lists what is left by function at each read path.
 
+Hand-off
+--------
+
+``make handoff`` in the build of run 8 wrote the views of all three
+revisions, each with its spare list (``igloolik_cmp_spares.tsv``), into
+``build/handoff/base``, ``eco_cells`` and ``eco``, and ended with exit 0.
+
 Not run
 -------
 
-- The ECO with new cells and the metal-only ECO were not given a release
-  check of their own beyond run 9.
 - A trial that connects a spare flop to a clock leaf and a scan chain.

@@ -1,6 +1,31 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 9: release check of 1.1
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was run on commit 94a31cd, the
+release commit of 1.1, in a fresh clone with an empty build folder. The
+base and the delivered ECO passed with the release bars, and the
+metal-only ECO, which never takes ``--release`` since it has an open row,
+was open on that row alone. Every figure matched the record, and all
+twelve steps of ``make signoff`` passed::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 274 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 287 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    12 passed, 0 failed
+
+CI (``bash .ci/run`` with an empty home folder, in a fresh clone) passed
+on the same commit: 4 passed, 0 failed.
+
 Run 8: release 1.1, record
 --------------------------
 

@@ -21,7 +21,7 @@ A release is named by its commit; the repository holds no tags.
 | Release | Commit | Contents | Sign-off record |
 |---|---|---|---|
 | 1.0 | `0e5ea45` | base, and the ECO revision made with new cells | run 6 on `29202bb`, release check run 7 on `0e5ea45` (`runs/signoff.rst`) |
-| 1.1 | the commit that run 9 checked (`runs/signoff.rst`) | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c` (`runs/release11.rst`) |
+| 1.1 | `94a31cd` | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c`, release check run 9 on `94a31cd` (`runs/release11.rst`, `runs/signoff.rst`) |
 
 To build a past release, check out its commit in a fresh clone, point
 `build/` at an empty folder, and run `make signoff` (`SIGNOFF_ARGS=--release`
@@ -38,7 +38,10 @@ from an empty build folder on commit `1733e4c` (run 8) ended in
 project's own checks passed on both final netlists (scan shift through all
 ten chains, four-state reset simulation, targets check, and the proof of
 the ECO netlist against the patched RTL). The figures below come from that
-run; the 1.0 figures come from run 6 on `29202bb`.
+run; the 1.0 figures come from run 6 on `29202bb`. `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder on the release commit
+`94a31cd` passed with every figure matching the record (run 9), and CI
+passed on it.
 
 | Target | Limit | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO (new cells) |
 |---|---|---|---|---|---|
