@@ -1,8 +1,8 @@
 # LAYOUT TOOL OPTIONS
 # Options of the layout tool's own commands, handed to the stock flow's stages as variables.
 
-# The tree builder spends skew on slack unless a bound is given. 25 ps stays inside the 30 ps that the
-# port registers may lie from the mean arrival.
+# The tree builder spends skew on slack unless a bound is given. A bound of 20 ps made the tree 20 ps later
+# and no tighter than 25 ps did.
 PNR_CTS_ARGS = -max_skew 25 -repair_clock_nets
 
 # Hold repair otherwise pads ends that already meet the hold margin, which doubled the hold buffers
@@ -15,4 +15,9 @@ PNR_HOLD_ARGS = -hold_missed_only
 PNR_ROUTE_REPAIR = repair_routed_timing -skip_design -hold_args {$(PNR_HOLD_ARGS)} -hold_margin HOLD_MARGIN \
   -setup_margin SETUP_MARGIN -extract_args EXTRACT_ARGS
 
-PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" ROUTE_REPAIR_COMMAND="$(PNR_ROUTE_REPAIR)"
+# Evening out of the routed clock tree, ahead of the repair of the routed design. Gated branches with a
+# buffer behind the gate lay up to 21.4 ps after the clk_core mean at SS once routed, where the goal is
+# 20 ps. flow/route_done.tcl fills in the words in capitals.
+PNR_CLOCK_REPAIR = repair_clock_tree -max_skew SKEW -rounds 2 -extract_args EXTRACT_ARGS
+
+PNR_FLOW_VARS = CLOCK_REPAIR_COMMAND="$(PNR_CLOCK_REPAIR)" CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" ROUTE_REPAIR_COMMAND="$(PNR_ROUTE_REPAIR)"

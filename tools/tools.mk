@@ -21,10 +21,12 @@ SYNTH_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakereg
 SYNTH_SCRIPT = tools/synth.tcl
 # The constraints source the procedures of the sign-off command for their port references.
 SYNTH_SDC_DIR = /opt/signoff
+# Fewest register bits behind one inferred clock gate (0: no gates inferred).
+SYNTH_CLOCK_GATE_BITS ?= 8
 
 # $(1) output folder
 define synth_command
-	SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" \
+	SYNTH_OUT=$(abspath $(1)) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" \
 	SYNTH_INCLUDES="$(abspath $(RTL_INCLUDES))" \
 	SYNTH_SDC=$(abspath $(FLOW_SDC)) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" TMPDIR=/tmp \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
