@@ -16,6 +16,7 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/power.mk
 
 RUN_DIR := $(abspath $(RUN))
 STAMPS := $(RUN_DIR)/stamps
@@ -23,7 +24,8 @@ SYNTH_DIR := $(RUN_DIR)/synth
 RESULTS := $(RUN_DIR)/results/asap7/igloolik_cmp/base
 
 # The platform sets its own list, so the barred cells go on the command line.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# The tree builder sizes the RVT clock gates, so that a gate drives its registers without a buffer.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*DC* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL DFFHQx4* DFFLQx4* DFFASRHQN*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RUN_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
@@ -58,7 +60,7 @@ $(STAMPS)/$(1).sha: FORCE $(4)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(SYNTH_CLOCK_GATE_BITS) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/netlist.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE),$(STAMPS)/synth.done))
 $(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),$(SPARE_PATH_PLACES),$(STAMPS)/floorplan.sha))
 $(eval $(call stamp,place,$(STAMPS)/place-global.sha $(PLACE_SCRIPTS),,$(STAMPS)/place-global.sha))
@@ -153,13 +155,33 @@ KIND_STAGES = 1_synth 3_place 4_cts 5_1_grt 6_final
 layout-reports: final
 	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_hold.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
 	  STAGE_SPEF="$(FINAL_SPEF)" MODE_SDC_DIR=$(CURDIR)/constraints RUN_LOG_NAME_STEM=6_final_hold
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_sram.tcl STAGE_DB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc \
+	  RUN_LOG_NAME_STEM=5_1_grt_sram
 	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_sram.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
 	  STAGE_SPEF="$(FINAL_SPEF)" RUN_LOG_NAME_STEM=6_final_sram
 	rm -f $(RUN_DIR)/reports/asap7/igloolik_cmp/base/cell_kinds.txt
 	for stage in $(KIND_STAGES); do \
 	  $(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_kinds.tcl STAGE_DB=$$stage.odb RUN_LOG_NAME_STEM=$${stage}_kinds; \
 	done
-	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,6_final_sram,cell_kinds}.txt
+	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,cell_kinds}.txt
+
+# POWER BY UNIT
+# Power at TT on the bench workload by unit, registers, clock network and logic, with the clock gates' off
+# shares. Where the sign-off record of the same layout is given, the total outside the macros must lie within
+# 1% of it, unless POWER_EXPLAIN gives the reason.
+POWER_WORK ?= $(RUN_DIR)/power
+POWER_REPORT_DIR ?= $(RUN_DIR)/reports
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+POWER_SIGNOFF ?= $(wildcard build/signoff/$(TOP)/report.json)
+POWER_EXPLAIN ?=
+.PHONY: power-report
+power-report: final $(CELL_COPIES)
+	$(call power_simulate,$(POWER_WORK),$(RESULTS))
+	$(call power_analyze,$(POWER_WORK),$(RESULTS),$(POWER_SPEF))
+	mkdir -p $(POWER_REPORT_DIR)
+	python3 scripts/power_units.py --dir $(POWER_WORK) --out $(POWER_REPORT_DIR)/power_units \
+	  --label "$(POWER_TEST), $(POWER_ACTIVITY) activity" $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF)) \
+	  $(if $(POWER_EXPLAIN),--explain "$(POWER_EXPLAIN)")
 
 # CHECKS
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
@@ -188,19 +210,25 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl STAGE_DEF=3_place.def IMAGE=$(RUN_DIR)/place.png RUN_LOG_NAME_STEM=picture
 
-# The routed layout, and the congestion of the macro band, which openroad routes again from the DEF of
-# the global route stage.
+# The routed layout, its clk_core network, its cells by unit, and the congestion of the macro band, which
+# openroad routes again from the DEF of the global route stage.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(ORFS_BACKEND) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
 pictures: final
 	$(PICTURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl STAGE_DEF=6_final.def IMAGE=$(RUN_DIR)/route.png \
 	  RUN_LOG_NAME_STEM=picture_route
 	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_congestion.tcl STAGE_DEF=5_1_grt.def \
 	  IMAGE=$(RUN_DIR)/congestion.png RUN_LOG_NAME_STEM=picture_congestion
+	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_clock.tcl STAGE_DEF=6_final.def \
+	  IMAGE=$(RUN_DIR)/clock.png RUN_LOG_NAME_STEM=picture_clock
+	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_units.tcl STAGE_DEF=6_final.def \
+	  IMAGE=$(RUN_DIR)/units.png RUN_LOG_NAME_STEM=picture_units
 
 # The small copies in doc/images are made from these pictures; they are the README's and the records'.
 doc-pictures: pictures
 	convert $(RUN_DIR)/route.png -resize 800x -colors 32 PNG8:doc/images/routed.png
 	convert $(RUN_DIR)/congestion.png -resize 800x -colors 32 PNG8:doc/images/congestion.png
+	convert $(RUN_DIR)/clock.png -resize 800x -colors 32 PNG8:doc/images/clock.png
+	convert $(RUN_DIR)/units.png -resize 800x -colors 32 PNG8:doc/images/units.png
 
 # HAND-OFF
 # Each corner's timing view is written in a session of its own, since with both loaded the fast view

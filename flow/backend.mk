@@ -1,6 +1,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # CLOCK TREE
+# The tree and the SRAM branches are built of SLVT buffers, which bring the clk_core insertion at SS from
+# 376 to 244 ps on the placement of release 1.1 (RVT; LVT gave 308).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # The SRAM clock pins leave their nets before the tree is built and join it after, on branches of their own
 # that lead the flops driving the SRAM inputs.
 export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_prepare.tcl
@@ -12,7 +15,10 @@ export CLOCK_BRANCH_STAGE = 15
 export CLOCK_BRANCH_TOLERANCE = 4
 export CLOCK_BRANCH_REACH = 100
 export CLOCK_BRANCH_TRIALS = 40
-export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# A branch from a tap further than the span gets repeaters on the way (the FIFOs on the north edge).
+export CLOCK_BRANCH_SPAN = 50
+export CLOCK_BRANCH_REPEATER = BUFx12f_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # TIMING REPAIR
@@ -29,6 +35,7 @@ export SKIP_REPORT_METRICS = 1
 # is repaired there to 22 ps, since the routed base must keep 15 ps at sign-off and s10 came out at
 # 15.9 ps without it.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
+export ROUTE_CLOCK_SKEW = 30
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 22
 

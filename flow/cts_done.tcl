@@ -115,6 +115,45 @@ proc driver_location {net} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# REPEATERS
+# Evenly spaced between a tap and the sinks, each taking the sinks from the one before.
+proc repeater_count {net near} {
+  lassign [driver_location $net] x y
+  set length [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+  return [expr {int($length / $::env(CLOCK_BRANCH_SPAN))}]
+}
+
+proc add_repeaters {pins from to count name} {
+  set cell [lindex [get_lib_cells */$::env(CLOCK_BRANCH_REPEATER)] 0]
+  set repeaters {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set location [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+      [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    lappend repeaters [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name ${name}_repeater -net_name ${name}_repeater]
+  }
+  return $repeaters
+}
+
+# Last first: the sinks go back to the net that feeds each repeater, and the repeater and its net go.
+proc remove_repeaters {repeaters} {
+  set block [ord::get_db_block]
+  foreach repeater [lreverse $repeaters] {
+    set inst [$block findInst [get_full_name $repeater]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 proc build_branch {iterms parity ungated target name} {
   set block [ord::get_db_block]
   set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
@@ -165,23 +204,30 @@ proc build_branch {iterms parity ungated target name} {
   set first_input [[$block findInst [get_full_name $first]] findITerm A]
 
   # An early branch can take more buffers, a late one cannot be mended, so lateness counts three times.
+  # A tap further than CLOCK_BRANCH_SPAN from the sinks is also tried with repeaters along the way.
   set best ""
   foreach candidate [lrange $candidates 0 [expr {$::env(CLOCK_BRANCH_TRIALS) - 1}]] {
     lassign $candidate distance time net
     $first_input disconnect
     $first_input connect $net
     place_at $first [driver_location $net]
-    set arrival [sink_arrival $pins]
-    set miss [expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $candidate]
+    foreach count [lsort -unique [list 0 [repeater_count $net $near]]] {
+      set repeaters [add_repeaters $pins [driver_location $net] $near $count $name]
+      set arrival [sink_arrival $pins]
+      remove_repeaters $repeaters
+      set miss [expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $candidate $count]
+      }
     }
   }
   lassign [lindex $best 1] distance tap_time tap
   $first_input disconnect
   $first_input connect $tap
   place_at $first [driver_location $tap]
+  set repeaters [add_repeaters $pins [driver_location $tap] $near [lindex $best 2] $name]
 
+  set buffers [concat $buffers $repeaters]
   for {set step 0} {$step < 8} {incr step} {
     set time [sink_arrival $pins]
     if {$time >= $target - $tolerance} {
@@ -331,7 +377,12 @@ foreach corner {fast slow} {
 close $report
 
 # REPAIR
+# Setup only. Hold is first repaired on the global route, whose figures the detailed route keeps, since
+# on placement estimates the SRAM branches lag the routed ones by up to 17 ps and their inputs took hold
+# buffers that the routed design did not need (release 1.1, 315 at the FIFO inputs).
 source $::env(FLOW_SCRIPT_DIR)/hold_repair.tcl
+set ::setup_repair_only 1
 repair_timing_helper
+set ::setup_repair_only 0
 detailed_placement
 check_placement -verbose

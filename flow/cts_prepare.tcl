@@ -40,3 +40,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr added
 }
 utl::info FLW 975 "$added ports given a buffer"
+
+# TREE CELLS
+set_cts_config -buf_list $::env(CTS_BUF_LIST)

@@ -31,3 +31,4 @@ foreach inst [$block getInsts] {
 
 # TIMING REPAIR AFTER GLOBAL ROUTE
 source $::env(FLOW_SCRIPT_DIR)/hold_repair.tcl
+set ::sram_hold_after_route 1

@@ -17,9 +17,35 @@ if {![llength [info procs ::stock_repair_timing_helper]]} {
     read_sdc $::env(CONSTRAINTS_SDC)
     set_propagated_clock [all_clocks]
 
+    if {[info exists ::setup_repair_only] && $::setup_repair_only} {
+      return
+    }
+    # SRAM INPUTS LATER
+    # On global routes the long SRAM branches read up to 25 ps later than once routed (u_fetch_v1 of the
+    # first gated layout lagged by 6.9 ps there and led by 18.4 ps after routing), so hold into the macros is
+    # left to the repair of the extracted route. The exception lasts for this repair only.
+    set sram_inputs {}
+    if {[info exists ::sram_hold_after_route] && $::sram_hold_after_route} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni $::env(SRAM_CLOCK_PINS)} {
+            lappend sram_inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+      }
+      set_false_path -hold -to $sram_inputs
+      utl::info FLW 981 "hold into [llength $sram_inputs] SRAM input pins left to the repair of the routed design"
+    }
+
     set cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
     unset_dont_use $cells
     ::stock_repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS) {*}$args
     set_dont_use $cells
+    if {[llength $sram_inputs]} {
+      unset_path_exceptions -hold -to $sram_inputs
+    }
   }
 }

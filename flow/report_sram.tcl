@@ -6,6 +6,8 @@ if {[info exists ::env(STAGE_SPEF)]} {
   foreach {corner spef} $::env(STAGE_SPEF) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }
+} elseif {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

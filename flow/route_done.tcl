@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK TREE ON THE EXTRACTED ROUTE
+if {$::env(ROUTE_CLOCK_SKEW) > 0} {
+  set words [list SKEW $::env(ROUTE_CLOCK_SKEW) EXTRACT_ARGS [list [list -ext_model_file $::env(RCX_RULES)]]]
+  {*}[string map $words $::env(CLOCK_REPAIR_COMMAND)]
+}
+
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 set words [list HOLD_MARGIN $::env(ROUTE_HOLD_MARGIN) SETUP_MARGIN $::env(ROUTE_SETUP_MARGIN) \

@@ -291,6 +291,19 @@ foreach {clock chain} $plan {
   }
 }
 
+# The clock gates' test enables join the tree too, in rows of 20 um from south to north, west to east
+# within a row, since a gate's test enable is timed against its early clock.
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend gate_pins [list [expr {$y / [ord::microns_to_dbu 20]}] $x [$inst findITerm SE]]
+  }
+}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_pins]] {
+  lappend pins [lindex $entry 2]
+}
+
 proc build_level {block buffer pins fanout level} {
   set drivers {}
   for {set start 0} {$start < [llength $pins]} {incr start $fanout} {

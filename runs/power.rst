@@ -1,0 +1,344 @@
+Power by unit
+=============
+
+The power of a routed layout at TT, on the bench workload
+(``+test=workload +seed=1``), is broken down by unit into the registers'
+own power, the clock network and the rest of the logic. Hold buffers,
+spares, port buffers, the scan enable tree and the SRAM macros are
+reported apart. The baseline below is the routed layout of release 1.1
+(commit ``94a31cd``) and the sign-off record of that same layout.
+
+Method
+------
+
+The testbench runs unchanged under a small wrapper
+(``tests/power/power_dump_tb.sv``) on the routed netlist (``6_final.v``)
+with the kit's cell models and the SRAM models, and dumps every top-level
+net of the block. The layout tool then reads the TT Liberty of RVT, LVT and
+SLVT and the SRAM views, the routed database, the flow's constraints with
+the input drivers taken from the TT library, and the flow's extraction
+(``6_final.spef``, the kit's only rule set), annotates the dump and reports
+the power of every instance. ``scripts/power_units.py`` sums the instances
+by unit:
+
+- Registers and macros take the unit of their instance name.
+- The clock network is traced from the clock ports through buffers,
+  inverters and clock gates. Each tree cell goes to the unit of most of the
+  registers and macros below it, and its net goes with it.
+- Other logic carries no hierarchy in its name, so each cell takes the
+  unit of the nearest register, macro input or output port that its
+  outputs reach. The few cells whose outputs reach none (nine, dangling
+  buffers and the scan outputs) take the unit of their drivers.
+- Hold buffers (``hold*``), spares and their ties (``spare_*``), port
+  buffers (``port_buffer*``) and the scan enable tree (``scan_en_*``) are
+  rows of their own. A cell left without a unit fails the report.
+
+The block runs in two states in the simulation. The SRAM models give x
+on read data while not enabled, and in four states those x hid toggles of
+the read datapath, which left the total 1.49% under sign-off instead of
+0.97% over it (0.61 mW).
+
+The baseline was made with::
+
+    make power-report RUN=/var/cache/igloolik/rel11b-build/flow -o final \
+      POWER_WORK=$OUT/work POWER_REPORT_DIR=$OUT \
+      POWER_SIGNOFF=/var/cache/igloolik/rel11b-build/signoff/igloolik_cmp/report.json
+
+``-o final`` keeps make from rebuilding the release layout, which is read
+only. The netlist simulation takes about 3 minutes, the layout tool and
+the report about 20 seconds.
+
+Baseline by unit
+----------------
+
+Power in mW at TT on the workload. The clock column holds the tree cells
+and their nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock
+     - Logic
+     - Total
+     - Flops
+   * - ``u_fetch_v0``
+     - 0.5291
+     - 0.2790
+     - 0.0171
+     - 0.8252
+     - 450
+   * - ``u_fetch_v1``
+     - 0.5241
+     - 0.3088
+     - 0.0108
+     - 0.8437
+     - 450
+   * - ``u_fetch_g0``
+     - 0.5834
+     - 0.3273
+     - 0.0406
+     - 0.9514
+     - 463
+   * - ``u_fetch_g1``
+     - 0.5382
+     - 0.3563
+     - 0.0108
+     - 0.9053
+     - 463
+   * - ``u_video_v0``
+     - 4.0771
+     - 1.9839
+     - 0.3216
+     - 6.3826
+     - 3,197
+   * - of which line buffers
+     - 0.3335
+     - 0.2293
+     - 0.0322
+     - 0.5950
+     - 284
+   * - of which vertical scaler
+     - 1.9272
+     - 0.9855
+     - 0.1224
+     - 3.0351
+     - 1,480
+   * - of which horizontal scaler
+     - 1.8164
+     - 0.7691
+     - 0.1670
+     - 2.7525
+     - 1,433
+   * - ``u_video_v1``
+     - 3.9149
+     - 2.0428
+     - 0.1899
+     - 6.1476
+     - 3,197
+   * - of which line buffers
+     - 0.3306
+     - 0.2475
+     - 0.0163
+     - 0.5944
+     - 284
+   * - of which vertical scaler
+     - 1.8592
+     - 0.9859
+     - 0.0851
+     - 2.9302
+     - 1,480
+   * - of which horizontal scaler
+     - 1.7251
+     - 0.8094
+     - 0.0885
+     - 2.6230
+     - 1,433
+   * - ``u_graphics_g0``
+     - 0.6123
+     - 0.2636
+     - 0.1421
+     - 1.0181
+     - 438
+   * - ``u_graphics_g1``
+     - 0.5196
+     - 0.2113
+     - 0.0216
+     - 0.7525
+     - 438
+   * - ``u_window_*`` (four)
+     - 0.0223
+     - 0
+     - 0.0132
+     - 0.0355
+     - 18
+   * - ``u_crossbar``
+     - 0.4782
+     - 0.2007
+     - 0.0557
+     - 0.7346
+     - 320
+   * - ``u_blend``
+     - 0.4636
+     - 0.1372
+     - 0.3641
+     - 0.9649
+     - 304
+   * - ``u_output``
+     - 1.4491
+     - 0.6268
+     - 0.0741
+     - 2.1501
+     - 1,185
+   * - ``u_pass``
+     - 0.9155
+     - 0.3420
+     - 0.9945
+     - 2.2521
+     - 514
+   * - ``u_registers``
+     - 0.1277
+     - 0.1037
+     - 0.0044
+     - 0.2357
+     - 1,382
+   * - ``u_timing``
+     - 0.1245
+     - 0.0653
+     - 0.0160
+     - 0.2058
+     - 98
+   * - ``u_reset_core``, ``u_reset_apb``
+     - 0.0226
+     - 0.0009
+     - 0
+     - 0.0235
+     - 22
+   * - All units
+     - 14.9024
+     - 7.2496
+     - 2.2765
+     - 24.4284
+     - 12,939
+
+The window compare units share their leaf buffers with larger units, so
+their clock falls to those. 2.4021 mW of the clock network lies in cells
+whose leaves span more than one unit, the root and trunk among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept apart
+     - Cells
+     - mW
+   * - hold buffers
+     - 1,387
+     - 0.1371
+   * - spares and their ties
+     - 1,204
+     - 0.0001
+   * - port buffers
+     - 1,191
+     - 0.5085
+   * - scan enable tree
+     - 404
+     - 0.0004
+   * - outside macros, all rows
+     -
+     - 25.0746
+   * - SRAM macros, Liberty power only
+     - 12
+     - 44.6513
+
+The macros take 5.51 to 5.52 mW for each FIFO and 11.29 to 11.30 mW for
+each plane's four line buffers. The 32 mW that sign-off adds to the
+macros as an estimate is not in these figures.
+
+Comparison with sign-off
+------------------------
+
+Sign-off's record of the same layout gives 101.4797 mW with 76.6449 mW
+of macros, so 24.8348 mW outside them. The report gives 25.0746 mW,
+0.97% more, which is inside the 1% the report allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, mW
+     - This report
+     - Sign-off
+     - Difference
+   * - internal, macros included
+     - 60.6864
+     - 60.6623
+     - +0.04%
+   * - switching, macros included
+     - 7.3958
+     - 7.1763
+     - +3.06%
+   * - leakage, macros included
+     - 1.6437
+     - 1.6411
+     - +0.16%
+   * - clock
+     - 7.2496
+     - 7.0941
+     - +2.19%
+   * - sequential
+     - 14.9024
+     - 14.8602
+     - +0.28%
+   * - combinational
+     - 2.9226
+     - 2.8805
+     - +1.46%
+   * - outside macros
+     - 25.0746
+     - 24.8348
+     - +0.97%
+
+Nearly all of the difference is switching power, and most of it sits in
+the clock nets, so the wire capacitance is the cause, not the activity.
+The same run on a SPEF that OpenROAD's extractor wrote from the final DEF
+with the same rules gives 24.8482 mW outside the macros (+0.05%), with
+the clock group at +0.09% and switching at -0.24%. The layout tool's
+extraction thus puts about 3% more capacitance on the switching nets than
+the extraction behind the sign-off figure. The make target keeps the
+flow's own extraction, and ``POWER_SPEF`` takes another file.
+
+The route that plays a dump of the ports alone through the netlist
+(``POWER_ACTIVITY=ports``, the layout tool's power profile on an RTL
+run) gives 25.8531 mW, 4.10% over sign-off, with combinational power
+21.6% and switching 14.4% high. The 1,280 SRAM read data outputs have no
+function in their Liberty, so the profile moves them at random, 0.1 times
+a cycle, and the read datapaths behind them follow. The make target
+therefore uses the netlist simulation.
+
+Clock gating
+------------
+
+All 51 clock gates are the instantiated ones. No gate was inferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Behind a gate
+     - Gates
+     - Off share, weighted by flops
+   * - ``clk_core``
+     - 11,706
+     - 646 (5.5%)
+     - 1 (``u_registers.u_active_gate``)
+     - 88.68%
+   * - ``clk_fabric``
+     - 514
+     - 512 (99.6%)
+     - 2 (``u_pass``, 256 flops each)
+     - 40.65%
+   * - ``clk_apb``
+     - 719
+     - 648 (90.1%)
+     - 48 (``u_registers`` staged registers)
+     - 98.76%
+
+The off share of a gate is 1 minus the ratio of the toggles of its gated
+clock to those of its clock. The two pass-through stage gates are off
+40.65% and 40.66% of the cycles. The 48 staged register gates are off
+98.41% to 98.89% of the ``clk_apb`` cycles. The report lists every gate
+with its flops and off share.
+
+Not covered
+-----------
+
+- Glitch power. The activity comes from a run without cell delays, as in
+  sign-off.
+- Corners other than TT, and the SRAM power, which rests on typical-only
+  views and on sign-off's own estimate.
+- The logic split is a rule, not a hierarchy. The netlist keeps no
+  hierarchy for logic cells, so logic shared by units goes to the nearest
+  capturing register's unit.
+- The power of the input port nets, which the layout tool leaves out of
+  the instance figures.
