@@ -159,11 +159,13 @@ layout-reports: final
 	  RUN_LOG_NAME_STEM=5_1_grt_sram
 	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_sram.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
 	  STAGE_SPEF="$(FINAL_SPEF)" RUN_LOG_NAME_STEM=6_final_sram
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_tree.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	  STAGE_SPEF="$(FINAL_SPEF)" TREE_CLOCK=clk_core RUN_LOG_NAME_STEM=6_final_tree
 	rm -f $(RUN_DIR)/reports/asap7/igloolik_cmp/base/cell_kinds.txt
 	for stage in $(KIND_STAGES); do \
 	  $(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_kinds.tcl STAGE_DB=$$stage.odb RUN_LOG_NAME_STEM=$${stage}_kinds; \
 	done
-	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,cell_kinds}.txt
+	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,6_final_tree_clk_core,cell_kinds}.txt
 
 # POWER BY UNIT
 # Power at TT on the bench workload by unit, registers, clock network and logic, with the clock gates' off

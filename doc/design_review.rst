@@ -278,6 +278,129 @@ nothing.
      - The cell table by kind counts spares and spare ties.
      - ``make layout-reports`` on the release base
 
+Review of clock gating and the clock distribution
+--------------------------------------------------
+
+Release 1.2 gates clocks from the register enables, plans the ``clk_core``
+distribution from the floorplan and moves hold repair to later stages.
+This change was reviewed by a reviewer new to the design, who read only the
+requirements and the plan (*Igloolik-CMP design plan*, Clocks, resets and
+crossings, and Hold repair) as they stood after flow run g13. The findings
+and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An SRAM clock branch may start on a net behind a clock gate, so the
+       macro is clocked only while an unrelated enable is high. Scan shift
+       opens every gate and cannot show it.
+     - serious
+     - Branch taps are only nets that the port reaches through buffers
+       and inverters. The tree report fails when a macro clock pin is
+       reached through a gate.
+     - ``6_final_tree_clk_core.txt`` of ``make layout-reports`` (seen to
+       fail with FLW-0992 on a copy of g13 with one FIFO clock moved behind
+       a gate); the gate-level bench runs of sign-off on the final netlist
+   * - C2
+     - The enable of a gate arrives against an early clock, synthesis
+       judges late enables on ideal clocks, and new slow sources reach
+       enables (reset copies, ready ports).
+     - serious
+     - The gate checks are timed like any other path at SS and FF in both
+       modes, in the flow and in sign-off, and repaired with the rest.
+     - sign-off's slack check (36 of 36 items on g13); the worst paths to
+       gate enables in the run record (``runs/clocks12.rst``)
+   * - C3
+     - Gated registers end on RVT gates and ungated ones on SLVT buffers,
+       so their arrivals may part between corners and eat the hold margin.
+     - serious
+     - Measure both populations at SS and FF after routing.
+     - g13: the 4,010 registers on a gate lie 0.2 ps after the mean at SS
+       and 2.1 ps before it at FF; hold at FF in both modes in sign-off
+   * - C4
+     - The skew reached is not stated, and the level table's spread and
+       the registers outside level 7 look like hazards for the port
+       budgets.
+     - moderate
+     - The plan gives the register arrivals against their mean at both
+       corners, states that the level arrivals are those of cell outputs,
+       and counts the registers by level (8 on level 8, none above level
+       6). The latency at the pins goes into the integration notes.
+     - ``6_final_summary.txt`` and the tree report of the release run;
+       sign-off's port-register skew check; *Igloolik-CMP integration
+       notes*, Clocks
+   * - C5
+     - The plan said a lead above the window costs read slack; it costs
+       setup into the macro. Some lead figures and counts were wrong.
+     - moderate
+     - Corrected; the write-path slack at SS is given with the leads.
+     - ``6_final_sram.txt`` (write and read slack at SS for each macro);
+       sign-off's slack check
+   * - C6
+     - Hold buffers put in on global routes and after detailed routing
+       crowd the channels, and the 8 ps margin is not derived from the new
+       tree.
+     - moderate
+     - Overflow and router violations are recorded for the release run,
+       with the hold buffers by stage.
+     - the run record (hold buffers by stage and class, overflow, 0 router
+       violations); sign-off hold at FF in both modes
+   * - C7
+     - The layout moves the gates' test enables from a tie to
+       ``scan_en``; a pin left on a tie, or a functional pin moved, would go
+       unseen by a proof at ``scan_en`` = 0.
+     - moderate
+     - Only the SE pins of ICG cells are moved, by pin. The flow check
+       fails unless every gate's test enable reaches ``scan_en`` through
+       buffers alone.
+     - ``make ci-flow`` (562 gates on ``scan_en`` on g13; seen to fail with
+       one test enable on a floating net); scan shift through all ten
+       chains; sign-off equivalence. ``scan_en`` as a timed signal and a
+       fault simulation of the gate pins were not run.
+   * - C8
+     - Equivalence and the ECO flow may not follow inferred gates.
+     - moderate
+     - Proofs take the hints of synthesis; the ECO is built again on the
+       gated base.
+     - ``make equivalence`` and sign-off's equiv check (EQUIVALENT); the
+       ECO with new cells on the 1.2 base and its proof
+   * - C9
+     - Gating shrinks the synthesized area, so the floorplan script either
+       moves the outline or misses the 52% starting utilization, and the
+       cell tables are stale.
+     - moderate
+     - The outline follows the synthesized area at 52%, within the outline
+       goal, and the integration notes give the new size. Cell tables are
+       renewed.
+     - sign-off's goals check (die area); the targets check (starting
+       utilization); *Igloolik-CMP design plan*, Size
+   * - C10
+     - Clock slew at the gated leaves and on the SRAM branches is not
+       planned.
+     - minor
+     - Sign-off measures slew at every clock pin.
+     - sign-off's electrical and clocks checks
+   * - C11
+     - The plan names a Power section that did not exist, and the activity
+       of gated clock nets may not be annotated.
+     - minor
+     - The Power section gives sign-off's groups and the report by unit,
+       both from a simulation of the routed netlist.
+     - ``make power-report`` against sign-off's power figure
+   * - C12
+     - The trunk wire was put on M5 alone, and the match with the planned
+       insertion was overstated (2% for 2.3%).
+     - minor
+     - Corrected.
+     - *Igloolik-CMP design plan*, Clock distribution
+
 Results so far
 --------------
 

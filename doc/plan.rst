@@ -311,7 +311,7 @@ Clocks, resets and crossings
    * - ``clk_core``
      - 1.000 ns
      - fetch, pixel pipeline, display, capture, core side of the registers
-     - root buffer at the west-edge pin
+     - trunk from the west-edge pin to the core centre (Clock distribution)
    * - ``clk_fabric``
      - 0.909 ns
      - the pass-through only (514 flops)
@@ -321,164 +321,248 @@ Clocks, resets and crossings
      - APB register file and staged set
      - local to the west end
 
-The three clocks are mutually asynchronous. The trees are built and
-balanced by place and route with a 25 ps skew bound, and no trunk is drawn
-by hand. The final trees of the release 1.1 base are these, with each
-arrival taken midway between the early and late figure, flops only
-(r5 of release 1.0 in parentheses, where its figure counted the SRAM clock
-pins too):
+The three clocks are mutually asynchronous. Each enters on the west edge,
+``clk_core`` near the south-west corner (x 2 um, y 16 um).
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` distribution is planned from the floorplan. Its registers
+fill the north band, the channels between the line buffers and the south
+band, and their centre of gravity lies near the middle of the core, about
+120 um east and 60 um north of the pin. The clock goes there first and
+spreads out from the centre:
+
+- A trunk of two ``BUFx12f`` stages carries the clock from the pin to the
+  centre, one near the pin and one at the centre, with about 140 um of
+  wire between them on the upper layers (M5 vertical, M4 and M6
+  horizontal). A stage takes about 40 ps at SS from the Liberty tables
+  (25 ps for the cell at 30 fF, the rest for the wire), so the centre sees
+  the clock at about 80 ps.
+- Three levels of ``BUFx12f`` and ``BUFx16f`` split the core into halves,
+  quarters and sixteenths, at about 33 ps a level, to 180 ps.
+- One level of ``BUFx4`` to ``BUFx12f`` reaches the leaf clusters of about
+  20 sinks each, at about 30 ps.
+- The leaf is a clock gate beside the registers that it drives, or a
+  ``BUFx4`` for the ungated ones, at about 30 ps with its wires.
+
+The registers thus sit seven cells from the pin, and the plan gives
+80 + 100 + 30 + 30 = 240 ps of mean insertion at SS (150 ps at FF, scaled
+by the 0.63 ratio of the tables). Every tree cell is SLVT, since an RVT
+tree drawn by the same builder takes 376 ps and an LVT one 308 ps on the
+1.1 placement (``runs/clocks12.rst``). The flops stay RVT. The tree builder
+places the trunk and the levels by itself from the placed sinks, with a
+25 ps skew bound and the SLVT buffers as its only cells, so the trunk above
+is the plan's and the layout is held to its figure rather than drawn by
+hand. It sizes the clock
+gates (RVT ``ICGx1`` to ``ICGx5``), which lets a gate drive its registers
+without a buffer behind it and halved the tree's buffers (1,173 to 537).
+After routing the tree is evened out once more on the extracted wires.
+
+The levels of the routed tree come from ``make layout-reports``
+(``6_final_tree_clk_core.txt``), run g13, with the arrivals at the outputs
+of the cells of each level. The level table counts the ``clk_core`` tree
+only (449 buffers and 512 gates). The 537 clock buffers of the cell table
+hold the ``clk_fabric`` and ``clk_apb`` trees too.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Registers
-     - Insertion, slow (ps)
-     - Insertion, fast (ps)
-     - Furthest register from the mean, either corner (ps)
-   * - ``clk_core``
-     - 11,706
-     - 344 to 373 (317 to 392)
-     - 187 to 213 (175 to 218)
-     - 20 (42)
-   * - ``clk_fabric``
-     - 514
-     - 348 to 393 (339 to 352)
-     - 199 to 222 (190 to 202)
-     - 36 (9)
-   * - ``clk_apb``
-     - 719
-     - 335 to 342 (280 to 291)
-     - 177 to 191 (160 to 171)
-     - 10 (8)
+   * - Level
+     - Buffers
+     - Gates
+     - Arrival at SS (ps)
+     - Arrival at FF (ps)
+   * - 1, 2 (trunk)
+     - 1, 1
+     - 0
+     - 39, 81
+     - 21, 52
+   * - 3 to 5
+     - 23
+     - 1
+     - 102 to 184
+     - 65 to 122
+   * - 6
+     - 111
+     - 23
+     - 159 to 241
+     - 103 to 157
+   * - 7
+     - 313
+     - 488
+     - 178 to 251
+     - 115 to 165
 
-The 42 ps spread of ``clk_core`` in release 1.0 was that of the SRAM clock
-pins, which the figure counted as registers: they lead their flops by
-design and lag them where a branch is late. The flops alone lie within
-15 to 20 ps of their mean in every run of release 1.1 from s10 on (*Runs*,
-spare cells). The furthest ``clk_fabric`` flop of 1.1 is ``u_pass.stage2_valid``,
-36 ps ahead of the mean at SS.
-
-SIGNOFF_CLOCKS_TABLE
+10,688 of the 11,706 registers hang on level 7, 1,010 on level 6 and 8 on
+level 8. The mean register insertion is 236.5 ps at SS and 153.5 ps at FF,
+within 3% of the planned 240 and 150 ps, and every register lies within
+16.2 ps (SS) and 17.0 ps (FF) of the mean. The 4,010 registers that hang
+directly on a gate arrive 0.2 ps later than the mean at SS and 2.1 ps
+earlier at FF, so the RVT gates and the SLVT buffers track each other
+over the corners to a few ps.
 
 The SRAM clock pins are taken off the clock nets before the tree is built,
 so that the macros do not get a tree balanced apart from the registers.
-After the tree each SRAM gets a clock branch of its own, which leads the
-flops that launch into its inputs by 12 ps at the fast corner, where hold
-is decided. The SRAM model asks for 50 ps of hold (an estimate, from the
-typical-only view), and the lead takes the place of hold buffers at the
+After the tree each SRAM gets a clock branch of its own from a tree net,
+which leads the flops that launch into its inputs by 12 ps at FF, where
+hold is decided. The SRAM model asks for 50 ps of hold (an estimate, from
+the typical-only view), and the lead takes the place of hold buffers at the
 macro inputs. The branch starts at a tree net 15 to 100 ps ahead of the
-target, through a buffer beside that net's driver, so that the tree net
-carries only a stub and the registers keep their balance. Of the 40 nearest
-such nets, the one that brings the macro nearest its target on placement
-estimates is taken, a late arrival counting three times an early one, and
-more buffers in series near the macro and the size of the last one bring
-it closer. The first buffer never moves to the macro. In release 1.0 it
-did where no net was near, and with the placement of the spares that put
-three branches' wires on one tree net and made its registers 100 ps late
-(run s1).
+target, through an SLVT buffer beside that net's driver, so that the tree
+net carries only a stub and the registers keep their balance. Of the 40
+nearest such nets, the one that brings the macro nearest its target is
+taken, a late arrival counting three times an early one. A tap further than
+50 um from the macro is also tried with ``BUFx12f`` repeaters every 50 um,
+which is how the four FIFOs on the north edge are reached. Only nets that
+the clock port reaches through buffers and inverters are taps, never a
+net behind a clock gate. More buffers in
+series near the macro and the size of the last one bring it closer.
 
-The branch wire does not scale with the corner, and routing lengthens it,
-so the routed leads spread wider than the target. These are the leads of
-r5 and of the release 1.1 base on the final extraction, with the hold
-buffers on the nets into each macro and the worst slack at SS of the paths
-into the macro (write) and out of it (read). All are estimates, since the
-SRAM views are typical only.
+The branches are built on placement estimates, which do not hold for the
+long branches: the four FIFO branches, which the tree stage builds from
+9.5 ps late to 11.5 ps early, lead by 17.8 to 33.3 ps once routed. Hold into the SRAMs is therefore
+repaired only on the extracted route (Hold repair), and the leads are
+listed, not held to the window. These are the leads of 1.1 and of run g13
+at FF after the tree, on global routes and after routing, with the hold
+buffers in front of each macro after routing. All are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Lead SS, r5 / 1.1 (ps)
-     - Lead FF, r5 / 1.1 (ps)
-     - Hold buffers, r5 / 1.1
-     - Write slack, r5 / 1.1 (ps)
-     - Read slack, r5 / 1.1 (ps)
+     - 1.1, routed (ps)
+     - 1.1 hold buffers
+     - Tree (ps)
+     - Global route (ps)
+     - Routed (ps)
+     - Hold buffers
    * - ``u_fetch_g0``
-     - 56.7 / 42.7
-     - 30.2 / 14.0
-     - 0 / 78
-     - 420 / 372
-     - 678 / 634
+     - 14.0
+     - 78
+     - 11.5
+     - 38.1
+     - 33.3
+     - 0
    * - ``u_fetch_g1``
-     - 29.0 / 38.8
-     - 15.7 / 11.0
-     - 35 / 84
-     - 442 / 348
-     - 552 / 585
+     - 11.0
+     - 84
+     - 0.6
+     - 32.1
+     - 30.2
+     - 0
    * - ``u_fetch_v0``
-     - 22.2 / 39.4
-     - 15.8 / 12.1
-     - 11 / 79
-     - 462 / 337
-     - 556 / 575
+     - 12.1
+     - 79
+     - -7.8
+     - 33.1
+     - 24.5
+     - 0
    * - ``u_fetch_v1``
-     - 49.0 / 43.6
-     - 24.6 / 13.5
-     - 20 / 74
-     - 425 / 363
-     - 636 / 631
+     - 13.5
+     - 74
+     - -9.5
+     - -7.0
+     - 17.8
+     - 8
    * - ``u_video_v0`` ram0
-     - 37.0 / 21.3
-     - 19.9 / 11.6
-     - 0 / 0
-     - 132 / 178
-     - 683 / 676
+     - 11.6
+     - 0
+     - 12.7
+     - 38.2
+     - 31.3
+     - 0
    * - ``u_video_v0`` ram1
-     - 18.4 / 110.1
-     - 12.4 / 43.0
-     - 0 / 0
-     - 162 / 127
-     - 663 / 763
+     - 43.0
+     - 0
+     - 12.9
+     - 16.1
+     - 15.8
+     - 0
    * - ``u_video_v0`` ram2
-     - 36.1 / 39.7
-     - 19.5 / 18.1
-     - 0 / 0
-     - 134 / 154
-     - 684 / 694
+     - 18.1
+     - 0
+     - 12.2
+     - 31.1
+     - 24.3
+     - 0
    * - ``u_video_v0`` ram3
-     - 25.6 / 56.0
-     - 11.7 / 21.2
-     - 0 / 0
-     - 144 / 164
-     - 681 / 709
+     - 21.2
+     - 0
+     - 10.9
+     - 15.1
+     - 8.8
+     - 0
    * - ``u_video_v1`` ram0
-     - 23.9 / 62.4
-     - 11.6 / 25.5
-     - 0 / 0
-     - 211 / 227
-     - 683 / 716
+     - 25.5
+     - 0
+     - 11.3
+     - 9.8
+     - 9.5
+     - 0
    * - ``u_video_v1`` ram1
-     - 18.1 / 16.3
-     - 10.3 / 9.6
-     - 0 / 0
-     - 223 / 225
-     - 676 / 666
+     - 9.6
+     - 0
+     - 13.0
+     - 17.8
+     - 16.5
+     - 0
    * - ``u_video_v1`` ram2
-     - 22.7 / 13.4
-     - 11.1 / 7.6
-     - 0 / 0
-     - 194 / 196
-     - 686 / 668
+     - 7.6
+     - 0
+     - 10.8
+     - 20.5
+     - 19.7
+     - 0
    * - ``u_video_v1`` ram3
-     - 21.4 / 23.4
-     - 10.5 / 13.0
-     - 0 / 0
-     - 222 / 241
-     - 684 / 680
+     - 13.0
+     - 0
+     - 10.9
+     - 25.7
+     - 24.0
+     - 0
 
-The lead is the mean clock arrival of the launching flops less the arrival
-at the macro's clock pin, and the hold buffers are counted along each input
-net back to its first cell that is not one (``make layout-reports``). Every
-lead is positive at both corners. The window that was designed for, 8 to
-16 ps at FF, holds after routing for seven of the twelve in release 1.1
-(eight in r5). Four lie above it (``u_video_v0`` ram1 at 43.0 ps, ram2,
-ram3 and ``u_video_v1`` ram0) and one below (``u_video_v1`` ram2 at
-7.6 ps). The FIFO branches came out 11 to 17 ps late on the placement
-estimates of the tree stage, so hold repair there gave their inputs 315
-buffers, although after routing they lead by 11 to 14 ps. Tuning the
-branches on global-route or routed figures would remove both, and was not
-done.
+After routing every lead is positive. Three lie in the 8 to 16 ps window
+(``u_video_v0`` ram1 and ram3, ``u_video_v1`` ram0) and nine above it, from
+16.5 ps (``u_video_v1`` ram1) to 33.3 ps (``u_fetch_g0``). A lead above the
+window takes setup time from the paths into the macro, and the worst of
+them still has 219.9 ps to spare at SS (``u_video_v0`` ram2). Eight hold buffers sit in front of
+``u_fetch_v1``, added on the extracted route where some of its launching
+flops are early; no branch lags after routing. Tuning the branches on
+routed figures, which would bring the leads into the window, was not done.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns the enable of every register group of at least eight bits
+into a clock gate (``ICGx1``, sized later by the tree builder) in place of
+the multiplexer in front of each flop. Of the 5,014 flops that synthesis
+maps with an enable, 4,018 get a gate this way, behind 511 gates, as the
+enables split into groups of at most eight (the drive of a gate). The 51
+gates written in the RTL (``cmp_clock_gate``) stay as they are. A smaller
+group is not worth a gate: the gate's own clock pin costs about what three
+flops' clock pins do, and in a group under eight bits the multiplexers cost
+less than the deeper tree. What stays ungated, and why:
+
+- Registers that load every cycle, such as the pixel pipeline stages
+  behind the horizontal scalers. Their enable is the valid of the stage,
+  which is high in nearly every active cycle. Gating them would need an
+  RTL change.
+- The remaining 996 flops with an enable, whose enable synthesis keeps as
+  a multiplexer (sets below eight bits, and enables that are late).
+- The synchronizer flops and the reset copies.
+
+Every gate has its test enable on ``scan_en``, so in scan shift every gate
+is open and each chain shifts through (``make scan-check``, all ten chains
+on run g13). The layout connects the test enables of the inferred gates,
+which synthesis ties low, and takes them into the scan enable tree, where
+the gates in 20 um rows follow the flops. The enable paths into the gates
+are timed at SS and FF in both modes like any other path. With the clock
+arriving at a gate one cell before its registers, an enable has one cell's
+delay less than a register input.
+
+The share of ``clk_core`` flops behind a gate and the share of cycles with
+the clock off come from the power report (Power).
 
 Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
 It is two plain flops that assert and release on the clock, followed by one
@@ -598,9 +682,12 @@ and renames that tie net. In r1 the tie net kept the name ``scan_out[0]``,
 so a written netlist joined it to the port again, and equivalence and the
 structure check failed in sign-off run 1.
 
-Clock gates are ``cmp_clock_gate`` with the test enable on ``scan_en``.
-They sit on the staged registers (``clk_apb``), the active set
-(``clk_core``) and the two pass-through data stages (``clk_fabric``).
+Every clock gate has its test enable on ``scan_en``. The 51 written in the
+RTL (``cmp_clock_gate``) sit on the staged registers (``clk_apb``), the
+active set (``clk_core``) and the two pass-through data stages
+(``clk_fabric``). The 511 that synthesis puts in from the register enables
+(Clock gating) get their test enable in the layout, and their test enable
+pins join the scan enable tree.
 
 .. list-table::
    :header-rows: 1
@@ -1220,14 +1307,23 @@ views only.
 Hold repair
 ~~~~~~~~~~~
 
-Hold is repaired after the tree and again after global route, each time
-after setup, with the delay cells ``HB1xp67`` to ``HB4xp67``, which are
-barred from every other use. The margin is 8 ps: hold lost up to 3 ps from
-global route to the final extraction, and sign-off found an input's hold
-2.5 ps worse than the flow's final report did (runs r3 to h10 in *Runs*,
-record *Hold repair and the SRAM clocks*). Before each repair the
-constraints are read again, so that the port delays count from the mean
-arrival on the parasitics of that moment, as in sign-off.
+Hold is repaired on the global routes and again on the extracted route,
+each time after setup, with the delay cells ``HB1xp67`` to ``HB4xp67``,
+which are barred from every other use. The tree stage repairs setup only:
+on placement estimates the SRAM branches read up to 17 ps later than once
+routed, and in release 1.1 the hold repair of the tree stage gave the FIFO
+inputs 315 buffers that the routed design did not need. The figures of the
+global routes are the first that the later stages keep for the register
+paths. For the paths into the SRAMs even they are not (``u_fetch_v1`` of
+run g11 lagged by 6.9 ps on global routes and led by 18.4 ps routed, and
+drew 81 buffers), so hold into the macros is left to the repair of the
+extracted route, which uses a margin of 10 ps. The margin on global routes
+is 8 ps: hold lost up to 3 ps from global route to the final extraction,
+and sign-off found an input's hold 2.5 ps worse than the flow's final
+report did (runs r3 to h10 in *Runs*, record *Hold repair and the SRAM
+clocks*). Before each repair the constraints are read again, so that the
+port delays count from the mean arrival on the parasitics of that moment,
+as in sign-off.
 
 Each hold buffer is put in the class of the worst hold path through it, at
 FF on the final extraction: port (an input or output at either end), sram

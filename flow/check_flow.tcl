@@ -52,7 +52,40 @@ if {[catch {source $::env(FLOW_SCRIPT_DIR)/check_macros.tcl} message]} {
   lappend failures "macros: $message"
 }
 
+# TEST ENABLES OF THE CLOCK GATES
+# Each gate's test enable must reach the scan_en port through buffers alone, so that every gate is open in
+# scan shift.
+set block [ord::get_db_block]
+set scan_net [[$block findBTerm scan_en] getNet]
+set gates 0
+set off_scan {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  for {set depth 0} {$net ne "NULL" && $net ne $scan_net && $depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne $scan_net} {
+    lappend off_scan [$inst getName]
+  }
+}
+if {[llength $off_scan]} {
+  lappend failures "[llength $off_scan] of $gates clock gates have no test enable from scan_en, such as [lindex $off_scan 0]"
+}
+
 if {[llength $failures]} {
   utl::error FLW 962 "flow check failed: [join $failures {; }]"
 }
-utl::info FLW 963 "flow check passed on $::env(STAGE_DB): constraints all match, every endpoint constrained, supplies connected, macros legal"
+utl::info FLW 963 "flow check passed on $::env(STAGE_DB): constraints all match, every endpoint constrained, supplies connected, macros legal, $gates clock gates on scan_en"

@@ -38,15 +38,15 @@ on read data while not enabled, and in four states those x hid toggles of
 the read datapath, which left the total 1.49% under sign-off instead of
 0.97% over it (0.61 mW).
 
-The baseline was made with::
+The baseline was made on the build folder of the release check of 1.1
+(run 9, ``make signoff --release`` on ``94a31cd``), with::
 
-    make power-report RUN=/var/cache/igloolik/rel11b-build/flow -o final \
-      POWER_WORK=$OUT/work POWER_REPORT_DIR=$OUT \
-      POWER_SIGNOFF=/var/cache/igloolik/rel11b-build/signoff/igloolik_cmp/report.json
+    make power-report RUN=<that build>/flow -o final \
+      POWER_SIGNOFF=<that build>/signoff/igloolik_cmp/report.json
 
-``-o final`` keeps make from rebuilding the release layout, which is read
-only. The netlist simulation takes about 3 minutes, the layout tool and
-the report about 20 seconds.
+``-o final`` keeps make from rebuilding the release layout. The netlist
+simulation takes about 3 minutes, the layout tool and the report about 20
+seconds.
 
 Baseline by unit
 ----------------

@@ -17,6 +17,7 @@ ASPECT = 1.5                  # die width over height
 PLANNED_CELLS = 50000
 CELL_WARN_RATIO = 1.5
 CLOCKS = ["clk_core", "clk_fabric", "clk_apb"]
+CORE_SPREAD_MAX = 20.0        # ps, any clk_core flop from the mean arrival of all, either corner
 CORNERS = ["slow", "fast"]
 
 DESIGN = "igloolik_cmp"
@@ -369,6 +370,28 @@ def print_table(rows):
         print(line.format(*(str(row[h]) for h in headers)))
 
 
+def check_spread(table, summary):
+    target = "clk_core flops from their mean"
+    limit = f"<= {CORE_SPREAD_MAX:.0f} ps at SS and FF"
+    try:
+        found = {}
+        for line in open(summary):
+            match = re.match(r"clk_core\s+(slow|fast)\s+registers\s+(\d+)\s+insertion\s+([\d.]+) to ([\d.]+) ps, "
+                             r"mean ([\d.]+) ps, furthest from mean ([\d.]+) ps", line)
+            if match:
+                found[match.group(1)] = match.groups()[1:]
+        for corner in CORNERS:
+            if corner not in found:
+                raise Unmeasured(f"no clk_core register line for the {corner} corner")
+    except (Unmeasured, OSError) as error:
+        table.fail(target, limit, summary, error)
+        return
+    worst = max(float(found[corner][4]) for corner in CORNERS)
+    measured = "; ".join(f"{corner} mean {found[corner][3]} ps, furthest {found[corner][4]} ps of {found[corner][0]} flops"
+                         for corner in CORNERS)
+    table.add(target, limit, measured, summary, "PASS" if worst <= CORE_SPREAD_MAX else "FAIL")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the targets that the sign-off command does not measure.")
     parser.add_argument("--def", dest="final_def", help="final DEF, or the latest one of the run")
@@ -401,6 +424,10 @@ def main():
     check_final(table, final_def, masters, grid, ceiling)
     check_clocks(table, clock_report)
     check_clock_slew(table, sdc_files, modes, clock_report)
+    # The summary of an ECO variant lies beside its own results, not the base's.
+    variant_reports = os.path.dirname(os.path.abspath(final_def)).replace(
+        f"{os.sep}results{os.sep}", f"{os.sep}reports{os.sep}")
+    check_spread(table, os.path.join(variant_reports, f"{stage}_summary.txt"))
 
     print_table(table.rows)
     failed = [row for row in table.rows if row["status"] == "FAIL"]

@@ -349,8 +349,9 @@ def build(args):
             shared_clock += instances[cell]["total"]
 
     fixed = {name: key for name, key in unit.items() if key and category.get(name) in ("registers", "macro")}
-    fixed.update({name: unit_of(name) for name in netlist.master
-                  if "clock_gate" in netlist.flags[name] and unit_of(name)})
+    # A gate that synthesis put in has no unit in its name and takes that of its registers.
+    fixed.update({name: unit.get(name) or unit_of(name) for name in netlist.master
+                  if "clock_gate" in netlist.flags[name] and (unit.get(name) or unit_of(name))})
     free = {name: name in apart for name in netlist.master
             if category.get(name) == "logic" or (name in apart and apart[name] != "fill and taps")}
     assigned = attribute_logic(netlist, fixed, free, clock_nets)

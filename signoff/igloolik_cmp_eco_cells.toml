@@ -59,6 +59,20 @@ sources.VSS = [
   ["M9", 180.252, 136.780], ["M9", 180.252, 138.780], ["M9", 180.252, 140.780], ["M9", 180.252, 142.780], ["M9", 180.252, 144.780], ["M9", 180.252, 146.780], ["M9", 180.252, 148.780], ["M9", 180.252, 150.780], ["M9", 180.252, 152.780],
 ]
 
+# RELEASE 1.2 GOALS
+# Margins kept at sign-off in both modes, and the clk_core insertion of the planned distribution.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_arrival_clk_core_func_SS_ns"
+max = 0.285
+
 # MODES
 [[mode]]
 name = "func"
