@@ -562,7 +562,10 @@ arriving at a gate one cell before its registers, an enable has one cell's
 delay less than a register input.
 
 The share of ``clk_core`` flops behind a gate and the share of cycles with
-the clock off come from the power report (Power).
+the clock off come from the power report (Power below).
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
 
 Resets are synchronized by ``cmp_reset_sync``, one per asynchronous reset.
 It is two plain flops that assert and release on the clock, followed by one
@@ -638,6 +641,125 @@ of their synchronizer. In scan shift, where ``test_mode`` sends the raw
 resets straight to their registers, they are bounded to 5000 ps, half a
 shift period. Every other path is one cycle of its own clock, and no
 multicycle path is used.
+
+Power
+-----
+
+Power is judged as sign-off judges it, at TT on the bench workload
+(``+test=workload``, 6.3 us), with the SRAMs at the fixed estimates of the
+limits. The goal of release 1.2 is the power outside the macros, 10% under
+the 24.83 mW of release 1.1, so at most 22.35 mW. ``make power-report``
+gives the same figure by unit, from a simulation of the routed netlist on
+the same workload, and stays within 1% of sign-off (``runs/power.rst``).
+
+Most of the 24.8 mW of 1.1 was the registers' clock pins (14.9 mW,
+sequential) and the tree (7.1 mW). The clock of a flop with an enable
+toggled every cycle whether it loaded or not. Gating saves a flop's
+clock-pin power in the cycles where its enable is low, and a gate costs
+little while it is off (0.04 uW for an idle gate against 1.1 uW for an
+average flop, on the 1.1 layout). The saving follows from the report: the
+4,018 bits behind inferred gates have their clock off in 83% of the
+cycles (weighted by flops), so 4,018 x 1.1 uW x 0.83 = 3.7 mW of sequential
+power, against the 3.8 mW that sign-off measured. The off shares are those
+measured on g13, since the 1.1 report could only give those of the 51 RTL
+gates.
+
+Sign-off's groups on the 1.1 base (run 9) and on run g13, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.1
+     - 1.2 (g13)
+     - Change
+   * - sequential
+     - 14.86
+     - 11.06
+     - -25.6%
+   * - clock network
+     - 7.09
+     - 6.72
+     - -5.3%
+   * - combinational
+     - 2.88
+     - 2.65
+     - -8.2%
+   * - outside the macros
+     - 24.83
+     - 20.42
+     - -17.8%
+   * - of which leakage
+     - 1.64
+     - 1.62
+     - -1.3%
+   * - macros (estimate)
+     - 76.64
+     - 76.63
+     -
+   * - total
+     - 101.48
+     - 97.05
+     - -4.4%
+
+By unit, from ``make power-report`` (mW; 1.1 on run 9, 1.2 on g13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.2
+     - Flops behind a gate in 1.2
+     - Clock off, weighted by flops
+   * - fetch channels (four)
+     - 3.53
+     - 3.17
+     - 676
+     - 45%
+   * - ``u_video_v0``, ``u_video_v1``
+     - 12.53
+     - 10.42
+     - 1,856
+     - 93%
+   * - ``u_graphics_g0``, ``u_graphics_g1``
+     - 1.77
+     - 1.31
+     - 384
+     - 86%
+   * - ``u_output``
+     - 2.15
+     - 0.80
+     - 1,102
+     - 88%
+   * - ``u_crossbar``, ``u_blend``
+     - 1.70
+     - 1.63
+     - 0
+     -
+   * - ``u_pass`` (``clk_fabric``)
+     - 2.25
+     - 2.24
+     - 512 (RTL gates)
+     - 41%
+   * - registers, timing, windows, resets
+     - 0.50
+     - 0.46
+     - 646 ``clk_core``, 648 ``clk_apb`` (RTL gates)
+     - 89%, 99%
+   * - hold buffers, port buffers, scan enable, spares
+     - 0.65
+     - 0.57
+     -
+     -
+
+Of the 11,706 ``clk_core`` flops 4,664 (39.8%) sit behind a gate, 646 of
+them behind the one written in the RTL for the active set. The display
+output and the video planes gain most, since their registers hold through
+the line and frame blanking, which the bench workload has at the full
+raster's proportions. The crossbar and blend tree load every active cycle
+and keep their clocks. Leakage is 1.6 mW at TT, and swapping SLVT cells
+with slack to LVT was not tried.
 
 Test
 ----
@@ -769,10 +891,11 @@ grew and the extra height went to the south band.
 
 After placement, clock trees, hold repair and routing the cells grew
 further. The planned size of the block is the one measured at ``HTAPS`` =
-2, the smallest value accepted, on the base of release 1.1 (run s14, the
+2, the smallest value accepted, on the base of release 1.2 (run g13, the
 same layout as the release run, ``make layout-reports``). Cells are counted
 without taps and fill, by the name that the flow gives what it adds, or
-else by the master. Spares are the spare cells and their tie cells.
+else by the master. Spares are the spare cells and their tie cells, and
+the clock buffers include the SRAM branches.
 
 .. list-table::
    :header-rows: 1
@@ -783,14 +906,14 @@ else by the master. Spares are the spare cells and their tie cells.
      - Clock tree
      - Global route
      - Routed
-     - Routed, 1.0 (r5)
+     - Routed, 1.1
    * - logic
-     - 40,755
-     - 42,960
-     - 42,882
+     - 34,598
+     - 36,256
+     - 36,278
+     - 36,291
+     - 36,291
      - 42,883
-     - 42,883
-     - 42,901
    * - flops
      - 12,939
      - 12,939
@@ -799,47 +922,47 @@ else by the master. Spares are the spare cells and their tie cells.
      - 12,939
      - 12,939
    * - clock gates
+     - 562
+     - 562
+     - 562
+     - 562
+     - 562
      - 51
-     - 51
-     - 51
-     - 51
-     - 51
-     - 51
-   * - clock buffers, SRAM branches included
+   * - clock buffers
      - 0
      - 0
+     - 575
+     - 575
+     - 575
      - 641
-     - 641
-     - 641
-     - 679
    * - hold buffers
      - 0
      - 0
-     - 1,234
-     - 1,340
+     - 30
+     - 695
+     - 830
      - 1,387
-     - 1,019
    * - other repair buffers
-     - 198
-     - 979
+     - 193
+     - 1,025
+     - 803
+     - 779
+     - 779
      - 877
-     - 877
-     - 877
-     - 875
    * - port buffers
      - 0
      - 0
-     - 1,191
-     - 1,191
-     - 1,191
+     - 1,219
+     - 1,219
+     - 1,219
      - 1,191
    * - scan enable buffers
      - 0
-     - 418
+     - 436
+     - 414
+     - 414
+     - 414
      - 404
-     - 404
-     - 404
-     - 407
    * - ties
      - 2
      - 280
@@ -849,27 +972,30 @@ else by the master. Spares are the spare cells and their tie cells.
      - 280
    * - spares
      - 0
+     - 1,207
+     - 1,207
+     - 1,207
+     - 1,207
      - 1,204
-     - 1,204
-     - 1,204
-     - 1,204
-     - 0
    * - total
-     - 53,945
-     - 58,831
-     - 61,703
-     - 61,810
+     - 48,294
+     - 52,705
+     - 54,307
+     - 54,961
+     - 55,096
      - 61,857
-     - 60,342
 
-The logic grows at placement by repair of slew, capacitance and setup,
-and the ties by the constants of the scan swap. The spares (1,036 cells and
-168 tie cells) are 1.95% of the routed cells. The hold buffers grew from
-1,019 to 1,387, 315 of them at the FIFO inputs, whose clock branches were
-tuned late on placement estimates (Clocks, resets and crossings), and 47
-of them from the repair after routing. The starting utilization is 51.96%
-(floorplan of r3 and of release 1.1), and the routed utilization 53.9%
-(54.5% with taps).
+The 4,018 multiplexers in front of the gated flops go in synthesis, which
+takes the logic from 40,755 to 34,598 cells and the synthesized cell area
+from 9,119.8 to 8,696.3 um2 (scan twins counted). The floorplan script
+sizes the core from that area at 52%, so the die of release 1.2 is
+251.505 x 167.670 um (42,170 um2, core 40,408.5 um2, starting utilization
+52.11%), 2.8 um narrower and 1.9 um lower than that of 1.1, within the
+outline goal of 43,126 um2. The hold buffers that the tree stage shows
+(30) come from the setup repair there, which also mends some hold. The
+spares of g13 (1,036 cells and 171 tie cells) were 2.19% of the routed
+cells, so the release carries fewer (Spare cells, Places). The routed
+utilization is 53.7% (54.2% with taps).
 
 Bands
 ~~~~~
@@ -1106,11 +1232,16 @@ placement the gates in front of the plane's 20 interpolator tag registers
 traced back over six levels, about 50 cells a plane. Their places are
 counted on a 12 um grid, each square that holds some gets an island at
 their mean place, and the plane's mix is dealt out over the islands in
-proportion to the count. That gives 13 or 14 islands a plane, in the
-channels beside the line buffers and in the south band under them. The
-grid islands stand on a 30 x 24 um grid over the core, at every point 3 um
-or more clear of a macro and of the core edge, which leaves 30 of them, in
-the south and north bands, the centre gap and the channels.
+proportion to the count. That gives 13 islands for ``u_video_v0`` and 20
+for ``u_video_v1`` in release 1.2 (13 and 14 in 1.1), in the channels
+beside the line buffers and in the south band under them. The grid islands
+stand on a 36 x 24 um grid over the core, at every point 3 um or more clear
+of a macro and of the core edge, which leaves 20 of them, in the south and
+north bands, the centre gap and the channels. Release 1.1 had a 30 x 24 um
+grid with 30 islands; with the 4,018 multiplexers that clock gating took
+out, that grid would make the spares and their ties 2.19% of the placed
+cells (run g13), over the 2% that the plan allows, so release 1.2 carries
+836 spares and 141 tie cells.
 
 The first placement of the read-path islands, four along each channel and
 one under each line buffer (``SPARE_PATH_PLACES = channels``), is kept as an
@@ -1125,7 +1256,7 @@ tree builder stops on a dont_touch flop.
 
 The spares go in after global placement, after the scan chains are
 stitched (``flow/spares.tcl``), so the floorplan, its starting
-utilization of 51.96%, the outline goal and the channel blockages stay as
+utilization of 52%, the outline goal and the channel blockages stay as
 designed. Each island is laid out in rows 6 um wide around its centre, the
 legalizer places the spares with the other cells, and they are then fixed,
 so that the tree and the repairs move round them. ``make final`` writes

@@ -96,7 +96,9 @@ export SPARE_PATH_MIX = NOR2x1:32 OR3x1:30 OR2x2:28 AO21x1:22 AND2x2:22 AND3x1:1
   XOR2x1:2 XNOR2x1:2 SDFHx1:2 HB1xp67:4
 export SPARE_GRID_MIX = INVx1:2 INVx2:1 BUFx2:1 BUFx4f:2 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 \
   OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:1 HB1xp67:1
-export SPARE_GRID_PITCH = 30 24
+# The grid pitch holds spares and their ties at 1 to 2% of the placed cells. At 30 x 24 um they were
+# 2.19% of the gated base, whose clock gates took 4,018 multiplexers out (run g13).
+export SPARE_GRID_PITCH = 36 24
 export SPARE_PATH_PLACES ?= cones
 export SPARE_CHANNEL_ISLANDS = 4
 export SPARE_MIN_CHANNEL = 5

@@ -87,10 +87,10 @@ proc launching_flops {inst} {
 # Branches are timed at the fast corner, where hold is decided. A branch leaves the tree at the ungated net
 # of the sinks' parity, arriving between CLOCK_BRANCH_REACH and one stage ahead of the target, whose driver
 # stands near the sinks, through a buffer beside that driver, so that the tree net carries no more than a
-# stub. Of the nearest such nets, the one that brings the sinks closest to the target is taken. The branch
-# takes more buffers in series near the sinks while it arrives early, and the last one is sized to come
-# closest to the target. The first buffer never moves to the sinks: the tree net would then carry the
-# branch's wire and arrive late at its own registers.
+# stub. Of the nearest such nets in each 10 ps of arrival, the one that brings the sinks closest to the
+# target is taken. The branch takes more buffers in series near the sinks while it arrives early, and
+# the last one is sized to come closest to the target. The first buffer never moves to the sinks: the
+# tree net would then carry the branch's wire and arrive late at its own registers.
 proc net_arrival {net} {
   set driver [driver_pin $net]
   if {$driver eq "NULL"} {
@@ -191,6 +191,19 @@ proc build_branch {iterms parity ungated target name} {
   set candidates [lsort -integer -index 0 $candidates]
   lassign [lindex $candidates 0] distance tap_time tap
 
+  # The nearest nets of each 10 ps of arrival are tried, so that a macro among many late leaves, as the
+  # FIFOs on the north edge are, also tries the earlier nets further away.
+  set trials {}
+  set per_band [expr {max(1, $::env(CLOCK_BRANCH_TRIALS) / 10)}]
+  set bands [dict create]
+  foreach candidate $candidates {
+    set band [expr {int([lindex $candidate 1] / 10.0)}]
+    dict incr bands $band
+    if {[dict get $bands $band] <= $per_band} {
+      lappend trials $candidate
+    }
+  }
+
   foreach iterm $iterms {
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
@@ -206,7 +219,7 @@ proc build_branch {iterms parity ungated target name} {
   # An early branch can take more buffers, a late one cannot be mended, so lateness counts three times.
   # A tap further than CLOCK_BRANCH_SPAN from the sinks is also tried with repeaters along the way.
   set best ""
-  foreach candidate [lrange $candidates 0 [expr {$::env(CLOCK_BRANCH_TRIALS) - 1}]] {
+  foreach candidate $trials {
     lassign $candidate distance time net
     $first_input disconnect
     $first_input connect $net
