@@ -444,3 +444,16 @@ Results so far
   setup at SS by 113.2 ps after three attempts (E3), so the ECO with new
   cells is delivered. E1's flop trial and E4's track count were not done,
   the hold step of E2 was never needed, and antennas stay unchecked (E7).
+- C1 to C12: in sign-off run 10 the base of release 1.2 passes every check
+  with setup +30.6 ps at SS and hold +8.0 ps at FF in both modes, and its
+  port registers lie within 13.3 ps of their clock's mean arrival. The tree
+  report of the release layout (g15) finds no SRAM behind a gate (C1), the
+  flow check finds all 562 gates on ``scan_en`` (C7), scan shift passes
+  through all ten chains, and the placed gated netlist is proved equal to
+  the RTL by ``make equivalence`` (C8; sign-off's own comparison with the
+  RTL rests 1,084 points on random cycles).
+  The registers on a gate lie 1.6 ps after the mean at SS and 1.0 ps before
+  it at FF (C3). The branch of ``u_fetch_v1`` lags after routing and its
+  inputs take 74 hold buffers, so the goal of none for a lagging branch is
+  open (C5, C6). ``scan_en`` was not timed as a signal in shift mode, and
+  the gate pins were not fault-simulated (C7).

@@ -41,9 +41,8 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 8 measured these mean arrivals on the base of release
-1.1, from the clock pin, and the ECO revision's sign-off gave the same
-within 1 ps:
+delay. Sign-off run 10 measured these mean arrivals on the base of release
+1.2, from the clock pin (release 1.1, run 8, in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -53,22 +52,34 @@ within 1 ps:
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 352
-     - 255
-     - 199
+     - 236 (352)
+     - 182 (255)
+     - 153 (199)
    * - ``clk_fabric``
-     - 385
-     - 281
-     - 220
+     - 215 (385)
+     - 170 (281)
+     - 146 (220)
    * - ``clk_apb``
-     - 338
-     - 238
-     - 181
+     - 187 (338)
+     - 146 (238)
+     - 124 (181)
 
-The port registers of every clock are within 36 ps of its mean arrival at
-every corner (35.0 ps on ``clk_fabric`` at SS, ``u_pass.stage2_valid``,
-against 45.5 ps allowed, sign-off run 8). In release 1.0 they were within
-15 ps.
+The insertion is 115 to 170 ps shorter than in release 1.1, so a chip
+tree balanced to the 1.1 figures must be tuned again. The block's tree is
+built of SLVT buffers, and its arrival scales from SS to FF by 0.65 rather
+than the 0.56 of the 1.1 RVT tree, which the chip's own tree need not
+follow. The port registers of every clock are within 14 ps of its mean
+arrival at every corner (13.3 ps on ``clk_fabric`` at SS,
+``u_pass.stage2_valid``, against 45.5 ps allowed, sign-off run 10). In
+release 1.1 they were within 36 ps, and in 1.0 within 15 ps.
+
+The block gates the clocks of 5,824 of its 12,939 registers: 562 gates
+(``ICG``, RVT, x1 to x5), of which 51 are written in the RTL and 511 are
+put in by synthesis from the register enables. Every gate's test enable is
+on ``scan_en``, so with ``scan_en`` high every gate is open and scan shift
+and capture see ungated clocks. The chip's test controller must hold
+``scan_en`` high through every shift, as before, and low in functional
+use.
 
 Resets
 ------
@@ -276,7 +287,7 @@ simulation without cell delays, so glitch power is left out.
 Revisions
 ---------
 
-Release 1.1 delivers the base and one ECO revision. Both have the same
+Release 1.2 delivers the base and one ECO revision. Both have the same
 outline, pins, macros, clock trees and power grid, and the same LEF, so one
 can replace the other in the chip floorplan without change. They differ
 only in the tag that each video scaler gives its output pixel, which
@@ -298,14 +309,31 @@ where the tag of the integer source position is enough. Display output is
 the same in both. Nothing outside the tag changes, and the register map,
 resets, clocks and port timing are the same.
 
-The delivered ECO revision was made on the routed base of release 1.1 with
+The delivered ECO revision was made on the routed base of release 1.2 with
 new cells placed among the locked base cells (``make eco-layout-cells``),
 so it changes every mask and needs a full mask set. A metal-only form of
 the same change (``igloolik_cmp_eco``), built from the base's spare cells
-in the signal metals alone, is routed and proved but misses setup at SS by
-113 ps, so it is not delivered (*Igloolik-CMP design plan*, ECO).
+in the signal metals alone, is routed and proved but misses setup at SS
+by 153 ps, so it is not delivered (*Igloolik-CMP design plan*,
+ECO).
 
-What changed from release 1.0 for integration:
+What changed from release 1.1 for integration:
+
+- The outline is 251.505 x 167.670 um (254.340 x 169.560 um in 1.1). The
+  floorplan is sized from the synthesized area at 52% utilization, and
+  clock gating took 4,018 multiplexers out of the netlist. The pins keep
+  their edges, order and layers, and their places scale with the edges.
+  The chip floorplan must take the new LEF.
+- The clock insertion at the pins is 115 to 170 ps shorter (Clocks above),
+  and the chip's trees must be balanced to the new figures.
+- 562 clock gates, all open while ``scan_en`` is high (Clocks above).
+- The base carries 836 spare cells in 53 islands with 141 tie cells
+  (1,036 and 168 in 1.1), so that the spares stay under 2% of the smaller
+  cell count.
+- Power outside the macros on the bench workload is 20.5 mW at TT (24.8 mW
+  in 1.1).
+
+What changed from release 1.0 to 1.1 for integration:
 
 - The base carries spare cells (below) and its own figures for cells,
   power and clock arrival. The outline, pins, port budgets and views are
@@ -318,7 +346,7 @@ What changed from release 1.0 for integration:
 Spares and later metal fixes
 ----------------------------
 
-The base holds 1,036 spare cells in 57 islands, with 168 ``TIELOx1`` cells
+The base holds 836 spare cells in 53 islands, with 141 ``TIELOx1`` cells
 that tie their inputs, 16 inputs at most on a tie cell. The outputs are
 free. ``igloolik_cmp_spares.tsv`` in each revision's hand-off lists every
 spare with its master, place (um), island and state (free, used or tie),
@@ -330,11 +358,11 @@ as that revision leaves it. The islands are these:
    * - Islands
      - Where
      - Cells each
-   * - 30 grid islands
-     - a 30 x 24 um grid over the core, clear of the macros by 3 um
+   * - 20 grid islands
+     - a 36 x 24 um grid over the core, clear of the macros by 3 um
      - 20: 3 INV, 3 BUF, 2 NAND2, 2 NOR2, AND2, OR2, AOI21, OAI21, AOI22,
        OAI22, XOR2, XNOR2, ``SDFHx1``, ``HB1xp67``
-   * - 27 read-path islands, 13 or 14 a video plane
+   * - 33 read-path islands, 13 for ``u_video_v0`` and 20 for ``u_video_v1``
      - where the logic in front of the interpolator tag registers lies, in
        the channels beside the line buffers and in the south band under them
      - 218 a plane in all, mostly NOR2, OR3, OR2, AO21 and AND2, with 16

@@ -16,8 +16,9 @@ that the implementation is held to.
 A measured figure names the run that made it: the synthesis record, the
 placements p1 to p3, the routed runs r1 to r3, the clock and hold trials h0
 to h11, the routed run r5 of release 1.0, the spare and repair runs s1 to
-s14, the ECO attempts e4 to e6 and the release run r8 of 1.1, listed in
-*Runs*. The routed runs r1, r2, r3
+s14, the ECO attempts e4 to e6, the release run r8 of 1.1, the clock
+gating and distribution runs g8 to g15 and the release run r10 of 1.2,
+listed in *Runs*. The routed runs r1, r2, r3
 and r5 were judged by sign-off runs 1, 2, 3 and 5, run 5 from an empty
 build folder. Timing
 is at the slow corner (SS, 0.63 V, 100 C) unless another corner is named.
@@ -333,12 +334,12 @@ band, and their centre of gravity lies near the middle of the core, about
 120 um east and 60 um north of the pin. The clock goes there first and
 spreads out from the centre:
 
-- A trunk of two ``BUFx12f`` stages carries the clock from the pin to the
-  centre, one near the pin and one at the centre, with about 140 um of
-  wire between them on the upper layers (M5 vertical, M4 and M6
-  horizontal). A stage takes about 40 ps at SS from the Liberty tables
-  (25 ps for the cell at 30 fF, the rest for the wire), so the centre sees
-  the clock at about 80 ps.
+- A trunk of two SLVT buffers (``BUFx8`` to ``BUFx12f``) carries the
+  clock from the pin towards the centre, one at the pin and one part of
+  the way, with 60 to 140 um of wire on the upper layers (M5 vertical, M4
+  and M6 horizontal) after each. A stage takes 30 to 40 ps at SS from the
+  Liberty tables (25 ps for the cell at 30 fF, the rest for the wire), so
+  the trunk ends at about 80 ps.
 - Three levels of ``BUFx12f`` and ``BUFx16f`` split the core into halves,
   quarters and sixteenths, at about 33 ps a level, to 180 ps.
 - One level of ``BUFx4`` to ``BUFx12f`` reaches the leaf clusters of about
@@ -360,10 +361,12 @@ without a buffer behind it and halved the tree's buffers (1,173 to 537).
 After routing the tree is evened out once more on the extracted wires.
 
 The levels of the routed tree come from ``make layout-reports``
-(``6_final_tree_clk_core.txt``), run g13, with the arrivals at the outputs
-of the cells of each level. The level table counts the ``clk_core`` tree
-only (449 buffers and 512 gates). The 537 clock buffers of the cell table
-hold the ``clk_fabric`` and ``clk_apb`` trees too.
+(``6_final_tree_clk_core.txt``) of the release layout (g15, the same as
+g14 and the release run), with the arrivals at the outputs of the cells of
+each level. The level table counts the ``clk_core`` tree only (532
+buffers, 512 gates and 36 SRAM branch buffers). The 642 clock buffers of
+the final summary hold the ``clk_fabric`` and ``clk_apb`` trees too, and the
+cell table by kind counts the SRAM branches with them (678).
 
 .. list-table::
    :header-rows: 1
@@ -376,31 +379,36 @@ hold the ``clk_fabric`` and ``clk_apb`` trees too.
    * - 1, 2 (trunk)
      - 1, 1
      - 0
-     - 39, 81
-     - 21, 52
+     - 28, 63
+     - 16, 39
    * - 3 to 5
-     - 23
+     - 15
      - 1
-     - 102 to 184
-     - 65 to 122
+     - 85 to 167
+     - 52 to 110
    * - 6
-     - 111
-     - 23
-     - 159 to 241
-     - 103 to 157
+     - 61
+     - 3
+     - 146 to 208
+     - 94 to 135
    * - 7
-     - 313
-     - 488
-     - 178 to 251
-     - 115 to 165
+     - 414
+     - 469
+     - 170 to 249
+     - 108 to 161
+   * - 8
+     - 40
+     - 39
+     - 215 to 248
+     - 133 to 155
 
-10,688 of the 11,706 registers hang on level 7, 1,010 on level 6 and 8 on
-level 8. The mean register insertion is 236.5 ps at SS and 153.5 ps at FF,
-within 3% of the planned 240 and 150 ps, and every register lies within
-16.2 ps (SS) and 17.0 ps (FF) of the mean. The 4,010 registers that hang
-directly on a gate arrive 0.2 ps later than the mean at SS and 2.1 ps
-earlier at FF, so the RVT gates and the SLVT buffers track each other
-over the corners to a few ps.
+10,507 of the 11,706 registers hang on level 7 and 1,199 on level 8, so a
+register sits seven or eight cells from the pin. The mean register
+insertion is 236.8 ps at SS and 152.5 ps at FF, within 2% of the planned
+240 and 150 ps, and every register lies within 13.9 ps (SS) and 12.9 ps
+(FF) of the mean. The 3,994 registers that hang directly on a gate arrive
+1.6 ps later than the mean at SS and 1.0 ps earlier at FF, so the RVT
+gates and the SLVT buffers track each other over the corners to a few ps.
 
 The SRAM clock pins are taken off the clock nets before the tree is built,
 so that the macros do not get a tree balanced apart from the registers.
@@ -421,11 +429,13 @@ series near the macro and the size of the last one bring it closer.
 
 The branches are built on placement estimates, which do not hold for the
 long branches: the four FIFO branches, which the tree stage builds from
-9.5 ps late to 11.5 ps early, lead by 17.8 to 33.3 ps once routed. Hold into the SRAMs is therefore
+16.3 ps late to 13.0 ps early, lead by 1.3 to 37.7 ps once routed, 18 to
+26 ps more than estimated (g13 and g15). Hold into the SRAMs is therefore
 repaired only on the extracted route (Hold repair), and the leads are
-listed, not held to the window. These are the leads of 1.1 and of run g13
-at FF after the tree, on global routes and after routing, with the hold
-buffers in front of each macro after routing. All are estimates.
+listed, not held to the window. These are the leads of 1.1 and of the
+release layout at FF after the tree, on global routes and after routing,
+with the hold buffers in front of each macro after routing. All are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -440,96 +450,99 @@ buffers in front of each macro after routing. All are estimates.
    * - ``u_fetch_g0``
      - 14.0
      - 78
-     - 11.5
-     - 38.1
-     - 33.3
-     - 0
+     - 3.2
+     - 24.7
+     - 25.1
+     - 2
    * - ``u_fetch_g1``
      - 11.0
      - 84
-     - 0.6
-     - 32.1
-     - 30.2
-     - 0
+     - -11.4
+     - 19.6
+     - 14.5
+     - 35
    * - ``u_fetch_v0``
      - 12.1
      - 79
-     - -7.8
-     - 33.1
-     - 24.5
+     - 13.0
+     - 43.7
+     - 37.7
      - 0
    * - ``u_fetch_v1``
      - 13.5
      - 74
-     - -9.5
-     - -7.0
-     - 17.8
-     - 8
+     - -16.3
+     - -12.2
+     - 1.3
+     - 74
    * - ``u_video_v0`` ram0
      - 11.6
      - 0
-     - 12.7
-     - 38.2
-     - 31.3
+     - 11.5
+     - 15.3
+     - 10.6
      - 0
    * - ``u_video_v0`` ram1
      - 43.0
      - 0
-     - 12.9
-     - 16.1
-     - 15.8
+     - 13.6
+     - 17.7
+     - 17.0
      - 0
    * - ``u_video_v0`` ram2
      - 18.1
      - 0
-     - 12.2
-     - 31.1
-     - 24.3
+     - 11.7
+     - 33.3
+     - 28.2
      - 0
    * - ``u_video_v0`` ram3
      - 21.2
      - 0
+     - 12.3
+     - 15.7
      - 10.9
-     - 15.1
-     - 8.8
      - 0
    * - ``u_video_v1`` ram0
      - 25.5
      - 0
-     - 11.3
-     - 9.8
-     - 9.5
+     - 10.6
+     - 24.2
+     - 19.8
      - 0
    * - ``u_video_v1`` ram1
      - 9.6
      - 0
-     - 13.0
-     - 17.8
-     - 16.5
+     - 11.5
+     - 28.7
+     - 21.2
      - 0
    * - ``u_video_v1`` ram2
      - 7.6
      - 0
-     - 10.8
-     - 20.5
-     - 19.7
+     - 5.0
+     - 20.8
+     - 17.3
      - 0
    * - ``u_video_v1`` ram3
      - 13.0
      - 0
-     - 10.9
-     - 25.7
-     - 24.0
+     - 1.4
+     - 15.0
+     - 12.6
      - 0
 
-After routing every lead is positive. Three lie in the 8 to 16 ps window
-(``u_video_v0`` ram1 and ram3, ``u_video_v1`` ram0) and nine above it, from
-16.5 ps (``u_video_v1`` ram1) to 33.3 ps (``u_fetch_g0``). A lead above the
-window takes setup time from the paths into the macro, and the worst of
-them still has 219.9 ps to spare at SS (``u_video_v0`` ram2). Eight hold buffers sit in front of
-``u_fetch_v1``, added on the extracted route where some of its launching
-flops are early; no branch lags after routing. Tuning the branches on
-routed figures, which would bring the leads into the window, was not done.
+After routing every lead is positive. Four lie in the 8 to 16 ps window
+(``u_fetch_g1``, ``u_video_v0`` ram0 and ram3, ``u_video_v1`` ram3), one
+below it (``u_fetch_v1`` at 1.3 ps) and seven above it, up to 37.7 ps at
+``u_fetch_v0``. A lead above the window takes setup time from the paths
+into the macro, and the worst of them still has 225.8 ps to spare at SS
+(``u_video_v0`` ram3). The branch of ``u_fetch_v1`` lags the window, and
+its inputs take 74 hold buffers on the extracted route, against the goal
+of none for a lagging branch. That goal stays open (``signoff/pending``,
+``sram_branch_hold_buffers``) after three attempts (``runs/clocks12.rst``).
+Tuning the branches on routed figures, which would bring the leads into
+the window, was not done.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -554,9 +567,9 @@ less than the deeper tree. What stays ungated, and why:
 
 Every gate has its test enable on ``scan_en``, so in scan shift every gate
 is open and each chain shifts through (``make scan-check``, all ten chains
-on run g13). The layout connects the test enables of the inferred gates,
-which synthesis ties low, and takes them into the scan enable tree, where
-the gates in 20 um rows follow the flops. The enable paths into the gates
+in the release run 10). The layout connects the test enables of the
+inferred gates, which synthesis ties low, and takes them into the scan
+enable tree, where the gates in 20 um rows follow the flops. The enable paths into the gates
 are timed at SS and FF in both modes like any other path. With the clock
 arriving at a gate one cell before its registers, an enable has one cell's
 delay less than a register input.
@@ -661,48 +674,51 @@ average flop, on the 1.1 layout). The saving follows from the report: the
 4,018 bits behind inferred gates have their clock off in 83% of the
 cycles (weighted by flops), so 4,018 x 1.1 uW x 0.83 = 3.7 mW of sequential
 power, against the 3.8 mW that sign-off measured. The off shares are those
-measured on g13, since the 1.1 report could only give those of the 51 RTL
-gates.
+measured on the release layout, since the 1.1 report could only give those
+of the 51 RTL gates.
 
-Sign-off's groups on the 1.1 base (run 9) and on run g13, in mW:
+Sign-off's groups on the 1.1 base (run 9) and on the 1.2 base (run 10, the
+release record), in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - 1.1
-     - 1.2 (g13)
+     - 1.2
      - Change
    * - sequential
      - 14.86
-     - 11.06
-     - -25.6%
+     - 11.04
+     - -25.7%
    * - clock network
      - 7.09
-     - 6.72
-     - -5.3%
+     - 6.80
+     - -4.1%
    * - combinational
      - 2.88
-     - 2.65
-     - -8.2%
+     - 2.63
+     - -8.8%
    * - outside the macros
      - 24.83
-     - 20.42
-     - -17.8%
+     - 20.48
+     - -17.5%
    * - of which leakage
      - 1.64
-     - 1.62
-     - -1.3%
+     - 1.60
+     - -2.2%
    * - macros (estimate)
      - 76.64
      - 76.63
-     -
+     - -
    * - total
      - 101.48
-     - 97.05
-     - -4.4%
+     - 97.11
+     - -4.3%
 
-By unit, from ``make power-report`` (mW; 1.1 on run 9, 1.2 on g13):
+By unit, from ``make power-report`` (mW; 1.1 on the layout of run 9, 1.2
+on that of run 10, whose totals outside the macros are 25.07 and 20.67 mW,
+0.97% and 0.93% over sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -714,44 +730,44 @@ By unit, from ``make power-report`` (mW; 1.1 on run 9, 1.2 on g13):
      - Clock off, weighted by flops
    * - fetch channels (four)
      - 3.53
-     - 3.17
+     - 3.24
      - 676
      - 45%
    * - ``u_video_v0``, ``u_video_v1``
      - 12.53
-     - 10.42
+     - 10.28
      - 1,856
      - 93%
    * - ``u_graphics_g0``, ``u_graphics_g1``
      - 1.77
-     - 1.31
+     - 1.37
      - 384
      - 86%
    * - ``u_output``
      - 2.15
-     - 0.80
+     - 0.83
      - 1,102
      - 88%
    * - ``u_crossbar``, ``u_blend``
      - 1.70
-     - 1.63
+     - 1.60
      - 0
-     -
+     - -
    * - ``u_pass`` (``clk_fabric``)
      - 2.25
-     - 2.24
+     - 2.26
      - 512 (RTL gates)
      - 41%
    * - registers, timing, windows, resets
      - 0.50
-     - 0.46
+     - 0.52
      - 646 ``clk_core``, 648 ``clk_apb`` (RTL gates)
      - 89%, 99%
    * - hold buffers, port buffers, scan enable, spares
      - 0.65
-     - 0.57
-     -
-     -
+     - 0.56
+     - -
+     - -
 
 Of the 11,706 ``clk_core`` flops 4,664 (39.8%) sit behind a gate, 646 of
 them behind the one written in the RTL for the active set. The display
@@ -891,10 +907,10 @@ grew and the extra height went to the south band.
 
 After placement, clock trees, hold repair and routing the cells grew
 further. The planned size of the block is the one measured at ``HTAPS`` =
-2, the smallest value accepted, on the base of release 1.2 (run g13, the
-same layout as the release run, ``make layout-reports``). Cells are counted
-without taps and fill, by the name that the flow gives what it adds, or
-else by the master. Spares are the spare cells and their tie cells, and
+2, the smallest value accepted, on the base of release 1.2 (run g15, the
+same layout as g14 and the release run, ``make layout-reports``). Cells are
+counted without taps and fill, by the name that the flow gives what it
+adds, or else by the master. Spares are the spare cells and their tie cells, and
 the clock buffers include the SRAM branches.
 
 .. list-table::
@@ -910,9 +926,9 @@ the clock buffers include the SRAM branches.
    * - logic
      - 34,598
      - 36,256
-     - 36,278
-     - 36,291
-     - 36,291
+     - 36,254
+     - 36,254
+     - 36,254
      - 42,883
    * - flops
      - 12,939
@@ -931,23 +947,23 @@ the clock buffers include the SRAM branches.
    * - clock buffers
      - 0
      - 0
-     - 575
-     - 575
-     - 575
+     - 678
+     - 678
+     - 678
      - 641
    * - hold buffers
      - 0
      - 0
-     - 30
-     - 695
-     - 830
+     - 74
+     - 700
+     - 988
      - 1,387
    * - other repair buffers
      - 193
      - 1,025
-     - 803
-     - 779
-     - 779
+     - 801
+     - 801
+     - 801
      - 877
    * - port buffers
      - 0
@@ -959,9 +975,9 @@ the clock buffers include the SRAM branches.
    * - scan enable buffers
      - 0
      - 436
-     - 414
-     - 414
-     - 414
+     - 419
+     - 419
+     - 419
      - 404
    * - ties
      - 2
@@ -972,17 +988,17 @@ the clock buffers include the SRAM branches.
      - 280
    * - spares
      - 0
-     - 1,207
-     - 1,207
-     - 1,207
-     - 1,207
+     - 977
+     - 977
+     - 977
+     - 977
      - 1,204
    * - total
      - 48,294
-     - 52,705
-     - 54,307
-     - 54,961
-     - 55,096
+     - 52,475
+     - 54,203
+     - 54,829
+     - 55,117
      - 61,857
 
 The 4,018 multiplexers in front of the gated flops go in synthesis, which
@@ -992,9 +1008,9 @@ sizes the core from that area at 52%, so the die of release 1.2 is
 251.505 x 167.670 um (42,170 um2, core 40,408.5 um2, starting utilization
 52.11%), 2.8 um narrower and 1.9 um lower than that of 1.1, within the
 outline goal of 43,126 um2. The hold buffers that the tree stage shows
-(30) come from the setup repair there, which also mends some hold. The
-spares of g13 (1,036 cells and 171 tie cells) were 2.19% of the routed
-cells, so the release carries fewer (Spare cells, Places). The routed
+(74) come from the setup repair there, which also mends some hold. The
+spares (836 cells and 141 tie cells) are 1.77% of the routed cells; with
+the grid of 1.1 they were 2.19% (run g13, Spare cells, Places). The routed
 utilization is 53.7% (54.2% with taps).
 
 Bands
@@ -1468,11 +1484,15 @@ the counts come from ``make layout-reports``.
    * - Class
      - r3
      - r5
+     - 1.1
+     - 1.2
      - Cause
      - Fix
    * - port
      - 1,780
      - 807
+     - 912
+     - 716
      - An input counts from the mean clock arrival with a minimum delay of
        0 and shares no clock path with its register, so the 5% derates
        open a tenth of the insertion delay (36 ps at SS, 20 ps at FF), and
@@ -1484,21 +1504,29 @@ the counts come from ``make layout-reports``.
    * - sram
      - 1,136
      - 66
+     - 323
+     - 171
      - 50 ps SRAM hold against SRAM clocks 21 ps early to 27 ps late
      - SRAM clock branches with a lead (Clocks, resets and crossings)
    * - shift
      - 1,965
      - 66
+     - 91
+     - 85
      - 1,085 of the 1,230 scan hops that drew buffers met hold but not the
        15 ps margin, and the rest hopped between clock leaves
      - Chains ordered by clock leaf after the tree (Test), margin 8 ps
    * - functional
      - 268
      - 80
+     - 61
+     - 16
      - Short register-to-register paths across leaves, most within the
        margin
      - Margin 8 ps, delay cells
    * - crossing
+     - 0
+     - 0
      - 0
      - 0
      - none
@@ -1506,6 +1534,8 @@ the counts come from ``make layout-reports``.
    * - total
      - 5,149
      - 1,019
+     - 1,387
+     - 988
      -
      -
 
@@ -1513,6 +1543,14 @@ With all hold buffers taken out, r5 has 540 ends under 0 ps at FF in the
 func mode: 496 at ports (worst -39.0 ps, and -56.4 ps at SS), 23 shift and
 21 functional ends. The sram class has none, since the leads meet the SRAM
 hold, and 58 SRAM inputs fall inside the 8 ps margin.
+
+In release 1.2 the port class shrinks with the insertion delay (236.8 ps
+at SS against 356.5 ps in 1.1), since its hold gap is a tenth of that. The
+sram class holds the 74 buffers in front of ``u_fetch_v1``, whose branch
+lags after routing (Clock distribution), and buffers on paths that pass
+several macros' inputs; 111 buffers sit directly in front of SRAM inputs.
+The hold buffers by stage are 74 after the tree (from the setup repair,
+which mends some hold), 700 after global route and 988 after routing.
 
 ECO
 ---
@@ -1619,8 +1657,9 @@ The patch chains six to eight gates, and the x1 spares lie 12 to 15 um on
 average and up to 60 um from where the gates want to be, so each hop drives
 5 to 13 fF of wire. The release 1.0 patch at ideal places routed at -13 ps
 before sizing. The metal-only revision is therefore on the pending list,
-and the revision with new cells is delivered. Both were made on the base of
-release 1.1 in run r8:
+and the revision with new cells is delivered. Release 1.2 made both again
+on its gated base in run r10, with no new attempt at the metal-only form
+(run r8 on the 1.1 base in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -1630,20 +1669,20 @@ release 1.1 in run r8:
      - Metal-only
      - Limit
    * - cells added, removed, resized, moved
-     - 136, 34, 12, 1
+     - 148, 32, 13, 5 (136, 34, 12, 1)
      - 0, 0, 0, 0
      - 150 added, 400 moved; metal-only 0 and 0
    * - spares taken
      - 0
-     - 174 gates, 75 buffers
+     - 170 gates, 69 buffers (174, 75)
      -
    * - gates left unused, inputs tied
-     - 34 removed instead
-     - 34
+     - 32 removed instead
+     - 32
      -
    * - nets rerouted (sign-off)
-     - 362
-     - 528
+     - 378 (362)
+     - 519 (528)
      -
    * - nets outside the ECO's list changed
      - not checked
@@ -1654,8 +1693,8 @@ release 1.1 in run r8:
      - M1 to M7, V1 to V6
      - metal-only: none of the base layers
    * - setup SS, hold FF
-     - +33.4 ps, +8.9 ps
-     - -113.2 ps, +9.0 ps
+     - +30.6 ps, +8.0 ps (+33.4 ps, +8.9 ps)
+     - -153.5 ps, +7.7 ps (-113.2 ps, +9.0 ps)
      - 0, 0
    * - router violations
      - 0
@@ -1673,22 +1712,28 @@ layer, which sign-off's ``frozen`` check confirmed.
 Sign-off
 --------
 
-Sign-off run 8 judged the base of release 1.1 and both ECO forms, built
-from an empty folder on commit 1733e4c, in both modes at the slow, typical
+Sign-off run 10 judged the base of release 1.2 and both ECO forms, built
+from an empty folder on commit 4c92bb4, in both modes at the slow, typical
 and fast corners. The base and the ECO with new cells passed every check
 (``SIGNOFF PASS``, with the runs recorded), and the metal-only ECO is open
-on its setup row alone. The timing, clock and IR figures are given above,
-and the rest are these (run 5 of release 1.0 in parentheses):
+on its setup row alone. The figures are these (run 8 of release 1.1 in
+parentheses):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off run 8, base
+     - Sign-off run 10, base
    * - placed cells, without taps
-     - 61,857, 9,942.8 um2 (60,342, 9,801.3 um2)
+     - 55,117, 9,338.2 um2 (61,857, 9,942.8 um2)
+   * - die
+     - 251.505 x 167.670 um (254.340 x 169.560 um)
+   * - worst setup slack, SS, both modes
+     - +30.6 ps (+32.9 ps)
+   * - worst hold slack, FF, both modes
+     - +8.0 ps (+8.8 ps)
    * - wire length
-     - 528,005 um (524,744 um)
+     - 505,259 um (528,005 um)
    * - router violations
      - 0
    * - DRC markers beyond those of a stock block
@@ -1696,13 +1741,46 @@ and the rest are these (run 5 of release 1.0 in parentheses):
    * - LVS
      - clean
    * - power on the bench workload, TT
-     - 101.5 mW (101.8 mW)
+     - 97.1 mW (101.5 mW)
+   * - of which outside the macros
+     - 20.5 mW (24.8 mW)
    * - of which macros (estimate)
      - 76.6 mW
    * - of which leakage
      - 1.6 mW
    * - static IR drop
-     - 1.95% (1.95%)
+     - 1.88% (1.95%)
+
+Sign-off's clock figures of run 10 are the mean register arrival of each
+clock from its pin, midway between early and late, and the register of each
+clock that lies furthest from that mean among those at ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Furthest port register from the mean, SS (ps)
+   * - ``clk_core``
+     - 236.4 (352.0)
+     - 181.6 (254.5)
+     - 152.6 (198.6)
+     - 10.1
+   * - ``clk_fabric``
+     - 214.7 (384.9)
+     - 169.9 (280.9)
+     - 145.7 (220.2)
+     - 13.3 (35.0), ``u_pass.stage2_valid``
+   * - ``clk_apb``
+     - 187.2 (338.2)
+     - 145.8 (238.1)
+     - 124.0 (181.1)
+     - 8.8
+
+The worst clock slew at a register pin is 49.3 ps at TT (limit 60 ps), and
+sign-off's clock skew figure is 26.0 ps (43.1 ps in 1.1).
 
 The macro power is each macro's Liberty power plus the 32 mW given under
 Power grid. Both parts come from typical-only views and are estimates.
@@ -1718,7 +1796,7 @@ These were not measured or not covered:
   GDS were traced to the cell pins and no device was extracted.
 - Antenna rules, which the kit does not have.
 - A full equivalence proof against the RTL. The final netlist is proved
-  equal to the synthesized one, but 1,095 of the 41,315 compare points
+  equal to the synthesized one, but 1,084 of the 41,315 compare points
   against the RTL rest on 20,000 random cycles. Both proofs hold
   ``scan_en`` and ``test_mode`` at 0.
 - Metal density fill.

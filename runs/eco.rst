@@ -179,3 +179,14 @@ nets dont_touch, and the router still moved 45 of them to make way, which
 the same check caught and failed on. The stage now detaches those wires
 while it routes and lets their shapes stand as special wiring, and attaches
 them again after.
+
+Release 1.2
+-----------
+
+Run r10 ran the stage of attempt 3 unchanged on the gated base of
+release 1.2, whose spare grid is sparser (836 spares against 1,036). It
+took 170 spare gates and 69 spare buffers, added and moved no cell, held
+every other wire, and routed with no violation. The stage's timing read
+-182.0 ps at SS and sign-off -153.5 ps (5 of 27,840 endpoints, worst
+``u_video_v1.u_horizontal.phase[2]`` to ``tag_3[2]``), with hold +7.7 ps at
+FF. No new attempt was made, and the revision stays on the pending list.

@@ -196,3 +196,24 @@ decided something is linked.
      - none
      - 0
      - ``release11.rst``
+   * - g8 to g15
+     - clock gating, SLVT tree, gate sizing, evening out of the routed
+       tree, hold stages, spare grid (flow figures; sign-off of g8, g11, g13)
+     - 55,096 to 56,135
+     -
+     - +22.9 to +54.0 (flow), +31.5 to +37.6 (sign-off)
+     - 0
+     - +6.1 to +8.8 (sign-off)
+     - none
+     - 0 (g13)
+     - ``clocks12.rst``
+   * - r10
+     - sign-off of 1.2 from clean (4c92bb4): base, ECO with new cells, metal-only ECO
+     - 55,117, 55,233, 55,117
+     - 9,338.2, 9,347.9, 9,338.2
+     - +30.6, +30.6, -153.5
+     - 0, 0, open
+     - +8.0, +8.0, +7.7
+     - none
+     - 0
+     - ``release12.rst``

@@ -1,6 +1,30 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 10: release 1.2, record
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on commit 4c92bb4 in a fresh
+clone with an empty build folder. It built the gated base (the same layout
+as g14 and g15), the ECO with new cells and the metal-only ECO on it, and
+all twelve steps passed::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    12 passed, 0 failed
+
+The goals of release 1.2 are among the base's ``goals`` items::
+
+    setup_slack_ns 0.030569 (at least 0.015)
+    hold_slack_ns 0.008034 (at least 0.005)
+    clock_arrival_clk_core_func_SS_ns 0.23642 (at most 0.285)
+
+and among the delivered ECO's, with 0.030569, 0.007983 and 0.23673.
+
+The figures and their comparison with release 1.1 are in
+``release12.rst``.
+
 Run 9: release check of 1.1
 ---------------------------
 
