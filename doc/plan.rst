@@ -355,10 +355,18 @@ tree drawn by the same builder takes 376 ps and an LVT one 308 ps on the
 places the trunk and the levels by itself from the placed sinks, with a
 25 ps skew bound and the SLVT buffers as its only cells, so the trunk above
 is the plan's and the layout is held to its figure rather than drawn by
-hand. It sizes the clock
-gates (RVT ``ICGx1`` to ``ICGx5``), which lets a gate drive its registers
-without a buffer behind it and halved the tree's buffers (1,173 to 537).
+hand. It sizes the clock gates (RVT ``ICGx1`` to ``ICGx5``), which lets a
+gate drive its registers without a buffer behind it, and on one placement
+halved the tree's buffers (1,173 to 560, ``runs/clocks12.rst``).
 After routing the tree is evened out once more on the extracted wires.
+
+.. image:: images/clock.png
+   :width: 100%
+
+The picture (``make doc-pictures``) shows the routed ``clk_core`` network of
+the release layout: trunk and upper tree buffers in red, clock gates in
+yellow, SRAM branch buffers in cyan and leaf buffers in green, with the
+upper and leaf clock wires.
 
 The levels of the routed tree come from ``make layout-reports``
 (``6_final_tree_clk_core.txt``) of the release layout (g15, the same as
@@ -768,6 +776,15 @@ on that of run 10, whose totals outside the macros are 25.07 and 20.67 mW,
      - 0.56
      - -
      - -
+
+.. image:: images/units.png
+   :width: 100%
+
+The placement of the release layout by unit (``make doc-pictures``): video
+planes green, fetch channels yellow, graphics planes cyan, crossbar and
+blend tree magenta, output red, timing and windows dark green, registers
+and resets purple, pass-through blue. The output unit, which gains most,
+sits at the south edge by the display pins.
 
 Of the 11,706 ``clk_core`` flops 4,664 (39.8%) sit behind a gate, 646 of
 them behind the one written in the RTL for the active set. The display

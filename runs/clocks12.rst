@@ -123,6 +123,20 @@ release (``runs/release12.rst``).
 Gate enables and test enables
 -----------------------------
 
+The gates' enable checks are timed like any other path. On the release
+layout (g15, the flow's constraints and final extraction) the worst of
+the 562 enable pins are::
+
+    clk_core   setup SS  clockgate$_387/ENA (ICGx4)                 slack  144.18 ps
+    clk_fabric setup SS  u_pass.u_stage1_gate.u_icg/ENA (ICGx2)     slack   60.81 ps
+    clk_apb    setup SS  u_registers.g_plane[2].u_base_lo.u_gate... slack 4088.61 ps
+    clk_core   hold  FF  clockgate$_494/ENA (ICGx4)                 slack   30.27 ps
+
+so no enable path comes near the worst register path (+30.6 ps at SS in
+sign-off). The enables that synthesis gates are register outputs a few
+gates deep, and the gate's clock arrives about one cell earlier than its
+registers'.
+
 The inferred gates come out of synthesis with their test enable tied low.
 In g8 the layout put them on ``scan_en`` at the root, 562 loads on one net,
 and the flow's timing of ``scan_en`` against ``clk_core`` failed by 172 ps

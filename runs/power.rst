@@ -330,6 +330,18 @@ clock to those of its clock. The two pass-through stage gates are off
 98.41% to 98.89% of the ``clk_apb`` cycles. The report lists every gate
 with its flops and off share.
 
+Release 1.2
+-----------
+
+On the base of release 1.2 (the layout of sign-off run 10) the report
+gives 20.67 mW outside the macros against sign-off's 20.48 mW, 0.93% over.
+The units and the gated shares are compared with this baseline in
+*Release 1.2 against release 1.1*. An early form of the report failed on
+the gated base, since the gates that synthesis puts in carry no unit in
+their names (``clockgate$_N``) and the logic in front of their enables
+found no unit. A gate now takes the unit of its registers, and so does
+that logic.
+
 Not covered
 -----------
 

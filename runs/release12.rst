@@ -145,7 +145,7 @@ in ps:
 
 The planned ``clk_core`` insertion was 240 ps at SS and 150 ps at FF; the
 layout is 1.5% and 1.7% under it. The final summary counts 642 clock
-buffers, the SRAM branches among them (1.1: 620).
+buffers in the three trees (1.1: 620), and the SRAM branches take 36 more.
 
 SRAM leads at FF after routing (estimates, from typical-only models):
 
