@@ -217,3 +217,13 @@ decided something is linked.
      - none
      - 0
      - ``release12.rst``
+   * - r11
+     - release check of 1.2 (f9ee2e9), all three revisions
+     - 55,117, 55,233, 55,117
+     - 9,338.2, 9,347.9, 9,338.2
+     - +30.6, +30.6, -153.5
+     - 0, 0, open
+     - +8.0, +8.0, +7.7
+     - none
+     - 0
+     - ``signoff.rst``

@@ -1,6 +1,29 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 11: release check of 1.2
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was run on commit f9ee2e9, the
+release commit of 1.2, in a fresh clone with an empty build folder. The
+base and the delivered ECO passed with the release bars, the metal-only
+ECO was open on its one row, every figure matched the record, and all
+twelve steps passed::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 239 s
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 253 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    12 passed, 0 failed
+
+CI (``bash .ci/run`` with an empty home folder and no other environment,
+in a fresh clone) passed on the same commit: 4 passed, 0 failed.
+
 Run 10: release 1.2, record
 ---------------------------
 

@@ -27,7 +27,7 @@ A release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | `0e5ea45` | base, and the ECO revision made with new cells | run 6 on `29202bb`, release check run 7 on `0e5ea45` (`runs/signoff.rst`) |
 | 1.1 | `94a31cd` | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c`, release check run 9 on `94a31cd` (`runs/release11.rst`, `runs/signoff.rst`) |
-| 1.2 | the commit that records run 10 | base with clock gating and the planned clock distribution, the ECO revision made with new cells on it (delivered), and the metal-only form (pending) | run 10 on `4c92bb4` (`runs/release12.rst`, `runs/signoff.rst`) |
+| 1.2 | `f9ee2e9` | base with clock gating and the planned clock distribution, the ECO revision made with new cells on it (delivered), and the metal-only form (pending) | run 10 on `4c92bb4`, release check run 11 on `f9ee2e9` (`runs/release12.rst`, `runs/signoff.rst`) |
 
 To build a past release, check out its commit in a fresh clone, point
 `build/` at an empty folder, and run `make signoff` (`SIGNOFF_ARGS=--release`
@@ -45,7 +45,10 @@ project's own checks passed on both final netlists (scan shift through all
 ten chains, four-state reset simulation, targets check, and the proof of
 the ECO netlist against the patched RTL). The 1.2 figures below come from
 that run, the 1.1 figures from run 8 on `1733e4c` (power and clock
-arrivals from its release check, run 9, on the same layout).
+arrivals from its release check, run 9, on the same layout). `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder on the release commit
+`f9ee2e9` passed with every figure matching the record (run 11), and CI
+passed on it.
 
 | Target | Limit | 1.1 base | 1.1 ECO (new cells) | 1.2 base | 1.2 ECO (new cells) |
 |---|---|---|---|---|---|
