@@ -322,7 +322,8 @@ What changed from release 1.1 for integration:
 - The outline is 251.505 x 167.670 um (254.340 x 169.560 um in 1.1). The
   floorplan is sized from the synthesized area at 52% utilization, and
   clock gating took 4,018 multiplexers out of the netlist. The pins keep
-  their edges, order and layers, and their places scale with the edges.
+  their edges, order and layers, and each lies within 2.9 um of its 1.1
+  place along its edge (``clk_core`` at y = 16.14 um against 17.10 um).
   The chip floorplan must take the new LEF.
 - The clock insertion at the pins is 115 to 170 ps shorter (Clocks above),
   and the chip's trees must be balanced to the new figures.

@@ -557,30 +557,36 @@ Clock gating
 
 Synthesis turns the enable of every register group of at least eight bits
 into a clock gate (``ICGx1``, sized later by the tree builder) in place of
-the multiplexer in front of each flop. Of the 5,014 flops that synthesis
-maps with an enable, 4,018 get a gate this way, behind 511 gates, as the
-enables split into groups of at most eight (the drive of a gate). The 51
-gates written in the RTL (``cmp_clock_gate``) stay as they are. A smaller
-group is not worth a gate: the gate's own clock pin costs about what three
-flops' clock pins do, and in a group under eight bits the multiplexers cost
-less than the deeper tree. What stays ungated, and why:
+the multiplexer in front of each flop. It gates 4,018 bits this way,
+behind 511 gates, as the enables split into groups of at most eight (the
+drive of a gate). The 51 gates written in the RTL (``cmp_clock_gate``)
+stay as they are. The floor of eight bits is the grouping rule: with a
+floor of four, synthesis gated the same 4,018 bits with 689 gates, so the
+smaller groups only add gates. A gate costs little while it is off (an
+idle gate draws 0.04 uW against 1.1 uW for an average flop on the 1.1
+layout), so any group whose enable is low for a fair share of the cycles
+pays for its gate. What stays ungated, and why:
 
-- Registers that load every cycle, such as the pixel pipeline stages
-  behind the horizontal scalers. Their enable is the valid of the stage,
-  which is high in nearly every active cycle. Gating them would need an
-  RTL change.
-- The remaining 996 flops with an enable, whose enable synthesis keeps as
-  a multiplexer (sets below eight bits, and enables that are late).
-- The synchronizer flops and the reset copies.
+- Registers without an enable in the RTL, such as the stages of the
+  crossbar and the blend tree (no gate in either), load every cycle and
+  keep their clock. Gating them would need an
+  RTL change, and no power figure asked for one.
+- The synchronizer flops and the reset copies, which have no enable.
+- Of the 5,014 flops that the 1.1 netlist maps with an enable, 996 get no
+  gate. Synthesis reports no set left ungated for its size or for a late
+  enable, and which of these flops it maps another way was not traced.
 
 Every gate has its test enable on ``scan_en``, so in scan shift every gate
 is open and each chain shifts through (``make scan-check``, all ten chains
 in the release run 10). The layout connects the test enables of the
 inferred gates, which synthesis ties low, and takes them into the scan
-enable tree, where the gates in 20 um rows follow the flops. The enable paths into the gates
-are timed at SS and FF in both modes like any other path. With the clock
-arriving at a gate one cell before its registers, an enable has one cell's
-delay less than a register input.
+enable tree, where the gates in 20 um rows follow the flops. The enable
+paths into the gates are timed at SS and FF in both modes like any other
+path. A gate's clock arrives one cell (about 30 ps at SS) before its
+registers', so an enable has that much less time than a register input,
+and the gate's latch sets its own setup. On the release layout the worst
+enable still has 144.2 ps of setup slack at SS and 30.3 ps of hold slack
+at FF (``runs/clocks12.rst``).
 
 The share of ``clk_core`` flops behind a gate and the share of cycles with
 the clock off come from the power report (Power below).
