@@ -254,7 +254,6 @@ Sign-off verdict lines::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 36 s
     PASS  size         2 of 2 items passed, 41 s
