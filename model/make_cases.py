@@ -234,7 +234,9 @@ def protected_video(rng, width, height, rectangles):
 
 def scale_frames():
     rng = random.Random(202)
-    frame_timing = timing(64, 96, 12, 19)
+    # Lines of 128 pixels leave the settings of frame 1 room before the frame boundary at 1.2 GHz too, where
+    # an APB write takes 36 core cycles; with 96 the bench requested the update after the boundary.
+    frame_timing = timing(64, 128, 12, 19)
     left, right = (0, 0, 32, 12), (32, 0, 32, 12)
 
     # 1:1 source 28 x 10 in a 32 x 12 window and 2x source 12 x 5, so the
