@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Print the [power] sources of the sign-off configuration: bump pads on the M9 straps."""
 import argparse
+import difflib
 import re
+import sys
 
 
 def read_def(path):
@@ -26,6 +28,8 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="width of a bump pad in um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the points along a strap in um")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--config", nargs="+", help="compare the [power] sources of these configurations")
+    parser.add_argument("--write", action="store_true", help="write them into the configurations instead")
     arguments = parser.parse_args()
 
     die, straps = read_def(arguments.def_file)
@@ -53,11 +57,38 @@ def main():
                 under = [min(straps[net], key=lambda strap: abs(strap - x))]
             bumps[net].append([(strap, y + offset) for strap in under for offset in offsets])
 
-    print(f"# {columns} x {rows} bumps on a {arguments.pitch:g} um pitch over the {width:g} x {height:g} um die, "
-          f"{arguments.pad:g} um pads, a point every {arguments.pad / count:g} um along each strap under a pad")
+    text = (f"# {columns} x {rows} bumps on a {arguments.pitch:g} um pitch over the {width:g} x {height:g} um die, "
+            f"{arguments.pad:g} um pads, a point every {arguments.pad / count:g} um along each strap under a pad\n")
     for net in arguments.nets:
         lines = [", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points) for points in bumps[net]]
-        print(f"sources.{net} = [\n  " + ",\n  ".join(lines) + ",\n]")
+        text += f"sources.{net} = [\n  " + ",\n  ".join(lines) + ",\n]\n"
+    if not arguments.config:
+        print(text, end="")
+        return
+
+    # CONFIGURATIONS
+    # The block after [power] runs up to the closing bracket of the last net's list.
+    status = 0
+    for path in arguments.config:
+        config = open(path).read()
+        pattern = re.compile(r"(\[power\]\n)(.*?sources\." + re.escape(arguments.nets[-1]) + r" = \[\n.*?\n\]\n)", re.S)
+        match = pattern.search(config)
+        if not match:
+            print(f"{path}: no [power] sources to compare")
+            status = 1
+            continue
+        if match.group(2) == text:
+            print(f"{path}: power sources match {arguments.def_file}")
+            continue
+        if arguments.write:
+            open(path, "w").write(config[:match.start(2)] + text + config[match.end(2):])
+            print(f"{path}: power sources written from {arguments.def_file}")
+            continue
+        diff = difflib.unified_diff(match.group(2).splitlines(), text.splitlines(), path, arguments.def_file, lineterm="", n=0)
+        print("\n".join(list(diff)[:12]))
+        print(f"{path}: power sources differ from those of {arguments.def_file}")
+        status = 1
+    sys.exit(status)
 
 
 if __name__ == "__main__":

@@ -29,34 +29,34 @@ max = 400
 # DEF: a 40 um bump array centred on the die, VDD and VSS in turn, each 16 um pad joined to the M9 straps
 # of its net under it.
 [power]
-# 6 x 4 bumps on a 40 um pitch over the 254.34 x 169.56 um die, 16 um pads, a point every 2 um along each strap under a pad
+# 6 x 4 bumps on a 40 um pitch over the 251.505 x 167.67 um die, 16 um pads, a point every 2 um along each strap under a pad
 sources.VDD = [
-  ["M9", 31.652, 16.780], ["M9", 31.652, 18.780], ["M9", 31.652, 20.780], ["M9", 31.652, 22.780], ["M9", 31.652, 24.780], ["M9", 31.652, 26.780], ["M9", 31.652, 28.780], ["M9", 31.652, 30.780], ["M9", 31.652, 32.780],
-  ["M9", 96.452, 16.780], ["M9", 96.452, 18.780], ["M9", 96.452, 20.780], ["M9", 96.452, 22.780], ["M9", 96.452, 24.780], ["M9", 96.452, 26.780], ["M9", 96.452, 28.780], ["M9", 96.452, 30.780], ["M9", 96.452, 32.780],
-  ["M9", 182.852, 16.780], ["M9", 182.852, 18.780], ["M9", 182.852, 20.780], ["M9", 182.852, 22.780], ["M9", 182.852, 24.780], ["M9", 182.852, 26.780], ["M9", 182.852, 28.780], ["M9", 182.852, 30.780], ["M9", 182.852, 32.780],
-  ["M9", 74.852, 56.780], ["M9", 74.852, 58.780], ["M9", 74.852, 60.780], ["M9", 74.852, 62.780], ["M9", 74.852, 64.780], ["M9", 74.852, 66.780], ["M9", 74.852, 68.780], ["M9", 74.852, 70.780], ["M9", 74.852, 72.780],
-  ["M9", 139.652, 56.780], ["M9", 139.652, 58.780], ["M9", 139.652, 60.780], ["M9", 139.652, 62.780], ["M9", 139.652, 64.780], ["M9", 139.652, 66.780], ["M9", 139.652, 68.780], ["M9", 139.652, 70.780], ["M9", 139.652, 72.780],
-  ["M9", 226.052, 56.780], ["M9", 226.052, 58.780], ["M9", 226.052, 60.780], ["M9", 226.052, 62.780], ["M9", 226.052, 64.780], ["M9", 226.052, 66.780], ["M9", 226.052, 68.780], ["M9", 226.052, 70.780], ["M9", 226.052, 72.780],
-  ["M9", 31.652, 96.780], ["M9", 31.652, 98.780], ["M9", 31.652, 100.780], ["M9", 31.652, 102.780], ["M9", 31.652, 104.780], ["M9", 31.652, 106.780], ["M9", 31.652, 108.780], ["M9", 31.652, 110.780], ["M9", 31.652, 112.780],
-  ["M9", 96.452, 96.780], ["M9", 96.452, 98.780], ["M9", 96.452, 100.780], ["M9", 96.452, 102.780], ["M9", 96.452, 104.780], ["M9", 96.452, 106.780], ["M9", 96.452, 108.780], ["M9", 96.452, 110.780], ["M9", 96.452, 112.780],
-  ["M9", 182.852, 96.780], ["M9", 182.852, 98.780], ["M9", 182.852, 100.780], ["M9", 182.852, 102.780], ["M9", 182.852, 104.780], ["M9", 182.852, 106.780], ["M9", 182.852, 108.780], ["M9", 182.852, 110.780], ["M9", 182.852, 112.780],
-  ["M9", 74.852, 136.780], ["M9", 74.852, 138.780], ["M9", 74.852, 140.780], ["M9", 74.852, 142.780], ["M9", 74.852, 144.780], ["M9", 74.852, 146.780], ["M9", 74.852, 148.780], ["M9", 74.852, 150.780], ["M9", 74.852, 152.780],
-  ["M9", 139.652, 136.780], ["M9", 139.652, 138.780], ["M9", 139.652, 140.780], ["M9", 139.652, 142.780], ["M9", 139.652, 144.780], ["M9", 139.652, 146.780], ["M9", 139.652, 148.780], ["M9", 139.652, 150.780], ["M9", 139.652, 152.780],
-  ["M9", 226.052, 136.780], ["M9", 226.052, 138.780], ["M9", 226.052, 140.780], ["M9", 226.052, 142.780], ["M9", 226.052, 144.780], ["M9", 226.052, 146.780], ["M9", 226.052, 148.780], ["M9", 226.052, 150.780], ["M9", 226.052, 152.780],
+  ["M9", 31.652, 15.835], ["M9", 31.652, 17.835], ["M9", 31.652, 19.835], ["M9", 31.652, 21.835], ["M9", 31.652, 23.835], ["M9", 31.652, 25.835], ["M9", 31.652, 27.835], ["M9", 31.652, 29.835], ["M9", 31.652, 31.835],
+  ["M9", 96.452, 15.835], ["M9", 96.452, 17.835], ["M9", 96.452, 19.835], ["M9", 96.452, 21.835], ["M9", 96.452, 23.835], ["M9", 96.452, 25.835], ["M9", 96.452, 27.835], ["M9", 96.452, 29.835], ["M9", 96.452, 31.835],
+  ["M9", 182.852, 15.835], ["M9", 182.852, 17.835], ["M9", 182.852, 19.835], ["M9", 182.852, 21.835], ["M9", 182.852, 23.835], ["M9", 182.852, 25.835], ["M9", 182.852, 27.835], ["M9", 182.852, 29.835], ["M9", 182.852, 31.835],
+  ["M9", 74.852, 55.835], ["M9", 74.852, 57.835], ["M9", 74.852, 59.835], ["M9", 74.852, 61.835], ["M9", 74.852, 63.835], ["M9", 74.852, 65.835], ["M9", 74.852, 67.835], ["M9", 74.852, 69.835], ["M9", 74.852, 71.835],
+  ["M9", 139.652, 55.835], ["M9", 139.652, 57.835], ["M9", 139.652, 59.835], ["M9", 139.652, 61.835], ["M9", 139.652, 63.835], ["M9", 139.652, 65.835], ["M9", 139.652, 67.835], ["M9", 139.652, 69.835], ["M9", 139.652, 71.835],
+  ["M9", 226.052, 55.835], ["M9", 226.052, 57.835], ["M9", 226.052, 59.835], ["M9", 226.052, 61.835], ["M9", 226.052, 63.835], ["M9", 226.052, 65.835], ["M9", 226.052, 67.835], ["M9", 226.052, 69.835], ["M9", 226.052, 71.835],
+  ["M9", 31.652, 95.835], ["M9", 31.652, 97.835], ["M9", 31.652, 99.835], ["M9", 31.652, 101.835], ["M9", 31.652, 103.835], ["M9", 31.652, 105.835], ["M9", 31.652, 107.835], ["M9", 31.652, 109.835], ["M9", 31.652, 111.835],
+  ["M9", 96.452, 95.835], ["M9", 96.452, 97.835], ["M9", 96.452, 99.835], ["M9", 96.452, 101.835], ["M9", 96.452, 103.835], ["M9", 96.452, 105.835], ["M9", 96.452, 107.835], ["M9", 96.452, 109.835], ["M9", 96.452, 111.835],
+  ["M9", 182.852, 95.835], ["M9", 182.852, 97.835], ["M9", 182.852, 99.835], ["M9", 182.852, 101.835], ["M9", 182.852, 103.835], ["M9", 182.852, 105.835], ["M9", 182.852, 107.835], ["M9", 182.852, 109.835], ["M9", 182.852, 111.835],
+  ["M9", 74.852, 135.835], ["M9", 74.852, 137.835], ["M9", 74.852, 139.835], ["M9", 74.852, 141.835], ["M9", 74.852, 143.835], ["M9", 74.852, 145.835], ["M9", 74.852, 147.835], ["M9", 74.852, 149.835], ["M9", 74.852, 151.835],
+  ["M9", 139.652, 135.835], ["M9", 139.652, 137.835], ["M9", 139.652, 139.835], ["M9", 139.652, 141.835], ["M9", 139.652, 143.835], ["M9", 139.652, 145.835], ["M9", 139.652, 147.835], ["M9", 139.652, 149.835], ["M9", 139.652, 151.835],
+  ["M9", 226.052, 135.835], ["M9", 226.052, 137.835], ["M9", 226.052, 139.835], ["M9", 226.052, 141.835], ["M9", 226.052, 143.835], ["M9", 226.052, 145.835], ["M9", 226.052, 147.835], ["M9", 226.052, 149.835], ["M9", 226.052, 151.835],
 ]
 sources.VSS = [
-  ["M9", 72.252, 16.780], ["M9", 72.252, 18.780], ["M9", 72.252, 20.780], ["M9", 72.252, 22.780], ["M9", 72.252, 24.780], ["M9", 72.252, 26.780], ["M9", 72.252, 28.780], ["M9", 72.252, 30.780], ["M9", 72.252, 32.780],
-  ["M9", 137.052, 16.780], ["M9", 137.052, 18.780], ["M9", 137.052, 20.780], ["M9", 137.052, 22.780], ["M9", 137.052, 24.780], ["M9", 137.052, 26.780], ["M9", 137.052, 28.780], ["M9", 137.052, 30.780], ["M9", 137.052, 32.780],
-  ["M9", 223.452, 16.780], ["M9", 223.452, 18.780], ["M9", 223.452, 20.780], ["M9", 223.452, 22.780], ["M9", 223.452, 24.780], ["M9", 223.452, 26.780], ["M9", 223.452, 28.780], ["M9", 223.452, 30.780], ["M9", 223.452, 32.780],
-  ["M9", 29.052, 56.780], ["M9", 29.052, 58.780], ["M9", 29.052, 60.780], ["M9", 29.052, 62.780], ["M9", 29.052, 64.780], ["M9", 29.052, 66.780], ["M9", 29.052, 68.780], ["M9", 29.052, 70.780], ["M9", 29.052, 72.780],
-  ["M9", 115.452, 56.780], ["M9", 115.452, 58.780], ["M9", 115.452, 60.780], ["M9", 115.452, 62.780], ["M9", 115.452, 64.780], ["M9", 115.452, 66.780], ["M9", 115.452, 68.780], ["M9", 115.452, 70.780], ["M9", 115.452, 72.780],
-  ["M9", 180.252, 56.780], ["M9", 180.252, 58.780], ["M9", 180.252, 60.780], ["M9", 180.252, 62.780], ["M9", 180.252, 64.780], ["M9", 180.252, 66.780], ["M9", 180.252, 68.780], ["M9", 180.252, 70.780], ["M9", 180.252, 72.780],
-  ["M9", 72.252, 96.780], ["M9", 72.252, 98.780], ["M9", 72.252, 100.780], ["M9", 72.252, 102.780], ["M9", 72.252, 104.780], ["M9", 72.252, 106.780], ["M9", 72.252, 108.780], ["M9", 72.252, 110.780], ["M9", 72.252, 112.780],
-  ["M9", 137.052, 96.780], ["M9", 137.052, 98.780], ["M9", 137.052, 100.780], ["M9", 137.052, 102.780], ["M9", 137.052, 104.780], ["M9", 137.052, 106.780], ["M9", 137.052, 108.780], ["M9", 137.052, 110.780], ["M9", 137.052, 112.780],
-  ["M9", 223.452, 96.780], ["M9", 223.452, 98.780], ["M9", 223.452, 100.780], ["M9", 223.452, 102.780], ["M9", 223.452, 104.780], ["M9", 223.452, 106.780], ["M9", 223.452, 108.780], ["M9", 223.452, 110.780], ["M9", 223.452, 112.780],
-  ["M9", 29.052, 136.780], ["M9", 29.052, 138.780], ["M9", 29.052, 140.780], ["M9", 29.052, 142.780], ["M9", 29.052, 144.780], ["M9", 29.052, 146.780], ["M9", 29.052, 148.780], ["M9", 29.052, 150.780], ["M9", 29.052, 152.780],
-  ["M9", 115.452, 136.780], ["M9", 115.452, 138.780], ["M9", 115.452, 140.780], ["M9", 115.452, 142.780], ["M9", 115.452, 144.780], ["M9", 115.452, 146.780], ["M9", 115.452, 148.780], ["M9", 115.452, 150.780], ["M9", 115.452, 152.780],
-  ["M9", 180.252, 136.780], ["M9", 180.252, 138.780], ["M9", 180.252, 140.780], ["M9", 180.252, 142.780], ["M9", 180.252, 144.780], ["M9", 180.252, 146.780], ["M9", 180.252, 148.780], ["M9", 180.252, 150.780], ["M9", 180.252, 152.780],
+  ["M9", 72.252, 15.835], ["M9", 72.252, 17.835], ["M9", 72.252, 19.835], ["M9", 72.252, 21.835], ["M9", 72.252, 23.835], ["M9", 72.252, 25.835], ["M9", 72.252, 27.835], ["M9", 72.252, 29.835], ["M9", 72.252, 31.835],
+  ["M9", 137.052, 15.835], ["M9", 137.052, 17.835], ["M9", 137.052, 19.835], ["M9", 137.052, 21.835], ["M9", 137.052, 23.835], ["M9", 137.052, 25.835], ["M9", 137.052, 27.835], ["M9", 137.052, 29.835], ["M9", 137.052, 31.835],
+  ["M9", 223.452, 15.835], ["M9", 223.452, 17.835], ["M9", 223.452, 19.835], ["M9", 223.452, 21.835], ["M9", 223.452, 23.835], ["M9", 223.452, 25.835], ["M9", 223.452, 27.835], ["M9", 223.452, 29.835], ["M9", 223.452, 31.835],
+  ["M9", 29.052, 55.835], ["M9", 29.052, 57.835], ["M9", 29.052, 59.835], ["M9", 29.052, 61.835], ["M9", 29.052, 63.835], ["M9", 29.052, 65.835], ["M9", 29.052, 67.835], ["M9", 29.052, 69.835], ["M9", 29.052, 71.835],
+  ["M9", 115.452, 55.835], ["M9", 115.452, 57.835], ["M9", 115.452, 59.835], ["M9", 115.452, 61.835], ["M9", 115.452, 63.835], ["M9", 115.452, 65.835], ["M9", 115.452, 67.835], ["M9", 115.452, 69.835], ["M9", 115.452, 71.835],
+  ["M9", 180.252, 55.835], ["M9", 180.252, 57.835], ["M9", 180.252, 59.835], ["M9", 180.252, 61.835], ["M9", 180.252, 63.835], ["M9", 180.252, 65.835], ["M9", 180.252, 67.835], ["M9", 180.252, 69.835], ["M9", 180.252, 71.835],
+  ["M9", 72.252, 95.835], ["M9", 72.252, 97.835], ["M9", 72.252, 99.835], ["M9", 72.252, 101.835], ["M9", 72.252, 103.835], ["M9", 72.252, 105.835], ["M9", 72.252, 107.835], ["M9", 72.252, 109.835], ["M9", 72.252, 111.835],
+  ["M9", 137.052, 95.835], ["M9", 137.052, 97.835], ["M9", 137.052, 99.835], ["M9", 137.052, 101.835], ["M9", 137.052, 103.835], ["M9", 137.052, 105.835], ["M9", 137.052, 107.835], ["M9", 137.052, 109.835], ["M9", 137.052, 111.835],
+  ["M9", 223.452, 95.835], ["M9", 223.452, 97.835], ["M9", 223.452, 99.835], ["M9", 223.452, 101.835], ["M9", 223.452, 103.835], ["M9", 223.452, 105.835], ["M9", 223.452, 107.835], ["M9", 223.452, 109.835], ["M9", 223.452, 111.835],
+  ["M9", 29.052, 135.835], ["M9", 29.052, 137.835], ["M9", 29.052, 139.835], ["M9", 29.052, 141.835], ["M9", 29.052, 143.835], ["M9", 29.052, 145.835], ["M9", 29.052, 147.835], ["M9", 29.052, 149.835], ["M9", 29.052, 151.835],
+  ["M9", 115.452, 135.835], ["M9", 115.452, 137.835], ["M9", 115.452, 139.835], ["M9", 115.452, 141.835], ["M9", 115.452, 143.835], ["M9", 115.452, 145.835], ["M9", 115.452, 147.835], ["M9", 115.452, 149.835], ["M9", 115.452, 151.835],
+  ["M9", 180.252, 135.835], ["M9", 180.252, 137.835], ["M9", 180.252, 139.835], ["M9", 180.252, 141.835], ["M9", 180.252, 143.835], ["M9", 180.252, 145.835], ["M9", 180.252, 147.835], ["M9", 180.252, 149.835], ["M9", 180.252, 151.835],
 ]
 
 # RELEASE 1.2 GOALS
