@@ -4,14 +4,23 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-RUN ?= build/flow
+# SPEED GRADES
+# GRADE is empty for the 1.0 GHz grade and fast for the 1.2 GHz grade. Each grade is built by the same
+# scripts from the same files into its own folder, with its own constraints, in which only clk_core's
+# functional period differs; what else differs stands in flow/config.mk and tools/ with its reason.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+RUN ?= build/flow$(if $(GRADE),-$(GRADE))
 DESIGN_JSON ?= design.json
 # The flow SDC leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
-FLOW_SDC ?= $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
+FLOW_SDC ?= constraints/flow$(GRADE_SUFFIX).sdc
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)")).get("top", "igloolik_cmp"))' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc", [])))' 2>/dev/null)
+
+# The simulation checks of each grade keep their own folder, so that the grades can run side by side.
+CHECK_DIR ?= build/checks$(if $(GRADE),-$(GRADE))
 
 include tools/tools.mk
 include tools/layout.mk
@@ -28,7 +37,7 @@ RESULTS := $(RUN_DIR)/results/asap7/igloolik_cmp/base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*DC* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL DFFHQx4* DFFLQx4* DFFASRHQN*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RUN_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  GRADE=$(GRADE) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RUN_DIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(DONT_USE)" \
   CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) $(PNR_FLOW_VARS)
 
@@ -60,7 +69,7 @@ $(STAMPS)/$(1).sha: FORCE $(4)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(SYNTH_CLOCK_GATE_BITS) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/common.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(GRADE) $(SYNTH_CLOCK_GATE_BITS) $(RTL_INCLUDES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/netlist.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE),$(STAMPS)/synth.done))
 $(eval $(call stamp,place-global,$(STAMPS)/floorplan.sha $(GLOBAL_SCRIPTS),$(SPARE_PATH_PLACES),$(STAMPS)/floorplan.sha))
 $(eval $(call stamp,place,$(STAMPS)/place-global.sha $(PLACE_SCRIPTS),,$(STAMPS)/place-global.sha))
@@ -167,6 +176,17 @@ layout-reports: final
 	done
 	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,6_final_tree_clk_core,cell_kinds}.txt
 
+# SETUP BY CLASS
+# clk_core endpoints under CLASS_SLACK ps of setup slack at SS on the database of CLASS_STAGE, by path class
+# and by unit.
+CLASS_STAGE ?= 3_place
+CLASS_MODE_SDC ?= $(CURDIR)/constraints/func$(GRADE_SUFFIX).sdc
+.PHONY: report-classes
+report-classes:
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_classes.tcl STAGE_DB=$(CLASS_STAGE).odb STAGE_SDC=$(CLASS_STAGE).sdc \
+	  CLASS_MODE_SDC=$(CLASS_MODE_SDC) \
+	  $(if $(filter 6_final,$(CLASS_STAGE)),STAGE_SPEF="$(FINAL_SPEF)") RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes
+
 # POWER BY UNIT
 # Power at TT on the bench workload by unit, registers, clock network and logic, with the clock gates' off
 # shares. Where the sign-off record of the same layout is given, the total outside the macros must lie within
@@ -271,8 +291,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every landing: the model's own tests and the cases against their generator, the bench with coverage and
 # mutants, the flow through global placement with its checks and proof, and the early sign-off run.
-SIGNOFF_CONFIG = signoff/igloolik_cmp.toml
-CI_STEPS = ci-model ci-bench ci-flow ci-early
+CI_STEPS = ci-model ci-bench ci-flow ci-early ci-fast
 
 ci:
 	@passed=0; failed=0; \
@@ -285,41 +304,71 @@ ci:
 ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+	python3 scripts/check_grades.py
 
 # SIGN-OFF
-# The base and both ECO revisions are rebuilt as far as their stamps ask, then judged by the sign-off
-# command and the project's own checks on each final netlist. Every step runs, and the target fails if
-# any of them failed. The metal-only revision has open items on its pending list, so it never takes
-# --release; the revision with new cells is the delivered one.
-SIGNOFF_STEPS = signoff-run signoff-scan signoff-reset signoff-targets \
-  eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets \
+# Both speed grades are rebuilt as far as their stamps ask, and each grade's base and ECO revisions are then
+# judged by the sign-off command and the project's own checks, the two grades side by side, each into its
+# own log. The 1.0 GHz base comes first, since the 1.2 GHz grade is held to its outline, pins and grid.
+# Every step runs, and the target fails if any of them failed. The metal-only revision has open items on its
+# pending list, so it never takes --release; the revision with new cells is the delivered one, and the only
+# ECO of the 1.2 GHz grade.
+SIGNOFF_GRADES = std fast
+SIGNOFF_CONFIG = signoff/igloolik_cmp$(GRADE_SUFFIX).toml
+SIGNOFF_LIMITS = signoff/igloolik_cmp$(GRADE_SUFFIX).limits.toml
+BASE_RESULTS = $(abspath build/flow)/results/asap7/igloolik_cmp/base
+SIGNOFF_STEPS = signoff-run signoff-sources signoff-scan signoff-reset signoff-targets \
+  $(if $(GRADE),signoff-dropin,eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets) \
   eco-cells-signoff-run eco-cells-signoff-checks eco-cells-signoff-equivalence eco-cells-signoff-targets
-.PHONY: $(SIGNOFF_STEPS)
-signoff: final eco-layout eco-layout-cells
+.PHONY: $(SIGNOFF_STEPS) signoff-grade
+signoff:
+	$(MAKE) --no-print-directory GRADE= final eco-rtl
+	@for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$${grade#std} signoff-grade > build/signoff-$$grade.log 2>&1 & \
+	done; wait
+	@failed=0; for grade in $(SIGNOFF_GRADES); do \
+	  echo "== $$grade grade (build/signoff-$$grade.log)"; grep -E '^SIGNOFF |^FAILED:|passed, [0-9]+ failed$$' build/signoff-$$grade.log; \
+	  tail -1 build/signoff-$$grade.log | grep -q '^grade passed$$' || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_GRADES)) grades failed"; test $$failed -eq 0
+
+signoff-grade: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && echo "grade passed"
 
 signoff-run:
 	TMPDIR=/tmp signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
+# The supplies of the IR analysis follow the final DEF of the grade.
+signoff-sources:
+	python3 flow/power_sources.py $(RESULTS)/6_final.def --config $(SIGNOFF_CONFIG) \
+	  $(if $(GRADE),,$(ECO_SIGNOFF_CONFIG)) $(ECO_CELLS_SIGNOFF_CONFIG)
+
+# Where sign-off's frozen items leave off: macros, the whole power grid, scan chains and the spare grid.
+signoff-dropin:
+	python3 scripts/check_dropin.py --base $(BASE_RESULTS)/6_final.def --grade $(RESULTS)/6_final.def \
+	  --base-chains $(BASE_RESULTS)/scan_chains.txt --grade-chains $(RESULTS)/scan_chains.txt \
+	  --base-spares $(BASE_RESULTS)/spares.tsv --grade-spares $(RESULTS)/spares.tsv
+
 signoff-scan signoff-reset: signoff-%:
 	$(MAKE) --no-print-directory $*-check CHECK_STAGE=6_final CHECK_NETLIST=$(RESULTS)/6_final.v
 
+TARGET_ARGS = --run $(RUN) --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG)
 signoff-targets:
-	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def --run $(RUN)
+	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def $(TARGET_ARGS)
 
 # Each ECO revision's run has a folder of its own, since a run empties its folder.
 ECO_SIGNOFF_CONFIG = signoff/igloolik_cmp_eco.toml
-ECO_CELLS_SIGNOFF_CONFIG = signoff/igloolik_cmp_eco_cells.toml
+ECO_CELLS_SIGNOFF_CONFIG = signoff/igloolik_cmp$(GRADE_SUFFIX)_eco_cells.toml
 eco-signoff-run:
 	TMPDIR=/tmp signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco $(filter-out --release,$(SIGNOFF_ARGS))
 
 eco-cells-signoff-run:
-	TMPDIR=/tmp signoff run $(ECO_CELLS_SIGNOFF_CONFIG) --out build/signoff-eco-cells $(SIGNOFF_ARGS)
+	TMPDIR=/tmp signoff run $(ECO_CELLS_SIGNOFF_CONFIG) --out build/signoff$(subst _,-,$(GRADE_SUFFIX))-eco-cells $(SIGNOFF_ARGS)
 
 eco-signoff-checks: eco-checks
 eco-cells-signoff-checks: eco-cells-checks
@@ -329,7 +378,7 @@ eco-cells-signoff-equivalence: eco-cells-equivalence
 
 # $(1) flow variant
 eco_targets_command = python3 scripts/check_targets.py --def $(call eco_folder,results,$(1))/6_final.def \
-  --clocks $(call eco_folder,reports,$(1))/6_final_clocks.rpt --run $(RUN)
+  --clocks $(call eco_folder,reports,$(1))/6_final_clocks.rpt $(TARGET_ARGS)
 eco-signoff-targets:
 	$(call eco_targets_command,$(ECO_VARIANT))
 
@@ -340,7 +389,11 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-early: place-global
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early$(subst _,-,$(GRADE_SUFFIX))
+
+# The 1.2 GHz grade's flow through global placement and its early sign-off run.
+ci-fast:
+	$(MAKE) --no-print-directory GRADE=fast ci-flow ci-early
 
 # ECO REVISION
 # The patched RTL and its bench (eco/eco.mk), and the ECO on the routed base layout (flow/eco.mk).

@@ -1,12 +1,18 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
+# The speed grade is the one parameter of these constraints: each mode's file sets clk_core's functional
+# period in ps before it sources this one, 1000 for the 1.0 GHz grade (func.sdc, flow.sdc, shift.sdc) and
+# 833 for the 1.2 GHz grade (func_fast.sdc, flow_fast.sdc, shift_fast.sdc). Every other figure follows.
+if {![info exists core_func_period]} {
+  error "common.sdc: the mode's file sets no core_func_period"
+}
 if {$constraint_mode eq "shift"} {
   set core_period 10000
   set fabric_period 10000
   set apb_period 10000
 } else {
-  set core_period 1000
+  set core_period $core_func_period
   set fabric_period 909
   set apb_period 10000
 }
@@ -120,7 +126,7 @@ if {$constraint_mode eq "flow"} {
 
 # ASYNCHRONOUS RESETS
 # One functional core cycle bounds each clock crossing and each reset's way to its synchronizer, in every mode.
-set crossing_bound 1000
+set crossing_bound $core_func_period
 
 # The timer's own setup check counts a bounded path from an input without a delay as unconstrained, so the
 # layout flow gives the resets a zero delay to start from. Sign-off takes the bounds alone.

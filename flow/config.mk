@@ -28,6 +28,11 @@ export PDN_TCL = $(FLOW_SCRIPT_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPT_DIR)/floorplan_done.tcl
 
 export FP_UTILIZATION = 52
+# The 1.2 GHz grade drops in for the 1.0 GHz grade, so it takes that grade's outline (sized at 52% from the
+# synthesized area of release 1.2) instead of sizing one from its own, larger synthesized area.
+ifeq ($(GRADE),fast)
+export FP_DIE = 251.505 167.670
+endif
 export FP_ASPECT = 1.5
 export FP_CORE_MARGIN = 2.0
 export FP_LINEBUF_MASTER = fakeram_256x128

@@ -8,7 +8,7 @@ include tools/eco.mk
 # (eco-layout-cells, flow variant ECO_CELLS_VARIANT) stays as the fallback.
 ECO_DESIGN_JSON ?= eco/igloolik_cmp_eco.json
 ECO_RTL_TARGET ?= eco-rtl
-ECO_RUN ?= build/eco
+ECO_RUN ?= build/eco$(if $(GRADE),-$(GRADE))
 ECO_VARIANT ?= eco
 ECO_CELLS_VARIANT ?= eco_cells
 ECO_PREFIX ?= eco

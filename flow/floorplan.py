@@ -90,6 +90,23 @@ def size_die(cell_area, macro_area, site_w, row_h):
     core_lx = snap(margin, site_w, mode="up")
 
     # Height from (aspect * Hd - 2 lx) * (Hd - 2 ly) = target, then a search over row counts.
+    die = setting("FP_DIE", "").split()
+    if die:
+        # A given outline (a speed grade that drops in for another): the core keeps the margins, in whole
+        # rows and sites, and the utilization is what the cells make of it.
+        die_w, die_h = (float(value) for value in die)
+        core_h = snap(die_h - 2 * core_ly, row_h, mode="down")
+        core_w = snap(die_w - 2 * core_lx, site_w, mode="down")
+        if abs(core_h + 2 * core_ly - die_h) > 1e-6:
+            sys.exit(f"floorplan.py: FP_DIE height {die_h} is not whole rows within the margins")
+        return {
+            "die": [0.0, 0.0, die_w, die_h],
+            "core": [core_lx, core_ly, round(core_lx + core_w, 4), round(core_ly + core_h, 4)],
+            "utilization": (cell_area + macro_area) / (core_w * core_h),
+            "cell_area": cell_area,
+            "macro_area": macro_area,
+        }
+
     a = aspect
     b = -(2 * core_lx + a * 2 * core_ly)
     c = 4 * core_lx * core_ly - target

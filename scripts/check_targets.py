@@ -398,6 +398,8 @@ def main():
     parser.add_argument("--run", default="build/flow", help="run folder of the flow")
     parser.add_argument("--clocks", help="clock report; default: REPORTS/<DEF stage>_clocks.rpt")
     parser.add_argument("--json", help="write the table here as JSON")
+    parser.add_argument("--limits", default=LIMITS, help="limits of the speed grade")
+    parser.add_argument("--config", default=SIGNOFF_CONFIG, help="sign-off configuration of the speed grade")
     args = parser.parse_args()
 
     results = os.path.join(args.run, "results", "asap7", DESIGN, "base")
@@ -414,9 +416,9 @@ def main():
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
     masters, grid = read_lef(lefs)
     sites = read_sites(lefs)
-    limits = tomllib.load(open(LIMITS, "rb"))
+    limits = tomllib.load(open(args.limits, "rb"))
     ceiling = limits["cells"]
-    modes = [mode["name"] for mode in tomllib.load(open(SIGNOFF_CONFIG, "rb")).get("mode", [])]
+    modes = [mode["name"] for mode in tomllib.load(open(args.config, "rb")).get("mode", [])]
     sdc_files = sorted(glob.glob("constraints/*.sdc"))
 
     table = Table()

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Check that a speed grade's layout drops in for another: macros, power grid, scan chains and spare plan."""
+import argparse
+import re
+import sys
+
+
+# READING
+
+def read_def(path):
+    text = open(path).read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    macros = {}
+    for entry in components.split(";"):
+        words = entry.split()
+        if len(words) > 2 and words[0] == "-" and re.match(r"fake(ram|regfile)", words[2]):
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+            macros[words[1]] = (words[2],) + (place.groups()[1:] if place else ("unplaced",))
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    grid = {}
+    for block in re.split(r"\n\s*- ", special)[1:]:
+        net = block.split()[0]
+        wiring = block[block.index("+ ROUTED") + len("+ ROUTED"):] if "+ ROUTED" in block else ""
+        grid[net] = sorted(" ".join(item.split()) for item in re.split(r"\sNEW\s", wiring))
+    return macros, grid
+
+
+def read_chains(path):
+    chains = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        chains.setdefault(int(words[0]), set()).add(words[3])
+    return {chain: sorted(clocks) for chain, clocks in chains.items()}
+
+
+# The plan of the spare grid: islands and their cells by type. Where an island lands follows the free room
+# near its grid point, so places are not compared.
+def read_spares(path, island_prefix):
+    islands = {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if len(words) == 6 and words[4].startswith(island_prefix):
+            islands.setdefault(words[4], []).append(words[1])
+    plan = {"islands": len(islands)}
+    for masters in islands.values():
+        for master in masters:
+            plan[master] = plan.get(master, 0) + 1
+    return plan
+
+
+# COMPARISON
+
+def compare(label, base, grade, failures):
+    if base == grade:
+        print(f"PASS {label}: {len(base)} entries the same")
+        return
+    missing = sorted(set(base) - set(grade))
+    added = sorted(set(grade) - set(base))
+    changed = sorted(key for key in set(base) & set(grade) if base[key] != grade[key])
+    print(f"FAIL {label}: {len(missing)} missing, {len(added)} added, {len(changed)} changed")
+    for key in (missing + added + changed)[:5]:
+        print(f"    {key}: {base.get(key)} -> {grade.get(key)}")
+    failures.append(label)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="final DEF of the grade dropped in for")
+    parser.add_argument("--grade", required=True, help="final DEF of the grade checked")
+    parser.add_argument("--base-chains", required=True)
+    parser.add_argument("--grade-chains", required=True)
+    parser.add_argument("--base-spares", required=True)
+    parser.add_argument("--grade-spares", required=True)
+    parser.add_argument("--spare-island", default="grid_", help="islands of the spare grid")
+    args = parser.parse_args()
+
+    base_macros, base_grid = read_def(args.base)
+    grade_macros, grade_grid = read_def(args.grade)
+    if not base_macros or not base_grid:
+        sys.exit(f"check_dropin.py: no macros or power grid in {args.base}")
+
+    failures = []
+    compare("macros (master, place, orientation)", base_macros, grade_macros, failures)
+    compare("power grid nets (every special wire)", base_grid, grade_grid, failures)
+    for net in base_grid:
+        print(f"     {net}: {len(base_grid[net])} special wires")
+    compare("scan chains (count and clock)", read_chains(args.base_chains), read_chains(args.grade_chains), failures)
+    compare("spare grid (islands, cells by type)", read_spares(args.base_spares, args.spare_island),
+            read_spares(args.grade_spares, args.spare_island), failures)
+    if failures:
+        print(f"drop-in check failed: {', '.join(failures)}")
+        return 1
+    print("drop-in check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
