@@ -31,7 +31,8 @@ define power_simulate
 	  printf '%s\n' $(abspath $(RTL_FILES)) $(MEMORY_MODELS) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v) \
 	  $(abspath $(POWER_BENCH_FILES) $(POWER_BENCH)) > $(1)/sim/files.f
 	TMPDIR=/tmp $(SIM_EXE) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) $(POWER_SIM_ARGS) \
-	  -f $(1)/sim/files.f --top power_dump_tb $(POWER_TEST) +vcd=$(1)/sim/$(POWER_ACTIVITY).vcd \
+	  -f $(1)/sim/files.f --top power_dump_tb $(POWER_TEST) $(if $(POWER_PERIOD),+period_ns=$(POWER_PERIOD)) \
+	  +vcd=$(1)/sim/$(POWER_ACTIVITY).vcd \
 	  $(if $(filter nets,$(POWER_ACTIVITY)),+dump_nets) > $(1)/sim/sim.log 2>&1 || { tail -20 $(1)/sim/sim.log; exit 1; }
 	grep -q '^BENCH PASS' $(1)/sim/sim.log || { tail -20 $(1)/sim/sim.log; echo "power: the workload did not pass"; exit 1; }
 endef
