@@ -194,7 +194,9 @@ report-classes:
 POWER_WORK ?= $(RUN_DIR)/power
 POWER_REPORT_DIR ?= $(RUN_DIR)/reports
 POWER_SPEF ?= $(RESULTS)/6_final.spef
-POWER_SIGNOFF ?= $(wildcard build/signoff/$(TOP)/report.json)
+POWER_SIGNOFF ?= $(wildcard build/signoff/$(TOP)$(GRADE_SUFFIX)/report.json)
+# The workload runs clk_core at the grade's period.
+POWER_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design$(GRADE_SUFFIX).json"))["clocks"][0]["period_ns"])')
 POWER_EXPLAIN ?=
 .PHONY: power-report
 power-report: final $(CELL_COPIES)
@@ -257,33 +259,38 @@ doc-pictures: pictures
 # takes the slow clock-to-output. The views come from a copy of the constraints without the input
 # driving cells, which the model would otherwise count into every arc. Each revision gets a folder.
 HANDOFF_WORK = $(RUN_DIR)/handoff
+HANDOFF_DIR = build/handoff$(subst _,-,$(GRADE_SUFFIX))
 VIEW_RUN = $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl
 
 # $(1) revision, $(2) flow variant, $(3) its results folder
 define handoff_views
-	rm -rf build/handoff/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p build/handoff/$(1) $(HANDOFF_WORK)/$(1)
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	sed '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF_WORK)/$(1)/common.sdc
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/$(1)/
-	cp $(3)/6_final.gds build/handoff/$(1)/$(TOP).gds
-	cp $(3)/6_final.v build/handoff/$(1)/$(TOP).v
-	python3 scripts/spare_report.py list --def $(3)/6_final.def --out build/handoff/$(1)/$(TOP)_spares.tsv
+	cp $(3)/6_final.gds $(HANDOFF_DIR)/$(1)/$(TOP).gds
+	cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(TOP).v
+	python3 scripts/spare_report.py list --def $(3)/6_final.def --out $(HANDOFF_DIR)/$(1)/$(TOP)_spares.tsv
 	for corner in slow fast; do \
-	  cp $(3)/6_final.spef build/handoff/$(1)/$(TOP)_$$corner.spef; \
+	  cp $(3)/6_final.spef $(HANDOFF_DIR)/$(1)/$(TOP)_$$corner.spef; \
 	  $(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=$$corner VIEW_SDC=$(HANDOFF_WORK)/$(1)/func.sdc \
-	    VIEW_LIB=$(abspath build/handoff/$(1))/$(TOP)_$$corner.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
+	    VIEW_LIB=$(abspath $(HANDOFF_DIR)/$(1))/$(TOP)_$$corner.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
 	done
 	$(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=slow VIEW_SDC=$(HANDOFF_WORK)/$(1)/func.sdc \
-	  VIEW_SDC_OUT=$(abspath build/handoff/$(1))/$(TOP)_func.sdc VIEW_LEF=$(abspath build/handoff/$(1))/$(TOP).lef \
+	  VIEW_SDC_OUT=$(abspath $(HANDOFF_DIR)/$(1))/$(TOP)_func.sdc VIEW_LEF=$(abspath $(HANDOFF_DIR)/$(1))/$(TOP).lef \
 	  RUN_LOG_NAME_STEM=handoff_func
 	$(VIEW_RUN) FLOW_VARIANT=$(2) CORNERS=slow VIEW_SDC=$(HANDOFF_WORK)/$(1)/shift.sdc \
-	  VIEW_SDC_OUT=$(abspath build/handoff/$(1))/$(TOP)_shift.sdc RUN_LOG_NAME_STEM=handoff_shift
-	ls -l build/handoff/$(1)
+	  VIEW_SDC_OUT=$(abspath $(HANDOFF_DIR)/$(1))/$(TOP)_shift.sdc RUN_LOG_NAME_STEM=handoff_shift
+	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
-handoff: final eco-layout eco-layout-cells
+# The 1.2 GHz grade hands off its base and its ECO with new cells, and its LEF must be that of the 1.0 GHz
+# grade, which make handoff builds first.
+handoff: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	$(call handoff_views,base,base,$(RESULTS))
-	$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS))
+	$(if $(GRADE),,$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS)))
 	$(call handoff_views,eco_cells,$(ECO_CELLS_VARIANT),$(ECO_CELLS_RESULTS))
+	$(if $(GRADE),cmp build/handoff/base/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef && echo "the grades' LEFs are the same",\
+	  $(MAKE) --no-print-directory GRADE=fast handoff)
 
 clean-flow:
 	rm -rf $(RUN_DIR)

@@ -38,6 +38,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
 export ROUTE_CLOCK_SKEW = 30
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 22
+# In the 1.2 GHz grade the ready inputs of the fetch channels bind setup, and their budgets moved by 9.6 ps
+# when the routed tree was evened out after the constraints were read (run f2: +22.6 ps in the repair,
+# +13.0 ps in the final report). The 1.0 GHz grade keeps the release 1.2 layout, whose worst path is not
+# at a port.
+export ROUTE_PORTS_AFTER_TREE = $(if $(filter fast,$(GRADE)),1,0)
 
 # GLOBAL ROUTE
 # Keep-out on M5 beside the SRAM pin columns, in um from the pins.

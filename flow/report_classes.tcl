@@ -2,10 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage [file rootname $::env(STAGE_DB)]
 load_design $::env(STAGE_DB) $::env(STAGE_SDC)
 
-# The flow's constraints leave scan_en and test_mode free; a mode's file on top holds them as sign-off does.
-if {[info exists ::env(CLASS_MODE_SDC)]} {
-  source $::env(CLASS_MODE_SDC)
-}
 
 # PARASITICS
 # Before the tree the clocks are ideal, as the placement stage times them.
@@ -26,6 +22,17 @@ if {[info exists ::env(STAGE_SPEF)]} {
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate, ideal clocks"
+}
+
+# The flow's constraints leave scan_en and test_mode free; a mode's file on top holds them as sign-off does.
+# Its port budgets count from the clock arrivals, so it comes after the parasitics, and its clocks are
+# propagated again once the tree is built.
+if {[info exists ::env(CLASS_MODE_SDC)]} {
+  set ::clock_tree_built [expr {![string match "*ideal*" $parasitics]}]
+  source $::env(CLASS_MODE_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 set limit [expr {[info exists ::env(CLASS_SLACK)] ? $::env(CLASS_SLACK) : 200}]
