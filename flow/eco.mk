@@ -12,8 +12,10 @@ ECO_RUN ?= build/eco$(if $(GRADE),-$(GRADE))
 ECO_VARIANT ?= eco
 ECO_CELLS_VARIANT ?= eco_cells
 ECO_PREFIX ?= eco
-# slack in ps below which the paths of the edit with new cells are repaired
-ECO_SETUP_MARGIN ?= 10
+# slack in ps below which the paths of the edit with new cells are repaired. The patch of the 1.2 GHz grade
+# kept +9.6 ps at SS with 10 (run f3), under the grade's goal of +15 ps, so it is repaired to the margin of
+# the routed base there.
+ECO_SETUP_MARGIN ?= $(if $(GRADE),22,10)
 ECO_HOLD_MARGIN ?= 0
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 # A spare of another drive strength than the mapped gate costs this much more distance, in um.
