@@ -49,6 +49,13 @@ ECO_RESYNTH_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LIBS),'r
   'set_dont_use {$(ECO_RESYNTH_DONT_USE)}' 'read_rtl -top eco_cut {input}' 'link_design eco_cut' \
   'synthesize -goal area' 'write_netlist {output}' > {log} 2>&1
 
+# The same map with every cell costing 1 plus its area, since the limit of the ECO counts cells and an area
+# goal prices an inverter at a fraction of a gate. scripts/eco_cones.py writes those copies of the libraries
+# in place of {cells:FILE}.
+ECO_RESYNTH_COUNT_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LIBS),'read_liberty {cells:$(lib)}') \
+  'set_dont_use {$(ECO_RESYNTH_DONT_USE)}' 'read_rtl -top eco_cut {input}' 'link_design eco_cut' \
+  'synthesize -goal area -effort max' 'write_netlist {output}' > {log} 2>&1
+
 # For a metal-only ECO the patch is mapped onto the free spare types of the base alone; scripts/eco_cones.py
 # puts their names in place of {masters}.
 ECO_SPARE_RESYNTH_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LIBS),'read_liberty $(lib)') \
