@@ -103,9 +103,17 @@ function:
 - Each new net is then tried as a single cell of another net of the base or
   of the patch (two- to four-input AND, OR, XOR, AO, OA forms and their
   inverses), wherever that leaves fewer cells.
-- The new logic is mapped again for area by synthesis, through a command
-  that ``tools/eco.mk`` gives, and the same matching and resubstitution run
-  on that result. The smaller of the two patches is taken.
+- The new logic is mapped again by synthesis, through the commands that
+  ``tools/eco.mk`` gives, and the same matching and resubstitution run on
+  each result. For the ECO with new cells there are two maps, one for area
+  and one in which every cell costs one more than its area, since the
+  limit counts cells and an area map prices an inverter at a fraction of a
+  gate. Each map takes two texts: the copy of the cones, and the patched
+  cones cut at their start points alone, since a remap keeps much of the
+  structure of its text and the polarity in which the copy read the base.
+- Registers that share no cell form groups, and each group takes its cones
+  from whichever candidate builds them with the fewest cells. The merged
+  patch is resubstituted, and the smallest candidate is taken.
 
 Simulation only proposes. The checker then proves the patch, on the cones
 of the base nets that it reads, equal to the ECO netlist's cones at every

@@ -57,7 +57,7 @@ define eco_patch_command
 	$(call eco_points_command,$(1)/points,$(SYNTH_DIR)/netlist.v,$(ECO_SYNTH_DIR)/netlist.v)
 	python3 scripts/eco_cones.py build --base $(SYNTH_DIR)/netlist.v --patched $(ECO_SYNTH_DIR)/netlist.v \
 	  --layout $(RESULTS)/6_final.v --points $(1)/points/report.json $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  --prefix $(ECO_PREFIX) --resynthesize "$(3)" --out $(1)/patch.txt --proof $(1)/proof \
+	  --prefix $(ECO_PREFIX) $(if $(3),--resynthesize "$(3)") --out $(1)/patch.txt --proof $(1)/proof \
 	  --summary $(1)/patch.json $(2)
 	$(call eco_proof_command,$(1)/proof)
 	python3 scripts/eco_cones.py check --proof $(1)/proof --report $(1)/proof/report.json
@@ -108,7 +108,10 @@ $(ECO_STAMPS)/eco-layout.done: $(ECO_STAMPS)/eco-layout.sha
 	python3 scripts/spare_report.py list --def $(ECO_RESULTS)/6_final.def --out $(ECO_RESULTS)/spares.tsv
 	touch $@
 
-# With new cells, as in release 1.0: the patch is mapped for area on every cell that synthesis uses.
+# With new cells, as in release 1.0: the patch is mapped on every cell that synthesis uses, once for area and
+# once for the fewest cells, each from the copy of the cones and from the cones cut at their start points.
+# Each group of registers that share no cell takes its cones from the patch that has the fewest there.
+ECO_CELLS_REMAP_ARGS = --resynthesize "$(ECO_RESYNTH_COUNT_COMMAND)" --remap-from-starts
 ECO_CELLS_WORDS = $(ECO_CELLS_VARIANT) $(ECO_PREFIX) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) \
   $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS)
 $(eval $(subst $(STAMPS),$(ECO_CELLS_STAMPS),$(call stamp,eco-layout-cells,$(ECO_INPUTS) flow/eco_patch.tcl,$(ECO_CELLS_WORDS),eco-synth)))
@@ -117,7 +120,7 @@ eco-layout-cells: $(ECO_CELLS_STAMPS)/eco-layout-cells.done
 $(ECO_CELLS_STAMPS)/eco-layout-cells.done: $(ECO_CELLS_STAMPS)/eco-layout-cells.sha
 	rm -rf $(ECO_CELLS_RESULTS) $(ECO_CELLS_REPORTS) $(ECO_CELLS_LOGS) $(ECO_CELLS_WORK)/points $(ECO_CELLS_WORK)/proof
 	mkdir -p $(ECO_CELLS_RESULTS) $(ECO_CELLS_REPORTS) $(ECO_CELLS_LOGS)
-	$(call eco_patch_command,$(ECO_CELLS_WORK),,$(ECO_RESYNTH_COMMAND))
+	$(call eco_patch_command,$(ECO_CELLS_WORK),$(ECO_CELLS_REMAP_ARGS),$(ECO_RESYNTH_COMMAND))
 	cp $(RESULTS)/6_final.sdc $(ECO_CELLS_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_CELLS_RESULTS)/6_1_fill.sdc
 	$(ECO_CELLS_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco \

@@ -196,11 +196,16 @@ proc net_readers {net} {
 }
 
 set removed {}
-set queue $old_nets
+# The queue holds net names, since a net read on two pins of a removed gate comes in twice and may be gone
+# by its second turn.
+set queue {}
+foreach net $old_nets {
+  lappend queue [$net getName]
+}
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [net_readers $net]} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [net_readers $net]} {
     continue
   }
   set drivers {}
@@ -226,7 +231,7 @@ while {[llength $queue]} {
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal]} {
-        lappend queue $input
+        lappend queue [$input getName]
         dict set touched [$input getName] $input
       }
     }

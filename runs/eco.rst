@@ -190,3 +190,72 @@ every other wire, and routed with no violation. The stage's timing read
 -182.0 ps at SS and sign-off -153.5 ps (5 of 27,840 endpoints, worst
 ``u_video_v1.u_horizontal.phase[2]`` to ``tag_3[2]``), with hold +7.7 ps at
 FF. No new attempt was made, and the revision stays on the pending list.
+
+The patch with new cells in release 1.2
+---------------------------------------
+
+On the 1.2 base the ECO with new cells added 148 cells (143 of the patch)
+against 136 (131) on 1.1, two under the limit of 150. Both bases give the
+same 40 changed registers and the same 158 start points, all register
+outputs, and no clock gate or enable net lies in any cone. Nearly all of
+the growth is inverters, 16 against 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Copy of the cones, 1.1 / 1.2
+     - Patch taken, 1.1 / 1.2
+   * - ``u_video_v0`` ``tag_3``
+     - 16 / 21
+     - 14 / 18
+   * - ``u_video_v1`` ``tag_3``
+     - 19 / 22
+     - 17 / 20
+   * - ``u_video_v0`` ``top_tag``
+     - 54 / 54
+     - 52 / 52
+   * - ``u_video_v1`` ``top_tag``
+     - 54 / 55
+     - 48 / 53
+
+The cause is the clock gating of 1.2. The ``window`` registers of the
+horizontal scalers now sit behind gates, and their D input is a plain
+inverter, where in 1.1 it came from a hold multiplexer that read the true
+output through an inverter on QN. The scan flops have QN only, so the
+true outputs of ``window[63]``, ``window[94]`` and ``window[95]`` no longer
+exist in either plane, and the new ``tag_3`` rule reads exactly those bits.
+With those four nets taken out of the 1.1 base's reusable nets, the 1.1
+patch builder gave 147 cells and 18 and 18 for the two ``tag_3`` groups,
+close to 1.2's figures. The remap for area kept the inverters: it keeps the
+copy's structure and polarity, and prices an inverter at little while the
+limit counts cells. Mapped alone, ``tag_3`` gave 15 and 18 cells on 1.1
+against 20 and 24 on 1.2 for every seed from 0 to 7.
+
+The cause lies in the ECO stage rather than in the patch, so the stage now
+maps the patch twice, for area and for the fewest cells, each from the copy
+and from the cones cut at their start points, and takes for each group of
+registers that share no cell the candidate with the fewest cells there
+(*Igloolik-CMP ECO layout*). The stage's sweep of dead logic also
+stopped on the new patch, which frees a gate with two inputs on one net,
+since its queue held a net that an earlier step had destroyed; it now holds
+net names. Results of ``make eco-layout-cells``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Before: added (patch), removed, resized, moved
+     - After
+   * - 1.0 GHz grade (release 1.2 base)
+     - 148 (143), 32, 13, 5
+     - 137 (129), 34, 9, 3
+   * - 1.2 GHz grade (f3)
+     - 146 (139), 32, 27, 10
+     - 140 (133), 32, 16, 9
+
+The metal-only patch builder gives the same patch as before (170 cells),
+and on the 1.1 base the new builder gives 128 cells against 131 (not laid
+out). The metal-only stage's sweep has the same pattern and was left as it
+is, since its patch does not free such a gate.
+

@@ -638,25 +638,53 @@ def build(args):
     copied = len(copy.cells)
     copy.resubstitute(by_value)
     print(f"copy of the patched cones: {copied} new cells, {len(copy.cells)} after resubstitution")
-    patch = copy
-    resynthesized = None
+    outputs = {register: f"r{index}" for index, register in enumerate(sorted(roots))}
 
-    # A second patch from the first, mapped again for area, where a command for that is given
-    if args.resynthesize:
-        folder = os.path.join(args.proof, "resynthesis")
-        inputs, netlist = resynthesize(copy, library, folder, args.resynthesize, allowed)
-        other = new_patch()
-        values = netlist.propagate(list(netlist.outputs), lambda leaf: other.values[inputs[leaf[5:]]],
+    def remap(source, command, folder):
+        inputs, netlist = resynthesize(source, library, folder, command, allowed)
+        mapped = new_patch()
+        for ref in inputs.values():
+            mapped.values.setdefault(ref, source.values[ref])
+            mapped.support.setdefault(ref, source.support[ref])
+        values = netlist.propagate(list(netlist.outputs), lambda leaf: mapped.values[inputs[leaf[5:]]],
                                    lambda name, pin, ins: library.functions[netlist.cells[name][0]][pin](ins))
-        outputs = {register: f"r{index}" for index, register in enumerate(sorted(roots))}
-        copy_cones(other, netlist, outputs, values, lambda leaf: inputs[leaf[5:]], by_value)
-        resynthesized = len(other.cells)
-        other.resubstitute(by_value)
-        print(f"resynthesis of the copy: {resynthesized} new cells, {len(other.cells)} after resubstitution")
-        # On a fixed set of cells only the mapped patch can serve, unless the copy keeps to the set too.
-        copy_fits = allowed is None or all(master in allowed for master, _, _ in copy.cells.values())
-        if len(other.cells) < len(patch.cells) or not copy_fits:
-            patch = other
+        copy_cones(mapped, netlist, outputs, values, lambda leaf: inputs[leaf[5:]], by_value)
+        count = len(mapped.cells)
+        mapped.resubstitute(by_value)
+        return count, mapped
+
+    # Remapped patches
+    # Each command maps the copy again, and also the patched cones cut at their start points alone, where
+    # --remap-from-starts asks for it. The remap keeps much of the structure of its text, and a text cut
+    # at existing nets keeps the polarity in which the copy happened to read them.
+    texts = [("copy", copy)]
+    if args.resynthesize and args.remap_from_starts:
+        starts = new_patch()
+        copy_cones(starts, patched, roots, patched_values, leaf_ref, {})
+        texts.append(("start points", starts))
+    candidates = [("copy", None, copy)]
+    for index, command in enumerate(args.resynthesize or []):
+        for text, source in texts:
+            folder = os.path.join(args.proof, "resynthesis" + (f"_{len(candidates) - 1}" if len(candidates) > 1 else ""))
+            count, mapped = remap(source, command, folder)
+            print(f"remap {index + 1} of the {text}: {count} new cells, {len(mapped.cells)} after resubstitution")
+            candidates.append((f"remap {index + 1} of the {text}", count, mapped))
+
+    # On a fixed set of cells only a patch that keeps to the set can serve; the first of the smallest is taken.
+    fitting = [entry for entry in candidates
+               if allowed is None or all(master in allowed for master, _, _ in entry[2].cells.values())]
+    if not fitting:
+        fail("no patch keeps to the allowed cells")
+    if len(fitting) > 1:
+        merged = merge_by_group([candidate for _, _, candidate in fitting], new_patch())
+        if merged is not None:
+            merged.resubstitute(by_value)
+            print(f"smallest cones of each group of registers: {len(merged.cells)} cells")
+            candidates.append(("smallest cones by group", None, merged))
+            fitting.append(candidates[-1])
+    chosen, _, patch = min(fitting, key=lambda entry: len(entry[2].cells))
+    resynthesized = min((count for _, count, _ in candidates if count is not None), default=None)
+    print(f"patch taken: {chosen}, {len(patch.cells)} cells")
 
     if allowed is not None:
         outside = sorted({master for master, _, _ in patch.cells.values()} - allowed)
@@ -676,6 +704,8 @@ def build(args):
         "cells_resynthesized": resynthesized,
         "cells": len(patch.cells),
         "chosen": "copy" if patch is copy else "resynthesis",
+        "candidates": {name: len(candidate.cells) for name, _, candidate in candidates},
+        "taken": chosen,
         "masters": {master: sum(1 for m, _, _ in patch.cells.values() if m == master)
                     for master in sorted({m for m, _, _ in patch.cells.values()})},
         "existing_nets_read": len({ref for _, inputs, _ in patch.cells.values() for ref in inputs.values()
@@ -727,6 +757,72 @@ def copy_cones(patch, netlist, roots, values, leaf_ref, existing):
     patch.sweep()
 
 
+def merge_by_group(candidates, merged):
+    """Registers that share a cell in any of the patches form a group, and each group takes its cones from the
+    patch that builds them with the fewest cells. None where one patch is smallest in every group."""
+    registers = sorted(candidates[0].roots)
+    group = {register: register for register in registers}
+
+    def find(register):
+        while group[register] != register:
+            register = group[register]
+        return register
+
+    cones = []
+    for candidate in candidates:
+        drivers = candidate.driver()
+        cone = {}
+        for register in registers:
+            cells, stack = set(), [candidate.roots[register]]
+            while stack:
+                cell = drivers.get(stack.pop())
+                if cell is not None and cell not in cells:
+                    cells.add(cell)
+                    stack.extend(candidate.cells[cell][1].values())
+            cone[register] = cells
+        owners = {}
+        for register in registers:
+            for cell in cone[register]:
+                first = owners.setdefault(cell, register)
+                group[find(register)] = find(first)
+        cones.append(cone)
+
+    members = {}
+    for register in registers:
+        members.setdefault(find(register), []).append(register)
+    picks = []
+    for names in members.values():
+        sizes = [len(set().union(*(cone[name] for name in names))) for cone in cones]
+        picks.append((names, sizes.index(min(sizes))))
+    if len({index for _, index in picks}) == 1:
+        return None
+
+    for names, index in picks:
+        candidate = candidates[index]
+        drivers = candidate.driver()
+        mapping = {}
+
+        def take(ref):
+            if ref in mapping:
+                return mapping[ref]
+            cell = drivers.get(ref)
+            if cell is None:
+                merged.values.setdefault(ref, candidate.values[ref])
+                merged.support.setdefault(ref, candidate.support[ref])
+                mapping[ref] = ref
+                return ref
+            master, inputs, outputs = candidate.cells[cell]
+            _, new_outputs = merged.new_cell(master, {pin: take(other) for pin, other in inputs.items()})
+            for pin, other in outputs.items():
+                mapping[other] = new_outputs[pin]
+            return mapping[ref]
+
+        for name in names:
+            merged.roots[name] = take(candidate.roots[name])
+    merged.sweep()
+    return merged
+
+
 def resynthesize(patch, library, folder, command, masters=None):
     """The new cells as one module of expressions, mapped again by the given command."""
     os.makedirs(folder, exist_ok=True)
@@ -756,6 +852,8 @@ def resynthesize(patch, library, folder, command, masters=None):
         handle.write("\n".join(lines + body + ["endmodule"]) + "\n")
     for word, path in (("{input}", source), ("{output}", result), ("{log}", os.path.join(folder, "resynthesis.log"))):
         command = command.replace(word, path)
+    for library_path in sorted(set(re.findall(r"\{cells:([^{}]+)\}", command))):
+        command = command.replace("{cells:" + library_path + "}", count_library(library_path, os.path.dirname(folder)))
     if "{masters}" in command:
         if not masters:
             fail("the remap command names the allowed cells, but none are given")
@@ -764,6 +862,24 @@ def resynthesize(patch, library, folder, command, masters=None):
     if status.returncode != 0 or not os.path.exists(result):
         fail(f"resynthesis of the patch failed; see {folder}")
     return {port: ref for ref, port in inputs.items()}, Netlist(result, library)
+
+
+def count_library(path, folder):
+    """A copy of the Liberty file in which every cell has the area 1 plus its own, so that a remap for area
+    counts cells first and takes the smaller of two cells only on a tie."""
+    os.makedirs(os.path.join(folder, "liberty"), exist_ok=True)
+    target = os.path.join(folder, "liberty", os.path.basename(path).removesuffix(".gz") + ".gz")
+    if not os.path.exists(target):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        text, count = re.subn(r"(\barea\s*:\s*)([0-9.eE+-]+)", lambda match: f"{match.group(1)}{1 + float(match.group(2)):.5f}",
+                              text)
+        if not count:
+            fail(f"{path}: no cell area to count by")
+        with gzip.open(target, "wt", compresslevel=1) as handle:
+            handle.write(text)
+    return target
 
 
 def data_pin(netlist, register):
@@ -893,7 +1009,10 @@ def main():
     first.add_argument("--points", required=True, help="report of the comparison of the two synthesized netlists")
     first.add_argument("--lib", action="append", required=True)
     first.add_argument("--prefix", default="eco")
-    first.add_argument("--resynthesize", help="command that maps {input} to {output}, with its log in {log}")
+    first.add_argument("--resynthesize", action="append",
+                       help="command that maps {input} to {output}, with its log in {log}; may be repeated")
+    first.add_argument("--remap-from-starts", action="store_true",
+                       help="also map the patched cones cut at their start points alone")
     first.add_argument("--masters", help="the only cells that the patch may use, parted by spaces")
     first.add_argument("--out", required=True, help="patch for the layout script")
     first.add_argument("--proof", required=True, help="folder for the proof netlists")
