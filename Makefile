@@ -248,11 +248,13 @@ pictures: final
 	  IMAGE=$(RUN_DIR)/units.png RUN_LOG_NAME_STEM=picture_units
 
 # The small copies in doc/images are made from these pictures; they are the README's and the records'.
+# Those of the 1.2 GHz grade take its name first.
+PICTURE_PREFIX = doc/images/$(if $(GRADE),$(GRADE)_)
 doc-pictures: pictures
-	convert $(RUN_DIR)/route.png -resize 800x -colors 32 PNG8:doc/images/routed.png
-	convert $(RUN_DIR)/congestion.png -resize 800x -colors 32 PNG8:doc/images/congestion.png
-	convert $(RUN_DIR)/clock.png -resize 800x -colors 32 PNG8:doc/images/clock.png
-	convert $(RUN_DIR)/units.png -resize 800x -colors 32 PNG8:doc/images/units.png
+	convert $(RUN_DIR)/route.png -resize 800x -colors 32 PNG8:$(PICTURE_PREFIX)routed.png
+	convert $(RUN_DIR)/congestion.png -resize 800x -colors 32 PNG8:$(PICTURE_PREFIX)congestion.png
+	convert $(RUN_DIR)/clock.png -resize 800x -colors 32 PNG8:$(PICTURE_PREFIX)clock.png
+	convert $(RUN_DIR)/units.png -resize 800x -colors 32 PNG8:$(PICTURE_PREFIX)units.png
 
 # HAND-OFF
 # Each corner's timing view is written in a session of its own, since with both loaded the fast view

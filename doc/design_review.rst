@@ -401,6 +401,153 @@ and what covers each:
      - Corrected.
      - *Igloolik-CMP design plan*, Clock distribution
 
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 1.3 adds a 1.2 GHz grade of the block in the 1.0 GHz outline. The
+change was reviewed by a reviewer new to the design, who read only the
+requirements, the interface specification and the plan (*Igloolik-CMP
+design plan*, The 1.2 GHz grade) as they stood after flow run f0. The
+findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fetch round trip, the credits and the 128-beat FIFO are sized in
+       ``clk_core`` cycles. A fabric whose latency is fixed in nanoseconds
+       takes 20% more cycles at 1.2 GHz and can starve a full-width plane.
+     - serious
+     - The interface gives every figure in cycles for both grades, and the
+       integration notes give the round trip in ns for each (250 cycles are
+       208 ns at 1.2 GHz).
+     - *Igloolik-CMP interface*, Clocks and resets; integration notes,
+       Speed grades; the bench's backpressure and underflow runs at
+       0.833 ns in the grade's sign-off. No bench run at a round trip
+       given in ns was added.
+   * - G2
+     - The 600-cycle minimum of ``rst_core_n`` is 500 ns in the grade, and
+       the 256 quiet cycles of the fetch drain rest on the 250-cycle round
+       trip.
+     - serious
+     - A reset generator sized in time must give 600 cycles of the faster
+       clock, which 600 ns covers for both grades; stated in the
+       integration notes.
+     - integration notes, Resets; the reset runs (``core_reset``,
+       ``all_resets``) at 0.833 ns in the grade's sign-off
+   * - G3
+     - Frame rates change: the reset raster runs faster, 120 Hz needs a
+       taller raster because ``H_TOTAL`` stops at 8191, and the lowest rate
+       rises from 29.8 to 35.8 Hz.
+     - minor
+     - The integration notes give the grade's raster for 120 Hz
+       (``H_TOTAL`` 8190, ``V_TOTAL`` 2442) and its lowest rate.
+     - arithmetic in the integration notes; no bench case at
+       ``H_TOTAL`` 8190 (too long to simulate)
+   * - G4
+     - The shared testbench must run at the grade's clock, or its power,
+       crossings and throughput figures are those of 1.0 GHz.
+     - serious
+     - The grade has its own design file (``design_fast.json``) with
+       ``clk_core`` at 0.833 ns; the bench, the gate-level runs, the
+       workload for power and ``make power-report`` take that period. Two
+       runs of the bench failed there at first (the ``scale`` case's settings
+       did not fit in a frame), and the case got longer lines.
+     - sign-off's bench, coverage, mutants and gatesim checks of
+       ``igloolik_cmp_fast``; throughput 2.0 pixels a clock there
+   * - G5
+     - The +15 ps setup and +5 ps hold goals are not in the limits, and the
+       flow's hold margins left +1.4 ps in release 1.0.
+     - serious
+     - Both goals are ``[[goal]]`` items of the grade's configurations,
+       base and ECO; the flow's hold margins of 8 and 10 ps stay.
+     - sign-off's goals check of ``igloolik_cmp_fast`` and
+       ``igloolik_cmp_fast_eco_cells``
+   * - G6
+     - Register paths are to close without an RTL change, and no fallback
+       is named.
+     - minor
+     - None needed: the routed grade keeps +23.2 ps on its worst register
+       path (f3). The fallback that the reviewer names, one more stage in
+       the blend tree within the 16-cycle horizontal blanking, would
+       rebuild both grades and the ECO patch.
+     - ``make report-classes`` on the routed grade (``runs/fast.rst``)
+   * - G7
+     - The first grade tree put registers 25.4 ps from their mean, and the
+       fix had no figure.
+     - serious
+     - The grade's tree builder gets an explicit slew aim of 45 ps.
+     - the targets check on the grade (registers within 18.0 ps at SS in
+       f3); sign-off's clocks check (slew and pulse width)
+   * - G8
+     - The input ports under 100 ps are not named, the ready inputs are the
+       likely ones, and the plan's reason for the ``scan_in`` paths was
+       wrong (the budget counts from the mean arrival, so the tree does not
+       add to it).
+     - minor
+     - The ready inputs are the grade's worst paths after routing and are
+       repaired with the rest; the plan says so.
+     - ``make report-classes`` on the routed grade (worst from ports:
+       ``fetch_g0_req_ready`` at +25.2 ps in f3); sign-off's slack check
+   * - G9
+     - Chain order and the read-path spare islands follow each layout, so
+       "the same scan chains and spare plan" can only hold for what is
+       planned.
+     - minor
+     - The drop-in check compares the chain count and clocks, the grid
+       islands and their cells by type, and leaves chain order and the
+       islands at the tag logic to each layout; each grade hands off its
+       own chain order and ``spares.tsv``.
+     - ``make signoff-dropin`` (seen failing on a moved macro)
+   * - G10
+     - The fixed die puts the grade above 52% starting utilization.
+     - minor
+     - The die is given (``FP_DIE``), not sized; the grade starts at
+       52.84% in the common outline.
+     - the targets check (utilization row, 52 +/- 1 points)
+   * - G11
+     - Power and IR at 1.2 GHz are not planned, and the grid is frozen.
+     - minor
+     - Measured on the grade's own layout and workload at 0.833 ns.
+     - sign-off's power and ir checks of the grade; ``make power-report
+       GRADE=fast``
+   * - G12
+     - The ECO with new cells already adds 148 of its 150 cells at 1.0 GHz,
+       and the grade's patch has less slack to give.
+     - serious
+     - The ECO stage runs on the grade's routed base with the grade's own
+       configuration and ``frozen`` table, and repairs the patch to 22 ps
+       there (+9.6 ps with 10).
+     - sign-off of ``igloolik_cmp_fast_eco_cells`` (goals: added and
+       moved cells, setup and hold)
+   * - G13
+     - The interface and the integration notes describe one clock.
+     - minor
+     - The interface names the grade's period and says that cycle figures
+       hold in both; the integration notes list what differs.
+     - *Igloolik-CMP interface*, Clocks and resets; integration notes,
+       Speed grades; ``make handoff`` checks that both LEFs are the same
+   * - G14
+     - SRAM timing at 833 ps rests on typical-only models, and the figures
+       at placement ignore the branch leads.
+     - minor
+     - The routed SRAM report gives each macro's lead and write and read
+       slack with propagated clocks; every SRAM figure stays an estimate.
+     - ``6_final_sram.txt`` of ``make layout-reports GRADE=fast``
+
+The reviewer found the plan sound on the points that do not change with
+the core clock: the pass-through has no crossing to ``clk_core``, the update
+handshake and the staged set keep their margins at the new ratio, the
+``rst_apb_n`` minimum and the status hold still bind in APB cycles, and the
+line buffers, the capture buffer, the blanking rules and the scan shift are
+sized in cycles or run at 100 MHz. The synchronizer MTBF is not computed.
+
 Results so far
 --------------
 
@@ -415,11 +562,18 @@ Results so far
   counter, which is an artefact of four-state simulation from all X: any
   two-state start resolves within the 256-cycle drain.
 - R8: sign-off's grid check passes on both supplies, and the static IR
-  drop is 1.95% (limit 3%) with the supplies fed at bumps on a 40 um pitch
-  (sign-off run 3). The planned M5 pitch of 5.4 um and M8 pitch of 21.6 um
-  were not enough (5.0%); the grid was built at 2.7 um and 5.4 um.
+  drop is 1.93% (13.5 mV, limit 3%) on the 1.0 GHz base of release 1.3 and
+  2.21% (15.5 mV) on the 1.2 GHz base, with the supplies fed at bumps on a
+  40 um pitch written from each grade's final DEF (sign-off run 12). With
+  the bump rows of the 1.1 die it read 1.88% on the same layout (run 10),
+  and 1.95% on the 1.0 layout (run 3). The planned M5 pitch of 5.4 um and
+  M8 pitch of 21.6 um were not enough (5.0%); the grid was built at 2.7 um
+  and 5.4 um.
 - R13: sign-off's tap rule passes on the placed and the final layout; the
   farthest cell is 12.4 um from a tap (limit 30 um).
+- R9 (release 1.3): with the patch also mapped for the fewest cells, the
+  ECO with new cells adds 137 cells on the 1.0 GHz base and 140 on the
+  1.2 GHz base (sign-off run 12), against 148 in release 1.2.
 - R9: the ECO estimate for ``HTAPS = 2`` was about 104 cells, from a
   synthesis of the tag logic alone. The ECO on the routed base (r5) added
   135 cells, of which 131 are the patch and 4 came from slew and timing
@@ -457,3 +611,11 @@ Results so far
   inputs take 74 hold buffers, so the goal of none for a lagging branch is
   open (C5, C6). ``scan_en`` was not timed as a signal in shift mode, and
   the gate pins were not fault-simulated (C7).
+- G1 to G14: in sign-off run 12 the 1.2 GHz base passes every check with
+  setup +28.7 ps at SS and hold +7.6 ps at FF in both modes, the bench and
+  the gate-level runs pass at 0.833 ns with 2.0 pixels a clock, the IR drop
+  is 2.21% and SLVT 5.9%, its ``frozen`` items against the 1.0 GHz layout are
+  unchanged, and the drop-in check passes (G4, G5, G7, G9, G10, G11). Its
+  ECO with new cells passes under the grade's limits (G12). The round trip,
+  reset and raster figures in nanoseconds are stated for integration but
+  not simulated (G1 to G3), and the synchronizer MTBF was not computed.

@@ -5,8 +5,9 @@ Igloolik-CMP is delivered as one flat hard block, ``igloolik_cmp``, in
 ASAP7. It reads four planes from the memory fabric, composes them and drives
 a display port and a capture port, all on ``clk_core``. It also carries the
 video decoder's 256-bit write bus from its west edge to its east edge
-through two register stages on ``clk_fabric``. Two revisions are delivered,
-the base and the ECO. They have the same outline, pins and macros and
+through two register stages on ``clk_fabric``. It comes in two speed
+grades, 1.0 GHz and 1.2 GHz on ``clk_core`` (Speed grades below), and in each
+two revisions are delivered, the base and the ECO. They have the same outline, pins and macros and
 differ only in the tag rule of the video scalers. The behaviour at the
 ports is given in *Igloolik-CMP interface*, and the structure in
 *Igloolik-CMP design plan*.
@@ -287,7 +288,7 @@ simulation without cell delays, so glitch power is left out.
 Revisions
 ---------
 
-Release 1.2 delivers the base and one ECO revision. Both have the same
+Each grade of release 1.3 delivers the base and one ECO revision. Both have the same
 outline, pins, macros, clock trees and power grid, and the same LEF, so one
 can replace the other in the chip floorplan without change. They differ
 only in the tag that each video scaler gives its output pixel, which
@@ -317,6 +318,14 @@ in the signal metals alone, is routed and proved but misses setup at SS
 by 153 ps, so it is not delivered (*Igloolik-CMP design plan*,
 ECO).
 
+What changed from release 1.2 for integration:
+
+- The 1.2 GHz grade (Speed grades below). The 1.0 GHz base is the layout of
+  release 1.2, with the same views.
+- The ECO revision with new cells of the 1.0 GHz grade takes a smaller
+  patch (137 cells added against 148), so its netlist, GDS and views are
+  new; its outline, pins, clock tree and grid are unchanged.
+
 What changed from release 1.1 for integration:
 
 - The outline is 251.505 x 167.670 um (254.340 x 169.560 um in 1.1). The
@@ -343,6 +352,74 @@ What changed from release 1.0 to 1.1 for integration:
   5 ps of hold at FF in both modes.
 - The ECO revision's name in the hand-off is ``eco_cells``. The metal-only
   form stands beside it in ``eco``, for reference only.
+
+Speed grades
+------------
+
+Release 1.3 adds a 1.2 GHz grade (``igloolik_cmp_fast``), which runs
+``clk_core`` at 833 ps and carries 2.4 Gpixel/s. It is a second layout of
+the same RTL, and the chip can take either grade without changing its
+floorplan:
+
+- The same LEF (``make handoff`` compares the two), so the same outline
+  (251.505 x 167.670 um), pins in place and order, blockages and power
+  pins. The macros, the power grid and the supply bumps that it expects
+  are those of the 1.0 GHz grade.
+- The same register map, resets, port timing in ``clk_core`` cycles, ten
+  scan chains on the same ports, and the same ECO revision with new cells
+  (``eco_cells``). The metal-only ECO form is not built for the grade.
+- Its own netlist, GDS, Liberty, SDC, SPEF, chain order and spare list, in
+  ``build/handoff-fast/base`` and ``build/handoff-fast/eco_cells``. The
+  spare grid is the same in count and types; the islands at the tag logic
+  follow the grade's own placement.
+
+What the chip must give the 1.2 GHz grade:
+
+- ``clk_core`` at 833 ps to the block and to every neighbour on it (the
+  memory fabric's fetch side, the display sink and the capture receiver).
+  ``clk_fabric`` and ``clk_apb`` are as for the 1.0 GHz grade.
+- A fetch round trip of at most 250 ``clk_core`` cycles, which is 208 ns
+  at 1.2 GHz, and about 100 cycles (83 ns) for one beat a cycle on a
+  full-width plane. A fabric whose latency is fixed in nanoseconds must
+  meet these figures at the faster clock.
+- ``rst_core_n`` low for at least 600 ``clk_core`` cycles, 500 ns. A reset
+  generator sized in time serves both grades at 600 ns.
+- A raster whose frame fits the 13-bit ``H_TOTAL`` and ``V_TOTAL`` at the
+  faster pixel rate: 120 Hz at 3840 x 2160 needs ``H_TOTAL`` 8190 and
+  ``V_TOTAL`` 2442, and the lowest frame rate is 35.8 Hz (29.8 Hz at
+  1.0 GHz).
+- The port budgets are the same shares of the shorter period: 374.9 ps
+  outside the block on the fetch and capture ports and 333.2 ps on the
+  display port.
+
+Clock arrivals and power of the 1.2 GHz grade (sign-off run 12), with
+the 1.0 GHz grade's in parentheses. The chip's trees must be balanced to
+the figures of the grade that it takes, and the port registers of either
+grade lie within 14 ps of their clock's mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` mean arrival (ps)
+     - 225 (236)
+     - 174 (182)
+     - 147 (153)
+   * - ``clk_fabric`` mean arrival (ps)
+     - 219 (215)
+     - 175 (170)
+     - 152 (146)
+   * - ``clk_apb`` mean arrival (ps)
+     - 187 (187)
+     - 147 (146)
+     - 125 (124)
+
+On the bench workload at TT the grade draws 110.1 mW (97.1 mW), of
+which 24.8 mW outside the macros (20.5 mW), and its static IR drop is
+2.21% (1.93%). The chip's grid and bumps must carry the higher current.
 
 Spares and later metal fixes
 ----------------------------
@@ -385,8 +462,10 @@ Hand-off views
 
 ``make handoff`` builds the views of each revision from its routed
 layout, into ``build/handoff/base/``, ``build/handoff/eco_cells/`` (the
-delivered ECO) and ``build/handoff/eco/`` (the metal-only form). Each
-holds the same set of files:
+delivered ECO) and ``build/handoff/eco/`` (the metal-only form), and for
+the 1.2 GHz grade into ``build/handoff-fast/base/`` and
+``build/handoff-fast/eco_cells/``. It fails unless the two grades' LEFs are
+the same. Each folder holds the same set of files:
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ Clocks and resets
      - Period
      - Notes
    * - ``clk_core``
-     - 1.000 ns
+     - 1.000 ns, or 0.833 ns in the 1.2 GHz grade
      - fetch, display, capture and all pixel logic
    * - ``clk_fabric``
      - 0.909 ns
@@ -37,6 +37,12 @@ Clocks and resets
    * - ``rst_fabric_n``
      - synchronous to ``clk_fabric``, active low
      - timed like the pass-through inputs
+
+The block comes in two speed grades, which differ only in the period of
+``clk_core``. Every figure of this document that is given in ``clk_core``
+cycles holds in both, so a time in nanoseconds is 0.833 times as long in the
+1.2 GHz grade (the fetch round trip of at most 250 cycles, for example, is
+208 ns there).
 
 The three clocks are mutually asynchronous and must all run during any
 reset. Each asynchronous reset is synchronized by one two-flop synchronizer

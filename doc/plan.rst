@@ -3,7 +3,7 @@ Igloolik-CMP design plan
 
 Igloolik-CMP is one flat hardened block (top module ``igloolik_cmp``) in
 ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) with ``clk_core`` at
-1.0 GHz. It holds 60,342 placed standard cells (run r5, against 50,000
+1.0 GHz, and in a second speed grade at 1.2 GHz (The 1.2 GHz grade). It holds 60,342 placed standard cells (run r5, against 50,000
 planned) and 12 SRAM macros. It
 fetches two video planes and two graphics planes, scales the video planes up,
 blends all four in a fixed pipeline and drives a display port and a masked
@@ -17,7 +17,8 @@ A measured figure names the run that made it: the synthesis record, the
 placements p1 to p3, the routed runs r1 to r3, the clock and hold trials h0
 to h11, the routed run r5 of release 1.0, the spare and repair runs s1 to
 s14, the ECO attempts e4 to e6, the release run r8 of 1.1, the clock
-gating and distribution runs g8 to g15 and the release run r10 of 1.2,
+gating and distribution runs g8 to g15, the release run r10 of 1.2, and
+the runs f0 to f4 of the 1.2 GHz grade with the release run r12 of 1.3,
 listed in *Runs*. The routed runs r1, r2, r3
 and r5 were judged by sign-off runs 1, 2, 3 and 5, run 5 from an empty
 build folder. Timing
@@ -572,9 +573,46 @@ pays for its gate. What stays ungated, and why:
   keep their clock. Gating them would need an
   RTL change, and no power figure asked for one.
 - The synchronizer flops and the reset copies, which have no enable.
-- Of the 5,014 flops that the 1.1 netlist maps with an enable, 996 get no
-  gate. Synthesis reports no set left ungated for its size or for a late
-  enable, and which of these flops it maps another way was not traced.
+- Of the 5,014 flops that synthesis maps with an enable, 996 get no gate
+  (987 on ``clk_core``, 9 on ``clk_apb``). They stay plain flops on the
+  free clock with the hold folded into the next-state logic, in 641 of them
+  through an ``AO32`` whose two-input term takes the flop's own output.
+  Every one of them sits behind the synchronous reset of its block, and
+  that reset is ``rst_copy & ~test_mode`` (``cmp_reset_sync``), where the
+  flow constraints time ``test_mode`` on both ``clk_core`` and ``clk_apb``.
+  Synthesis keeps the multiplexer of an enable behind a clear that is not
+  timed on the registers' own clock alone, and its gating report counts
+  such bits neither as small sets nor as late enables. Trial syntheses of
+  the release 1.2 RTL with ``test_mode`` timed on ``clk_core`` alone, or
+  taken out of the reset in a copy of the RTL, gated 868 of the 996 (4,918
+  bits behind 637 gates). The trials went no further than synthesis, so
+  the saving was not measured and the release keeps the constraints as
+  they are.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Enable set behind the reset
+       - Flops
+       - Examples
+     * - 8 bits or more
+       - 881
+       - ``next_addr`` and ``request_line`` of ``cmp_fetch`` (128 to 141 a
+         channel), ``slot_line`` of ``cmp_linebuf``, ``y_frac`` and ``y_int``
+         of ``cmp_vertical_scaler``, ``u_timing.active_line_count``
+     * - under 8 bits
+       - 111
+       - ``used`` of ``cmp_fetch``, ``cap_valid`` and ``cap_sof`` of
+         ``cmp_output``, ``irq_enable`` of ``cmp_registers`` (the 9 on
+         ``clk_apb`` among them)
+     * - feedback removed
+       - 4
+       - ``restart`` of ``cmp_fetch``, which holds only the 0 that it loads
+
+  The counts come from synthesis of the release 1.2 RTL with the gate floor
+  at 8 bits, by the enable sets that synthesis forms before it gates. The
+  13 bits of ``u_timing.active_line_count`` stayed ungated in the trials
+  too, for a reason that was not traced.
 
 Every gate has its test enable on ``scan_en``, so in scan shift every gate
 is open and each chain shifts through (``make scan-check``, all ten chains
@@ -1732,8 +1770,180 @@ Ports, pins, pin order, outline, clock tree, M8, M9, V7 and V8 are
 unchanged in both, and the metal-only revision also keeps every base
 layer, which sign-off's ``frozen`` check confirmed.
 
+The 1.2 GHz grade
+-----------------
+
+The block has a second speed grade with ``clk_core`` at 1.2 GHz (833 ps),
+which carries 2.4 Gpixel/s at two pixels a clock. It is a second layout of
+the same RTL, testbench and constraints, built by the same scripts into its
+own folder (``make GRADE=fast``). It drops in for the 1.0 GHz grade: the
+die (251.505 x 167.670 um), the macro places and orientations, the pins in
+place and order, the power grid and its supply bumps, the ten scan chains
+and the spare plan are those of the 1.0 GHz layout. Sign-off holds the
+ports, pins, pin order, outline and the top metals of the grid against the
+1.0 GHz final DEF (``frozen``), and ``make signoff-dropin`` compares the
+macros, every special wire of the grid, the chains and the spare grid.
+``clk_fabric`` stays at 1.1 GHz, ``clk_apb`` and scan shift at 100 MHz,
+with the same uncertainty, derates and corners.
+
+Budgets
+~~~~~~~
+
+The clock period is the one parameter of the constraints by mode. Each
+port budget keeps its share of its clock's period, and the crossing bound
+stays one functional core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period
+     - Outside the block
+     - Left inside, less setup uncertainty
+   * - fetch, in and out
+     - 833 ps
+     - 45%, 374.9 ps
+     - 428.2 ps
+   * - display, out
+     - 833 ps
+     - 40%, 333.2 ps
+     - 469.8 ps
+   * - capture, in and out
+     - 833 ps
+     - 45%, 374.9 ps
+     - 428.2 ps
+   * - pass-through, APB, scan
+     - as in the 1.0 GHz grade
+     -
+     -
+   * - clock crossings and reset inputs
+     - 833 ps bound
+     -
+     -
+
+After an SRAM read (240 ps with derate) 833 - 240 - 30 = 563 ps remain for
+the wire and the flop setup, against 730 ps at 1.0 GHz.
+
+Paths first
+~~~~~~~~~~~
+
+We timed the placement of the 1.0 GHz layout (release 1.2) with the
+grade's constraints, and then synthesized and placed the grade at 833 ps
+with every setting of the 1.0 GHz grade, before any other change (run f0).
+Both tables count the ``clk_core`` endpoints at SS with placement estimates
+and ideal clocks (``make report-classes``, func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 1.0 GHz placement at 833 ps, < 0 / < 100 ps, worst
+     - f0 placement, < 0 / < 100 ps, worst
+   * - register to register
+     - 800 / 1,735, -150.4 ps
+     - 33 / 733, -43.3 ps
+   * - from ports
+     - 2 / 242, -21.1 ps
+     - 2 / 178, -42.4 ps
+   * - to ports
+     - 0 / 1, +70.5 ps
+     - 0 / 1, +71.2 ps
+   * - into clock-gate enables
+     - 0 / 0, +139.9 ps
+     - 0 / 0, +177.1 ps
+   * - into SRAMs
+     - 3 / 36, -35.3 ps
+     - 0 / 0, +163.8 ps
+   * - out of SRAMs
+     - none under 200 ps
+     - none under 200 ps
+
+On the 1.0 GHz placement the failing register paths lie in the vertical
+scalers (245 endpoints under 0, ``vert`` behind the weight copies), the
+blend tree (282, ``u_blend``), the horizontal scalers (131), the graphics
+colour path (56), the line buffer write controls (46) and the fetch address adders (32). Synthesis at 833 ps
+maps these paths for the period (13,917 LVT cells against 9,031 at
+1.0 GHz, 4.1% more cell area), which leaves 35 endpoints under 0 at placement,
+28 of them in the blend tree and the rest at the window compares, none
+worse than -43.3 ps. The two input paths under 0 are ``scan_in`` to the
+first flop of a chain, before placement repair has buffered their wires.
+After routing the inputs that bind are the ready inputs of the fetch
+channels, whose inside budget falls from 520 to 428.2 ps.
+
+The decisions by class:
+
+- Register to register: the mapping for the period in synthesis, then
+  sizing and threshold-voltage swaps in the timing repair after the tree.
+  The paths are at most a few gates too deep, so the RTL stays as it is,
+  and every pipeline and latency of the 1.0 GHz grade stands (the horizontal
+  phase step still accumulates in one cycle). LVT comes from synthesis, and
+  SLVT only from the repair, on the paths that LVT does not close.
+- From and to ports: no change. The budgets follow the tree, and the port
+  registers sit at their pins.
+- Into clock-gate enables and into and out of the SRAMs: no change, since
+  every such path keeps more than 160 ps at placement.
+- The clock tree: with its own slew aim (33.1 ps for the grade, 37.5 ps for
+  the 1.0 GHz grade) the tree builder drew a deeper tree for the grade (656
+  leaf buffers and nine levels against 501 and eight), whose registers lay
+  25.4 ps from their mean after routing (limit 20 ps) at a mean of 266 ps.
+  The grade's tree is given an explicit slew aim (``-max_slew``), so that it
+  gets the depth of the planned distribution.
+- The routed repair: evening out the routed tree moves the mean clock
+  arrival that the port budgets count from, so in the grade the port delays
+  are read again before the repair of the routed design. The 1.0 GHz grade
+  keeps its order, and its layout stays that of release 1.2.
+- The ECO with new cells is repaired to 22 ps of setup on the grade, the
+  margin of the routed base, since 10 ps left its patch at +9.6 ps.
+
+Results
+~~~~~~~
+
+Sign-off run 12 built the grade from an empty folder and passed it in both
+modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz grade
+     - 1.0 GHz grade
+   * - worst setup at SS, hold at FF
+     - +28.7 ps, +7.6 ps
+     - +30.6 ps, +8.0 ps
+   * - ``clk_core`` mean arrival at SS, furthest register
+     - 225.1 ps, 16.4 ps
+     - 236.4 ps, 13.9 ps
+   * - tree levels from the pin to the registers
+     - 7
+     - 7 to 8
+   * - placed cells, cell area
+     - 58,341, 9,641.1 um2
+     - 55,117, 9,338.2 um2
+   * - RVT, LVT, SLVT
+     - 76.5%, 17.6%, 5.9%
+     - 83.2%, 12.0%, 4.8%
+   * - power at TT, outside the macros
+     - 110.1 mW, 24.85 mW
+     - 97.1 mW, 20.48 mW
+   * - static IR drop
+     - 2.21%
+     - 1.93%
+
+The register paths closed with synthesis and repair alone, and the worst
+paths after routing are the ready inputs of the fetch channels and the
+vertical scalers' ``vert`` registers, each with about +23 ps in the flow's
+own report. The run record is ``runs/fast.rst``.
+
 Sign-off
 --------
+
+Sign-off run 12 judged both grades of release 1.3 from an empty folder on
+commit 0c52746: the 1.0 GHz base, its ECO with new cells and its metal-only
+ECO, and the 1.2 GHz base with its ECO with new cells. Every revision but
+the metal-only ECO passed every check. The 1.0 GHz base is the layout of
+release 1.2 (the same final DEF), so the figures below are those of run 10
+but for the IR drop, which is 1.93% in run 12 with the bumps written again
+from the 1.2 DEF. The 1.2 GHz grade's figures are under The 1.2 GHz grade.
 
 Sign-off run 10 judged the base of release 1.2 and both ECO forms, built
 from an empty folder on commit 4c92bb4, in both modes at the slow, typical

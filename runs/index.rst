@@ -227,3 +227,53 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - f0
+     - 1.2 GHz grade, 1.0 GHz settings, sign-off (not recorded)
+     - 58,521
+     - 9,677.4
+     - +37.9 (worst)
+     - 0
+     - +9.1
+     - none
+     - 0
+     - ``fast.rst``
+   * - f1, f2
+     - 1.2 GHz grade, tree slew aim 37.5 and 45 ps, flow's final report
+     - 58,222, 58,324
+     - not recorded
+     - +15.7, +12.0 (``clk_core``)
+     - 0
+     - +10.1, +10.1
+     - none
+     - not run
+     - ``fast.rst``
+   * - f3
+     - 1.2 GHz grade, port delays read again after the routed tree, rebuilt from the tree stage on f0's placement, sign-off (not recorded)
+     - 58,317
+     - 9,629.2
+     - +26.4 (worst)
+     - 0
+     - +7.2
+     - none
+     - 0
+     - ``fast.rst``
+   * - f4
+     - ECO with new cells on the rebuilt f3, repaired to 22 ps, sign-off (not recorded)
+     - 58,431
+     - 9,639.2
+     - +28.9 (worst)
+     - 0
+     - +7.2
+     - none
+     - 0
+     - ``fast.rst``
+   * - r12
+     - sign-off of 1.3 from clean (0c52746): 1.0 GHz base, ECO with new cells, metal-only ECO; 1.2 GHz base, ECO with new cells
+     - 55,117, 55,220, 55,117; 58,341, 58,449
+     - 9,338.2, 9,347.7, 9,338.2; 9,641.1, 9,652.1
+     - +30.6, +30.6, -153.5; +28.7, +28.9
+     - 0, 0, open; 0, 0
+     - +8.0, +8.1, +7.7; +7.6, +7.5
+     - none
+     - 0
+     - ``signoff.rst``, ``fast.rst``

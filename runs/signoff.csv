@@ -31,16 +31,46 @@ igloolik_cmp_eco,timed_endpoints,56976
 igloolik_cmp_eco,wire_length_um,512074
 igloolik_cmp_eco_cells,bench_cycles,6300
 igloolik_cmp_eco_cells,bench_pixels_per_cycle,2
-igloolik_cmp_eco_cells,cell_area_um2,9347.89
+igloolik_cmp_eco_cells,cell_area_um2,9347.66
 igloolik_cmp_eco_cells,core_area_um2,40408.5
 igloolik_cmp_eco_cells,die_area_um2,42169.8
 igloolik_cmp_eco_cells,excepted_endpoints,2660
 igloolik_cmp_eco_cells,exceptions,16
-igloolik_cmp_eco_cells,hold_slack_ns,0.007983
+igloolik_cmp_eco_cells,hold_slack_ns,0.00808
 igloolik_cmp_eco_cells,max_delays_ns,1
 igloolik_cmp_eco_cells,period_ns,1
-igloolik_cmp_eco_cells,power_mw,97.1025
+igloolik_cmp_eco_cells,power_mw,97.102
 igloolik_cmp_eco_cells,setup_slack_ns,0.030569
 igloolik_cmp_eco_cells,synth_cells,48348
 igloolik_cmp_eco_cells,timed_endpoints,56976
-igloolik_cmp_eco_cells,wire_length_um,510572
+igloolik_cmp_eco_cells,wire_length_um,511126
+igloolik_cmp_fast,bench_cycles,6619
+igloolik_cmp_fast,bench_pixels_per_cycle,2
+igloolik_cmp_fast,cell_area_um2,9641.05
+igloolik_cmp_fast,core_area_um2,40408.5
+igloolik_cmp_fast,die_area_um2,42169.8
+igloolik_cmp_fast,excepted_endpoints,2672
+igloolik_cmp_fast,exceptions,16
+igloolik_cmp_fast,hold_slack_ns,0.00755
+igloolik_cmp_fast,max_delays_ns,0.833
+igloolik_cmp_fast,period_ns,0.833
+igloolik_cmp_fast,power_mw,110.057
+igloolik_cmp_fast,setup_slack_ns,0.028721
+igloolik_cmp_fast,synth_cells,51624
+igloolik_cmp_fast,timed_endpoints,56976
+igloolik_cmp_fast,wire_length_um,525431
+igloolik_cmp_fast_eco_cells,bench_cycles,6619
+igloolik_cmp_fast_eco_cells,bench_pixels_per_cycle,2
+igloolik_cmp_fast_eco_cells,cell_area_um2,9652.13
+igloolik_cmp_fast_eco_cells,core_area_um2,40408.5
+igloolik_cmp_fast_eco_cells,die_area_um2,42169.8
+igloolik_cmp_fast_eco_cells,excepted_endpoints,2672
+igloolik_cmp_fast_eco_cells,exceptions,16
+igloolik_cmp_fast_eco_cells,hold_slack_ns,0.007534
+igloolik_cmp_fast_eco_cells,max_delays_ns,0.833
+igloolik_cmp_fast_eco_cells,period_ns,0.833
+igloolik_cmp_fast_eco_cells,power_mw,110.049
+igloolik_cmp_fast_eco_cells,setup_slack_ns,0.028915
+igloolik_cmp_fast_eco_cells,synth_cells,50931
+igloolik_cmp_fast_eco_cells,timed_endpoints,56976
+igloolik_cmp_fast_eco_cells,wire_length_um,531027

@@ -1,6 +1,45 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 12: release 1.3, record
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on commit 0c52746 in a fresh
+clone with an empty build folder. It built the 1.0 GHz base, its ECO with
+new cells and its metal-only ECO, and the 1.2 GHz base with its ECO with new
+cells, the two grades side by side. The 1.0 GHz grade passed its 13 steps
+and the 1.2 GHz grade its 10::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    10 passed, 0 failed
+    0 of 2 grades failed
+
+The project's steps beside the sign-off command: the IR supplies of every
+configuration match the generator on its grade's final DEF, the 1.2 GHz
+grade's drop-in check passes against the 1.0 GHz layout, scan shift passes
+through all ten chains and the reset simulation on the RTL and on every
+final netlist, the targets check passes (12 of 12 rows) on each base and
+ECO, and both ECO netlists with new cells are proved equal to the patched
+RTL (EQUIVALENT, exit 0)::
+
+    signoff/igloolik_cmp_fast.toml: power sources match .../flow-fast/results/asap7/igloolik_cmp/base/6_final.def
+    PASS macros (master, place, orientation): 12 entries the same
+    PASS power grid nets (every special wire): 2 entries the same
+    PASS scan chains (count and clock): 10 entries the same
+    PASS spare grid (islands, cells by type): 18 entries the same
+    drop-in check passed
+
+The 1.0 GHz base and the metal-only ECO have the same final DEF as in run
+10, and the record's figures for them are those of run 10 but for the IR
+drop (1.93% against 1.88%, from the bumps written again). The metal-only
+ECO stays open on its one pending row (-153.5 ps, 5 endpoints). The record
+gained rows for ``igloolik_cmp_fast`` and ``igloolik_cmp_fast_eco_cells``.
+
 Run 11: release check of 1.2
 ----------------------------
 

@@ -2,7 +2,8 @@
 
 Igloolik-CMP is the display compositor of a 4K TV SoC. It composes two
 scaled video planes and two graphics planes with per-pixel alpha into one
-output stream at two pixels per clock (2.0 Gpixel/s at 1.0 GHz), carries a
+output stream at two pixels per clock (2.0 Gpixel/s at 1.0 GHz, 2.4 Gpixel/s
+in the 1.2 GHz grade), carries a
 2-bit security tag with every pixel, and writes a capture copy in which
 every pixel tagged above the capture permission is black. It is one flat
 hardened block in ASAP7 with 12 SRAM macros, timed at SS, 0.63 V, 100 C.
@@ -15,7 +16,9 @@ channel, and the pass-through crosses the band from west to east. Release
 1.1 added spare cells for later metal-only changes. Release 1.2 gates the
 clocks of 4,018 register bits from their enables, drives `clk_core`
 through an SLVT tree planned from the floorplan, and takes the power
-outside the macros from 24.8 to 20.5 mW.
+outside the macros from 24.8 to 20.5 mW. Release 1.3 adds a 1.2 GHz speed
+grade of the same RTL in the same outline, pins, macros and power grid, so
+that the chip can take either grade without changing its floorplan.
 
 ![clk_core network](doc/images/clock.png)
 
@@ -28,6 +31,7 @@ A release is named by its commit; the repository holds no tags.
 | 1.0 | `0e5ea45` | base, and the ECO revision made with new cells | run 6 on `29202bb`, release check run 7 on `0e5ea45` (`runs/signoff.rst`) |
 | 1.1 | `94a31cd` | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c`, release check run 9 on `94a31cd` (`runs/release11.rst`, `runs/signoff.rst`) |
 | 1.2 | `f9ee2e9` | base with clock gating and the planned clock distribution, the ECO revision made with new cells on it (delivered), and the metal-only form (pending) | run 10 on `4c92bb4`, release check run 11 on `f9ee2e9` (`runs/release12.rst`, `runs/signoff.rst`) |
+| 1.3 | the commit that records run 12 | the 1.0 GHz grade of 1.2 with a smaller ECO patch, and the 1.2 GHz grade with its own ECO revision made with new cells | run 12 on `0c52746` (`runs/fast.rst`, `runs/signoff.rst`) |
 
 To build a past release, check out its commit in a fresh clone, point
 `build/` at an empty folder, and run `make signoff` (`SIGNOFF_ARGS=--release`
@@ -36,85 +40,99 @@ record come out again.
 
 ## Targets and results
 
-Release 1.2 delivers the base and the ECO revision, whose video scalers
-take the highest tag of every source pixel that they mix with a weight that
-is not zero. Both are **signed off**: `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder on commit `4c92bb4` (run 10) ended in
-`SIGNOFF PASS` for `igloolik_cmp` and `igloolik_cmp_eco_cells`, and the
-project's own checks passed on both final netlists (scan shift through all
-ten chains, four-state reset simulation, targets check, and the proof of
-the ECO netlist against the patched RTL). The 1.2 figures below come from
-that run, the 1.1 figures from run 8 on `1733e4c` (power and clock
-arrivals from its release check, run 9, on the same layout). `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder on the release commit
-`f9ee2e9` passed with every figure matching the record (run 11), and CI
-passed on it.
+Release 1.3 delivers two speed grades, each with its base and its ECO
+revision, whose video scalers take the highest tag of every source pixel
+that they mix with a weight that is not zero. All four are **signed off**:
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder on commit
+`0c52746` (run 12) ended in `SIGNOFF PASS` for `igloolik_cmp`,
+`igloolik_cmp_eco_cells`, `igloolik_cmp_fast` and
+`igloolik_cmp_fast_eco_cells`, and the project's own checks passed on each
+final netlist (scan shift through all ten chains, four-state reset
+simulation, targets check, the proof of each ECO netlist against the
+patched RTL, the IR supplies against the final DEF, and the 1.2 GHz grade's
+drop-in check against the 1.0 GHz layout). The figures below come from
+that run.
 
-| Target | Limit | 1.1 base | 1.1 ECO (new cells) | 1.2 base | 1.2 ECO (new cells) |
+The 1.0 GHz base is the layout of release 1.2 (the same final DEF), so its
+figures are those of 1.2, except the IR drop, which sign-off now takes from
+bumps written again from the 1.2 DEF (1.88% with the rows of the 1.1 die).
+
+| Target | Limit | 1.0 GHz base | 1.0 GHz ECO (new cells) | 1.2 GHz base | 1.2 GHz ECO (new cells) |
 |---|---|---|---|---|---|
-| clk_core, clk_fabric, clk_apb | 1.0 GHz, 1.1 GHz, 100 MHz | setup +32.9 ps worst, SS | +33.4 ps | +30.6 ps (goal +15 ps) | +30.6 ps |
-| Hold | 10 ps uncertainty | +8.8 ps worst, FF, func and shift | +8.9 ps | +8.0 ps (goal +5 ps) | +8.0 ps |
+| clk_core | 1.0 GHz, or 1.2 GHz in the fast grade; clk_fabric 1.1 GHz, clk_apb 100 MHz | setup +30.6 ps worst, SS (goal +15 ps) | +30.6 ps | +28.7 ps (goal +15 ps) | +28.9 ps |
+| Hold | 10 ps uncertainty | +8.0 ps worst, FF, func and shift (goal +5 ps) | +8.1 ps | +7.6 ps (goal +5 ps) | +7.5 ps |
 | Modes | func and scan shift | both signed off at SS, TT and FF | same | same | same |
-| Throughput | 2.0 pixels a clock | 2.0 (bench workload) | 2.0 | 2.0 | 2.0 |
-| Power outside the macros | 1.2: at most 22.35 mW | 24.83 mW (TT, bench workload) | 24.83 mW | 20.48 mW | 20.47 mW |
-| clk_core insertion | 1.2: mean at most 285 ps at SS, flops within 20 ps of it | 352 ps, flops within 20 ps | same | 236 ps (planned 240), flops within 13.9 ps | 237 ps |
-| Port budgets | 40 to 50% of the period | met; port registers within 35.0 ps (`clk_fabric`, limit 45.5 ps) | 35.1 ps | met; within 13.3 ps (goal 15 ps) | 13.3 ps |
-| Hold buffers | 1.2: at most 1,019, none for a lagging SRAM branch | 1,387 | 1,387 | 988; 74 at `u_fetch_v1`, whose branch lags (open) | 988 |
-| SLVT share | at most 32% | 8.9% | 8.9% | 4.8% | 4.8% |
-| Static IR drop | at most 3% a rail | 1.95% (13.6 mV), supplies fed at bumps on a 40 um pitch | 1.95% | 1.88% (13.1 mV) | 1.88% |
-| Starting utilization | 52% | 51.96% (spares go in after global placement) | same floorplan | 52.11% | same floorplan |
-| Outline | 1.5:1, die at most 43,126 um2 | 254.34 x 169.56 um | same | 251.505 x 167.67 um | same |
-| Placed cells | about 50,000 | 61,857, 1,387 hold buffers, 1,204 spares and their ties | 61,959 | 55,117, 562 clock gates, 988 hold buffers, 977 spares and ties | 55,233 |
-| Spares | 1 to 2% of placed cells, islands at the tag logic | 1.95% (1,036 spares, 168 tie cells) | unused | 1.77% (836 spares, 141 tie cells) | unused |
-| ECO cells | at most 150 added, 400 moved | | 136 added, 34 removed, 12 resized, 1 moved | | 148 added (143 of the patch, 5 of repair), 32 removed, 13 resized, 5 moved |
+| Throughput | 2.0 pixels a clock | 2.0 (bench workload), 2.0 Gpixel/s | 2.0 | 2.0, 2.4 Gpixel/s | 2.0 |
+| Power outside the macros | 1.0 GHz: at most 22.35 mW | 20.48 mW (TT, bench workload) | 20.47 mW | 24.85 mW | 24.84 mW |
+| clk_core insertion | 1.0 GHz: mean at most 285 ps at SS; flops within 20 ps of it | 236 ps (planned 240), flops within 13.9 ps | 237 ps | 225 ps, flops within 16.4 ps | 225 ps |
+| Port budgets | 40 to 50% of the period | met; port registers within 13.3 ps | 13.3 ps | met; within 13.0 ps | 12.9 ps |
+| Hold buffers | 1.0 GHz: at most 1,019, none for a lagging SRAM branch | 988; 74 at `u_fetch_v1`, whose branch lags (open) | same | 824; 34 at `u_fetch_v1` | same |
+| SLVT share | at most 32% | 4.8% | 4.8% | 5.9% | 5.9% |
+| Static IR drop | at most 3% a rail | 1.93% (13.5 mV), supplies at bumps on a 40 um pitch | 1.93% | 2.21% (15.5 mV) | 2.21% |
+| Starting utilization | 52% | 52.11% | same floorplan | 52.87% in the common outline | same floorplan |
+| Outline | 1.5:1, die at most 43,126 um2 | 251.505 x 167.67 um | same | the same die, macros, pins and grid | same |
+| Placed cells | about 50,000 | 55,117, 562 clock gates, 977 spares and ties | 55,220 | 58,341 | 58,449 |
+| Spares | 1 to 2% of placed cells, islands at the tag logic | 1.77% (836 spares, 141 tie cells) | unused | 1.67% (836 spares, 139 tie cells) | unused |
+| ECO cells | at most 150 added, 400 moved | | 137 added (129 of the patch, 8 of repair), 34 removed, 9 resized, 3 moved | | 140 added (133 of the patch, 7 of repair), 32 removed, 28 resized, 10 moved |
 | ECO frozen | macros, pins, clock tree, M8, M9, V7, V8 | | unchanged | | unchanged |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations | same | same | same |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 20 of 20 | same | same | same |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 20 of 20 | same | same, at 0.833 ns | same |
 
-Power on the bench workload is 97.1 mW at TT for the 1.2 base, 76.6 mW of
-it the SRAMs' estimate (101.5 mW in 1.1). The SRAMs have only typical
-views, so every SRAM timing and power figure is an estimate. The power by
-unit and the gated share are in `doc/plan.rst` (Power) and
-`runs/release12.rst`; 4,664 of the 11,706 `clk_core` flops sit behind a
-clock gate, whose clock is off in 83.5% of the workload's cycles on
-average.
+Power on the bench workload at TT is 97.1 mW for the 1.0 GHz base and
+110.1 mW for the 1.2 GHz base, 76.6 and 85.2 mW of it the SRAMs' estimate.
+Outside the macros the grade costs 4.4 mW more (+21%): the clock network
+6.80 to 8.76 mW, registers 11.04 to 13.11 mW, logic 2.63 to 2.97 mW, at
+20% more cycles a second, and leakage 1.60 to 1.62 mW. The SRAMs have only
+typical views, so every SRAM timing and power figure is an estimate. The
+power by unit is in `runs/power.rst` and `runs/fast.rst`.
 
 ![Placed cells by unit](doc/images/units.png)
 
-The metal-only form of the ECO (`igloolik_cmp_eco`), which takes only
-spare cells of the base and changes only M1 to M7 and V1 to V6, adds and
-moves no cell, keeps every base layer and is proved equal to the patched
-RTL, but misses setup at SS by 153.5 ps (5 endpoints; 113.2 ps on the 1.1
-base). It stands on the pending list (`signoff/pending`) after three
-attempts on 1.1, and is not delivered (`runs/eco.rst`).
+The 1.2 GHz grade needed no RTL change: synthesis at 833 ps, the timing
+repair, an explicit slew aim for its clock tree and port delays read again
+after the routed tree is evened out closed it (`runs/fast.rst`, and
+`doc/plan.rst`, The 1.2 GHz grade). Its layout:
+
+![1.2 GHz grade, routed](doc/images/fast_routed.png)
+
+The metal-only form of the ECO (`igloolik_cmp_eco`, 1.0 GHz grade), which
+takes only spare cells of the base and changes only M1 to M7 and V1 to V6,
+adds and moves no cell, keeps every base layer and is proved equal to the
+patched RTL, but misses setup at SS by 153.5 ps (5 endpoints; 113.2 ps on
+the 1.1 base). It stands on the pending list (`signoff/pending`) after
+three attempts on 1.1, and is not delivered (`runs/eco.rst`). It is not
+built for the 1.2 GHz grade.
 
 ## Status
 
 - Closed: specification, reference model, RTL (frozen since commit
-  `6243162`), testbench, constraints by mode, floorplan, scan, clock
-  gating, the planned clock distribution, power grid, spare cells,
-  routing, hold with margin, the ECO with new cells on the routed base,
-  the hand-off views of every revision (`make handoff`) and the whole
-  sign-off of the base and the delivered ECO.
-- Clock gating: 511 gates put in by synthesis from the register enables
-  beside the 51 of the RTL, every test enable on `scan_en`
-  (`doc/plan.rst`, Clock gating). The tree is SLVT, planned from the
-  floorplan at 240 ps and built at 236 ps (`doc/plan.rst`, Clock
-  distribution; `runs/clocks12.rst`).
-- Power: 20.48 mW outside the macros against 24.83 mW in 1.1 (-17.5%);
-  `make power-report` gives it by unit within 1% of sign-off
-  (`runs/power.rst`).
-- Open: the SRAM branch of `u_fetch_v1` lags after routing and its inputs
-  take 74 hold buffers, against the goal of none (pending row
-  `sram_branch_hold_buffers`, three attempts). Four of the twelve SRAM
-  leads lie in the 8 to 16 ps window at FF after routing, one below and
-  seven above, since the branches are built on placement estimates. The
-  metal-only ECO misses setup by 153.5 ps at SS (`runs/eco.rst`). Three
-  mutants survive the bench, and `tb/README.rst` argues why no allowed
-  input can tell them from the design. DRC ran on a sample of the die's
-  windows, the rtl check rests some compare points on random cycles,
-  antennas are unchecked (the kit has no rules), `scan_en` is not timed as
-  a signal in shift, and the SRAM figures are estimates (`doc/plan.rst`,
+  `6243162`), testbench, constraints by mode and grade, floorplan, scan,
+  clock gating, the planned clock distribution, power grid, spare cells,
+  routing, hold with margin, the ECO with new cells on each grade's routed
+  base, the hand-off views of every revision (`make handoff`) and the whole
+  sign-off of both grades' bases and delivered ECOs.
+- 1.2 GHz grade: one RTL, testbench and set of scripts; the clock period is
+  the one parameter of the constraints, and the grade's other settings
+  (outline, tree slew aim, port delays after the routed tree, ECO repair
+  margin) stand beside their reasons in `flow/` and `tools/`. Its LEF is the
+  1.0 GHz grade's (`make handoff` compares them).
+- ECO: the patch with new cells shrank from 148 to 137 added cells on the
+  1.0 GHz base once the stage also maps for the fewest cells; the cause of
+  the growth in 1.2 was the clock gating (`runs/eco.rst`).
+- Open: the SRAM branch of `u_fetch_v1` lags after routing in both grades
+  and its inputs take 74 (1.0 GHz) and 34 (1.2 GHz) hold buffers, against
+  the 1.2 goal of none (pending row `sram_branch_hold_buffers`, three
+  attempts). Four of the twelve SRAM leads lie in the 8 to 16 ps window at
+  FF after routing in each grade. The metal-only ECO misses setup by
+  153.5 ps at SS (`runs/eco.rst`). An incremental rebuild of the 1.2 GHz
+  tree stage on an older placement gave another layout than a build from an
+  empty folder, for a reason that was not found; recorded figures come
+  from builds from an empty folder. Three mutants survive the bench, and
+  `tb/README.rst` argues why no allowed input can tell them from the
+  design. DRC ran on a sample of the die's windows, the rtl check rests
+  some compare points on random cycles, antennas are unchecked (the kit has
+  no rules), `scan_en` is not timed as a signal in shift, the synchronizer
+  MTBF is not computed, and the SRAM figures are estimates (`doc/plan.rst`,
   Sign-off).
 
 ## Using it
@@ -125,12 +143,13 @@ commands and options live only in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, cases against their generator, the bench with coverage and mutants, the flow through global placement with its checks and equivalence proof, and the early sign-off run |
-| `make final` | Synthesis to the routed, streamed layout in `build/flow`, with `spares.tsv` |
-| `make signoff` | The base and both ECO forms to GDS, the whole sign-off of each, and the project's own checks |
+| `make ci` | The test command: model self-test, cases against their generator and the grade files against each other, the bench with coverage and mutants, the flow of each grade through global placement with its checks and equivalence proof, and the early sign-off run of each |
+| `make final` | Synthesis to the routed, streamed layout in `build/flow`, with `spares.tsv`; `GRADE=fast` builds the 1.2 GHz grade in `build/flow-fast` |
+| `make signoff` | Both grades, their bases and ECO forms to GDS, the whole sign-off of each, and the project's own checks, the two grades side by side (`build/signoff-std.log`, `build/signoff-fast.log`) |
 | `make eco-layout-cells` | The delivered ECO, with new cells, in `build/flow/results/asap7/igloolik_cmp/eco_cells` |
 | `make eco-layout` | The metal-only ECO on spare cells, in `build/flow/results/asap7/igloolik_cmp/eco` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare list in `build/handoff/base`, `eco_cells` and `eco` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare list in `build/handoff/base`, `eco_cells` and `eco`, and the 1.2 GHz grade's in `build/handoff-fast/base` and `eco_cells` |
+| `make report-classes` | Setup slack at SS by path class and unit on one stage (`CLASS_STAGE`) |
 | `make layout-reports` | Hold buffers by class, SRAM clock leads after global route and routing, the clk_core tree by level, and cells by kind at each stage |
 | `make power-report` | Power at TT on the bench workload by unit, with the clock gates' off shares, from a simulation of the routed netlist |
 | `make doc-pictures` | The pictures in `doc/images` |
