@@ -277,3 +277,13 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``, ``fast.rst``
+   * - r13
+     - release check of 1.3 (82fc1d7), all five revisions
+     - 55,117, 55,220, 55,117; 58,341, 58,449
+     - 9,338.2, 9,347.7, 9,338.2; 9,641.1, 9,652.1
+     - +30.6, +30.6, -153.5; +28.7, +28.9
+     - 0, 0, open; 0, 0
+     - +8.0, +8.1, +7.7; +7.6, +7.5
+     - none
+     - 0
+     - ``signoff.rst``

@@ -1,6 +1,31 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 13: release check of 1.3
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was run on commit 82fc1d7, the
+release commit of 1.3, in a fresh clone with an empty build folder. Every
+delivered revision of both grades passed with the release bars and every
+figure matching the record, the metal-only ECO was open on its one row,
+and all 23 steps passed::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    10 passed, 0 failed
+    0 of 2 grades failed
+
+The final DEFs of both bases and both ECOs with new cells are byte for byte
+those of run 12. CI (``bash .ci/run`` with an empty home folder and no other
+environment, in a fresh clone) passed on the same commit in 519 s: 5 passed,
+0 failed. ``make handoff`` on the layouts of run 12 built the views of all
+five revisions, and the two grades' LEFs are the same.
+
 Run 12: release 1.3, record
 ---------------------------
 

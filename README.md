@@ -31,12 +31,17 @@ A release is named by its commit; the repository holds no tags.
 | 1.0 | `0e5ea45` | base, and the ECO revision made with new cells | run 6 on `29202bb`, release check run 7 on `0e5ea45` (`runs/signoff.rst`) |
 | 1.1 | `94a31cd` | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c`, release check run 9 on `94a31cd` (`runs/release11.rst`, `runs/signoff.rst`) |
 | 1.2 | `f9ee2e9` | base with clock gating and the planned clock distribution, the ECO revision made with new cells on it (delivered), and the metal-only form (pending) | run 10 on `4c92bb4`, release check run 11 on `f9ee2e9` (`runs/release12.rst`, `runs/signoff.rst`) |
-| 1.3 | the commit that records run 12 | the 1.0 GHz grade of 1.2 with a smaller ECO patch, and the 1.2 GHz grade with its own ECO revision made with new cells | run 12 on `0c52746` (`runs/fast.rst`, `runs/signoff.rst`) |
+| 1.3 | `82fc1d7` | the 1.0 GHz grade of 1.2 with a smaller ECO patch, and the 1.2 GHz grade with its own ECO revision made with new cells | run 12 on `0c52746`, release check run 13 on `82fc1d7` (`runs/fast.rst`, `runs/signoff.rst`) |
 
 To build a past release, check out its commit in a fresh clone, point
 `build/` at an empty folder, and run `make signoff` (`SIGNOFF_ARGS=--release`
-for the release bars). The flow is deterministic, so the figures of the
-record come out again.
+for the release bars). A build from an empty folder is deterministic, so
+the figures of the record come out again. The locked limits now include the
+1.2 GHz grade's file, which commits before release 1.3 lack, so their
+sign-off fails the lock check on that file alone (seen on `f9ee2e9` with
+`signoff run signoff/igloolik_cmp.toml --only lock`); copy
+`signoff/igloolik_cmp_fast.limits.toml` from a 1.3 commit into such a
+checkout to run the whole sign-off.
 
 ## Targets and results
 
@@ -51,7 +56,10 @@ final netlist (scan shift through all ten chains, four-state reset
 simulation, targets check, the proof of each ECO netlist against the
 patched RTL, the IR supplies against the final DEF, and the 1.2 GHz grade's
 drop-in check against the 1.0 GHz layout). The figures below come from
-that run.
+that run. `make signoff SIGNOFF_ARGS=--release` from an empty build folder
+on the release commit `82fc1d7` passed for both grades and their delivered
+ECOs with every figure matching the record (run 13, the same four final
+DEFs), and CI passed on it in 519 s.
 
 The 1.0 GHz base is the layout of release 1.2 (the same final DEF), so its
 figures are those of 1.2, except the IR drop, which sign-off now takes from
@@ -109,8 +117,9 @@ built for the 1.2 GHz grade.
   `6243162`), testbench, constraints by mode and grade, floorplan, scan,
   clock gating, the planned clock distribution, power grid, spare cells,
   routing, hold with margin, the ECO with new cells on each grade's routed
-  base, the hand-off views of every revision (`make handoff`) and the whole
-  sign-off of both grades' bases and delivered ECOs.
+  base, the hand-off views of every revision (`make handoff` on the layouts
+  of run 12, the same LEF for both grades) and the whole sign-off of both
+  grades' bases and delivered ECOs.
 - 1.2 GHz grade: one RTL, testbench and set of scripts; the clock period is
   the one parameter of the constraints, and the grade's other settings
   (outline, tree slew aim, port delays after the routed tree, ECO repair
