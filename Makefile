@@ -212,12 +212,12 @@ CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.js
   --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(firstword $(wildcard $(RESULTS)/scan_chains_place.txt) $(RESULTS)/scan_chains.txt) --legal
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains_place.txt --legal
 
 # Synthesis through global placement, with the checks that stop a landing.
 ci-flow: place-global
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_3_check
-	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_3_place_gp.def --chains $(RESULTS)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_3_place_gp.def --chains $(RESULTS)/scan_chains_place.txt
 	$(MAKE) --no-print-directory equivalence EQUIV_DB=3_3_place_gp.odb
 
 # EQUIVALENCE

@@ -313,11 +313,15 @@ utl::info FLW 974 "[dict size $hookups] SRAMs on clock branches of their own, se
 # shift paths launch and capture on one clock buffer. The last flop stays last, since it was chosen as one
 # that is not a synchronizer's first stage.
 set chains [dict create]
+# The order comes from the copy that the stitch of global placement wrote (scan_chains_place.txt), never
+# from scan_chains.txt, which an earlier run of this stage rewrote in the order of its own tree's leaves:
+# started from that, a restart on another tree gave another order (1,134 leaf changes against 1,135).
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-if {![file exists $::env(RESULTS_DIR)/scan_chains_place.txt]} {
-  file copy $chain_file $::env(RESULTS_DIR)/scan_chains_place.txt
+set place_file $::env(RESULTS_DIR)/scan_chains_place.txt
+if {![file exists $place_file]} {
+  utl::error FLW 977 "no placement scan order $place_file: run global placement again"
 }
-set input [open $chain_file]
+set input [open $place_file]
 while {[gets $input line] >= 0} {
   if {[string match #* $line]} {
     continue

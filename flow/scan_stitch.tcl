@@ -279,6 +279,10 @@ foreach {clock chain} $plan {
   incr index
 }
 close $chain_file
+# The tree stage orders each chain by clock leaf and writes scan_chains.txt again. It reads this copy of the
+# placement order, so that a restart of that stage starts from what placement made, not from what an earlier
+# run of the stage left in the folder.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_place.txt
 
 # SCAN ENABLE TREE
 # Leaves take SCAN_ENABLE_FANOUT neighbouring SE pins in chain order; a second level joins the leaves.
