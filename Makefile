@@ -4,16 +4,20 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-# SPEED GRADES
-# GRADE is empty for the 1.0 GHz grade and fast for the 1.2 GHz grade. Each grade is built by the same
-# scripts from the same files into its own folder, with its own constraints, in which only clk_core's
-# functional period differs; what else differs stands in flow/config.mk and tools/ with its reason.
+# SPEED GRADES AND LAYOUTS
+# GRADE is empty for the 1.0 GHz grade, fast for the 1.2 GHz grade and compact for the area-recovery
+# derivative of the 1.0 GHz grade in a smaller outline. Each is built by the same scripts from the same files
+# into its own folder. The 1.2 GHz grade has its own constraints, in which only clk_core's functional period
+# differs; the derivative runs at 1.0 GHz and takes the 1.0 GHz constraints. What else differs stands in
+# flow/config.mk, flow/backend.mk and tools/ with its reason.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+# The suffix of the constraint and design files, which follow clk_core's period.
+PERIOD_SUFFIX = $(if $(filter fast,$(GRADE)),_fast)
 RUN ?= build/flow$(if $(GRADE),-$(GRADE))
 DESIGN_JSON ?= design.json
 # The flow SDC leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
-FLOW_SDC ?= constraints/flow$(GRADE_SUFFIX).sdc
+FLOW_SDC ?= constraints/flow$(PERIOD_SUFFIX).sdc
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)")).get("top", "igloolik_cmp"))' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -55,7 +59,7 @@ GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/hold_repair.tcl fl
 ROUTE_SCRIPTS = flow/backend.mk flow/route_done.tcl tools/layout.mk
 FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl scripts/spare_report.py
 
-.PHONY: synth floorplan place-global place cts groute route final layout-reports pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+.PHONY: congestion-map synth floorplan place-global place cts groute route final layout-reports pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -180,7 +184,7 @@ layout-reports: final
 # clk_core endpoints under CLASS_SLACK ps of setup slack at SS on the database of CLASS_STAGE, by path class
 # and by unit.
 CLASS_STAGE ?= 3_place
-CLASS_MODE_SDC ?= $(CURDIR)/constraints/func$(GRADE_SUFFIX).sdc
+CLASS_MODE_SDC ?= $(CURDIR)/constraints/func$(PERIOD_SUFFIX).sdc
 .PHONY: report-classes
 report-classes:
 	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_classes.tcl STAGE_DB=$(CLASS_STAGE).odb STAGE_SDC=$(CLASS_STAGE).sdc \
@@ -196,7 +200,7 @@ POWER_REPORT_DIR ?= $(RUN_DIR)/reports
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 POWER_SIGNOFF ?= $(wildcard build/signoff/$(TOP)$(GRADE_SUFFIX)/report.json)
 # The workload runs clk_core at the grade's period.
-POWER_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design$(GRADE_SUFFIX).json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design$(PERIOD_SUFFIX).json"))["clocks"][0]["period_ns"])')
 POWER_EXPLAIN ?=
 .PHONY: power-report
 power-report: final $(CELL_COPIES)
@@ -247,8 +251,15 @@ pictures: final
 	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_units.tcl STAGE_DEF=6_final.def \
 	  IMAGE=$(RUN_DIR)/units.png RUN_LOG_NAME_STEM=picture_units
 
+# The congestion map of the whole die on the global routes of CONGESTION_STAGE, the macro band and the logic
+# bands, as the floorplan of a layout is judged.
+CONGESTION_STAGE ?= 5_1_grt
+congestion-map:
+	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_congestion.tcl STAGE_DEF=$(CONGESTION_STAGE).def \
+	  CONGESTION_AREA=die IMAGE=$(RUN_DIR)/congestion_die_$(CONGESTION_STAGE).png RUN_LOG_NAME_STEM=picture_congestion_die
+
 # The small copies in doc/images are made from these pictures; they are the README's and the records'.
-# Those of the 1.2 GHz grade take its name first.
+# Those of the 1.2 GHz grade and of the derivative take its name first.
 PICTURE_PREFIX = doc/images/$(if $(GRADE),$(GRADE)_)
 doc-pictures: pictures
 	convert $(RUN_DIR)/route.png -resize 800x -colors 32 PNG8:$(PICTURE_PREFIX)routed.png
@@ -268,7 +279,8 @@ VIEW_RUN = $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl
 define handoff_views
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	sed '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF_WORK)/$(1)/common.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_WORK)/$(1)/
+	cp constraints/func$(PERIOD_SUFFIX).sdc $(HANDOFF_WORK)/$(1)/func.sdc
+	cp constraints/shift$(PERIOD_SUFFIX).sdc $(HANDOFF_WORK)/$(1)/shift.sdc
 	cp $(3)/6_final.gds $(HANDOFF_DIR)/$(1)/$(TOP).gds
 	cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(TOP).v
 	python3 scripts/spare_report.py list --def $(3)/6_final.def --out $(HANDOFF_DIR)/$(1)/$(TOP)_spares.tsv
@@ -285,14 +297,15 @@ define handoff_views
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
-# The 1.2 GHz grade hands off its base and its ECO with new cells, and its LEF must be that of the 1.0 GHz
-# grade, which make handoff builds first.
+# The 1.2 GHz grade and the derivative hand off their base and their ECO with new cells. The 1.2 GHz grade's
+# LEF must be that of the 1.0 GHz grade, which make handoff builds first; the derivative has a LEF of its own.
 handoff: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	$(call handoff_views,base,base,$(RESULTS))
 	$(if $(GRADE),,$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS)))
 	$(call handoff_views,eco_cells,$(ECO_CELLS_VARIANT),$(ECO_CELLS_RESULTS))
-	$(if $(GRADE),cmp build/handoff/base/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef && echo "the grades' LEFs are the same",\
-	  $(MAKE) --no-print-directory GRADE=fast handoff)
+	$(if $(filter fast,$(GRADE)),cmp build/handoff/base/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef && echo "the grades' LEFs are the same")
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=fast handoff)
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=compact handoff)
 
 clean-flow:
 	rm -rf $(RUN_DIR)
@@ -300,7 +313,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every landing: the model's own tests and the cases against their generator, the bench with coverage and
 # mutants, the flow through global placement with its checks and proof, and the early sign-off run.
-CI_STEPS = ci-model ci-bench ci-flow ci-early ci-fast
+CI_STEPS = ci-model ci-bench ci-flow ci-early ci-fast ci-compact
 
 ci:
 	@passed=0; failed=0; \
@@ -316,30 +329,37 @@ ci-model:
 	python3 scripts/check_grades.py
 
 # SIGN-OFF
-# Both speed grades are rebuilt as far as their stamps ask, and each grade's base and ECO revisions are then
-# judged by the sign-off command and the project's own checks, the two grades side by side, each into its
-# own log. The 1.0 GHz base comes first, since the 1.2 GHz grade is held to its outline, pins and grid.
+# Both speed grades and the derivative are rebuilt as far as their stamps ask, and the base and ECO revisions
+# of each are then judged by the sign-off command and the project's own checks, each layout into its own log.
+# The 1.0 GHz base comes first, since the 1.2 GHz grade is held to its outline, pins and grid. Two sign-off
+# runs at a time fit the machine's memory, so the 1.0 GHz grade has a lane of its own, and the derivative is
+# built beside the 1.2 GHz grade and judged after it in the second lane.
 # Every step runs, and the target fails if any of them failed. The metal-only revision has open items on its
 # pending list, so it never takes --release; the revision with new cells is the delivered one, and the only
-# ECO of the 1.2 GHz grade.
-SIGNOFF_GRADES = std fast
+# ECO of the 1.2 GHz grade and of the derivative.
+SIGNOFF_GRADES = std fast compact
 SIGNOFF_CONFIG = signoff/igloolik_cmp$(GRADE_SUFFIX).toml
 SIGNOFF_LIMITS = signoff/igloolik_cmp$(GRADE_SUFFIX).limits.toml
 BASE_RESULTS = $(abspath build/flow)/results/asap7/igloolik_cmp/base
 SIGNOFF_STEPS = signoff-run signoff-sources signoff-scan signoff-reset signoff-targets \
-  $(if $(GRADE),signoff-dropin,eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets) \
+  $(if $(filter fast,$(GRADE)),signoff-dropin) \
+  $(if $(GRADE),,eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets) \
   eco-cells-signoff-run eco-cells-signoff-checks eco-cells-signoff-equivalence eco-cells-signoff-targets
+SIGNOFF_LANE = build/.signoff-lane
 .PHONY: $(SIGNOFF_STEPS) signoff-grade
 signoff:
 	$(MAKE) --no-print-directory GRADE= final eco-rtl
-	@for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$${grade#std} signoff-grade > build/signoff-$$grade.log 2>&1 & \
-	done; wait
+	@rm -f build/signoff-{std,fast,compact}.log
+	@$(MAKE) --no-print-directory GRADE= signoff-grade > build/signoff-std.log 2>&1 & \
+	flock $(SIGNOFF_LANE) $(MAKE) --no-print-directory GRADE=fast signoff-grade > build/signoff-fast.log 2>&1 & \
+	{ sleep 5; $(MAKE) --no-print-directory GRADE=compact final eco-layout-cells && \
+	  flock $(SIGNOFF_LANE) $(MAKE) --no-print-directory GRADE=compact signoff-grade; } > build/signoff-compact.log 2>&1 & \
+	wait
 	@failed=0; for grade in $(SIGNOFF_GRADES); do \
-	  echo "== $$grade grade (build/signoff-$$grade.log)"; grep -E '^SIGNOFF |^FAILED:|passed, [0-9]+ failed$$' build/signoff-$$grade.log; \
+	  echo "== $$grade (build/signoff-$$grade.log)"; grep -E '^SIGNOFF |^FAILED:|passed, [0-9]+ failed$$' build/signoff-$$grade.log; \
 	  tail -1 build/signoff-$$grade.log | grep -q '^grade passed$$' || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of $(words $(SIGNOFF_GRADES)) grades failed"; test $$failed -eq 0
+	echo "$$failed of $(words $(SIGNOFF_GRADES)) layouts failed"; test $$failed -eq 0
 
 signoff-grade: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	@passed=0; failed=0; \
@@ -400,9 +420,9 @@ ci-bench:
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early$(subst _,-,$(GRADE_SUFFIX))
 
-# The 1.2 GHz grade's flow through global placement and its early sign-off run.
-ci-fast:
-	$(MAKE) --no-print-directory GRADE=fast ci-flow ci-early
+# The 1.2 GHz grade's and the derivative's flow through global placement and their early sign-off runs.
+ci-fast ci-compact: ci-%:
+	$(MAKE) --no-print-directory GRADE=$* ci-flow ci-early
 
 # ECO REVISION
 # The patched RTL and its bench (eco/eco.mk), and the ECO on the routed base layout (flow/eco.mk).

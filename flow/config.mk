@@ -33,6 +33,13 @@ export FP_UTILIZATION = 52
 ifeq ($(GRADE),fast)
 export FP_DIE = 251.505 167.670
 endif
+# The area-recovery derivative of the 1.0 GHz grade has a die of at most 35,500 um2 at 1.5:1. Sizing at 62%
+# from the synthesized area (8,681.4 um2 of cells and 12,359.4 um2 of macros) gives 230.85 x 153.90 um,
+# 35,528 um2, just over, so the die is given: 553 rows in the core, 230.445 x 153.630 um, 35,403 um2, with a
+# core of 226.314 x 149.310 um and 62.27% starting utilization.
+ifeq ($(GRADE),compact)
+export FP_DIE = 230.445 153.630
+endif
 export FP_ASPECT = 1.5
 export FP_CORE_MARGIN = 2.0
 export FP_LINEBUF_MASTER = fakeram_256x128
@@ -44,6 +51,26 @@ export FP_END_CLEARANCE = 2.0
 export FP_MIN_CENTRE_GAP = 6.0
 export FP_GRAPHICS_FIFO_OFFSET = 30.0
 export FP_MACRO_HALO = 2.0
+
+# DERIVATIVE FLOORPLAN
+# The 16% smaller die keeps the macro band at 84 um and the north band at 35 um, so its losses fall on the
+# south band (46.2 to 30.3 um) and the centre gap (42.4 to 18.5 um with 15 um channels). On the first
+# placement (p0) the crossbar and blend tree did not fit the gap and part of them went to the north-east
+# corner (u_blend -51.0 ps at placement). Channels of 12 um still leave each half of a channel under 55% of
+# its adjusted vertical tracks (276 write nets from the north, up to 256 read nets to the south) and widen
+# the gap to 30.5 um (p1: +1.6 ps). The graphics FIFOs then sat over the top of the inner channels (p1:
+# 229 north-band edges over capacity at x 80 to 100), so they move over the inner line buffers, 22 um
+# from the middle. Each fetch pin group stands beside its FIFO's pin edge, since over the FIFO its wires
+# ran along the die edge to clear it (p1: 45 wires on 38 tracks above u_fetch_v0).
+ifeq ($(GRADE),compact)
+export FP_CHANNEL_WIDTH = 12.0
+export FP_GRAPHICS_FIFO_OFFSET = 22.0
+export FP_FETCH_PINS_BESIDE = 1
+export FP_FETCH_PIN_GAP = 1.0
+# Room for the ECO patch of the tag rule, which lands under the line buffers: 12 rows at 30% density (the
+# south band holds 51% on average).
+export FP_READ_ROOM = 3.24 30
+endif
 export FP_MACRO_Y_PITCH = 0.048
 export FP_CHANNEL_DENSITY = 60
 export FP_PIN_LAYER_V = M5

@@ -14,8 +14,8 @@ ECO_CELLS_VARIANT ?= eco_cells
 ECO_PREFIX ?= eco
 # slack in ps below which the paths of the edit with new cells are repaired. The patch of the 1.2 GHz grade
 # kept +9.6 ps at SS with 10 (run f3), under the grade's goal of +15 ps, so it is repaired to the margin of
-# the routed base there.
-ECO_SETUP_MARGIN ?= $(if $(GRADE),22,10)
+# the routed base there. The derivative runs at 1.0 GHz and takes 10, as the 1.0 GHz grade does.
+ECO_SETUP_MARGIN ?= $(if $(filter fast,$(GRADE)),22,10)
 ECO_HOLD_MARGIN ?= 0
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 # A spare of another drive strength than the mapped gate costs this much more distance, in um.
@@ -112,8 +112,11 @@ $(ECO_STAMPS)/eco-layout.done: $(ECO_STAMPS)/eco-layout.sha
 # once for the fewest cells, each from the copy of the cones and from the cones cut at their start points.
 # Each group of registers that share no cell takes its cones from the patch that has the fewest there.
 ECO_CELLS_REMAP_ARGS = --resynthesize "$(ECO_RESYNTH_COUNT_COMMAND)" --remap-from-starts
+# The derivative keeps room for the patch beside the line buffers (FP_READ_ROOM), and its new cells start
+# there rather than on the macro that their connections straddle.
+ECO_PLACE_OUTSIDE_MACROS ?= $(if $(filter compact,$(GRADE)),1,0)
 ECO_CELLS_WORDS = $(ECO_CELLS_VARIANT) $(ECO_PREFIX) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) \
-  $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS)
+  $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS) $(ECO_PLACE_OUTSIDE_MACROS)
 $(eval $(subst $(STAMPS),$(ECO_CELLS_STAMPS),$(call stamp,eco-layout-cells,$(ECO_INPUTS) flow/eco_patch.tcl,$(ECO_CELLS_WORDS),eco-synth)))
 
 eco-layout-cells: $(ECO_CELLS_STAMPS)/eco-layout-cells.done
@@ -126,7 +129,7 @@ $(ECO_CELLS_STAMPS)/eco-layout-cells.done: $(ECO_CELLS_STAMPS)/eco-layout-cells.
 	$(ECO_CELLS_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE=$(RESULTS) ECO_PATCH=$(ECO_CELLS_WORK)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	  $(ECO_PNR_VARS)
+	  ECO_PLACE_OUTSIDE_MACROS=$(ECO_PLACE_OUTSIDE_MACROS) $(ECO_PNR_VARS)
 	$(ECO_CELLS_ORFS) do-6_final.sdc do-6_report
 	$(ECO_CELLS_ORFS) do-gds
 	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)" FLOW_VARIANT=$(ECO_CELLS_VARIANT))

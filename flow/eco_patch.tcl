@@ -349,6 +349,38 @@ proc legalize {free} {
   check_placement
 }
 
+# Places inside a macro
+# The connections of a read-path cell often lie on both sides of a line buffer, so their centre falls on the
+# macro. With ECO_PLACE_OUTSIDE_MACROS such a place moves to the nearest point outside the macro and its halo,
+# where the floorplan keeps room, instead of leaving the legalizer to find one.
+set inside 0
+if {[env_var_equals ECO_PLACE_OUTSIDE_MACROS 1]} {
+  set halo [ord::microns_to_dbu $::env(FP_MACRO_HALO)]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach inst $new_insts {
+    lassign [dict get $places $inst] x y
+    foreach box $blocks {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set exits [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+          [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -integer -index 0 $exits] 0] step x y
+        dict set places $inst [list $x $y]
+        incr inside
+        break
+      }
+    }
+  }
+}
+figure places_moved_out_of_macros $inside
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $new_insts {
   lassign [dict get $places $inst] x y
@@ -357,14 +389,30 @@ foreach inst $new_insts {
 }
 legalize $new_insts
 
+# How far each new cell lands from the place its connections gave it
 set moved_most 0
+set moved_far 0
+set distances {}
+set landing [open $::env(REPORTS_DIR)/eco_landing.txt w]
+puts $landing "# cell master place_x place_y x y distance_um (Manhattan, cell centres)"
 foreach inst $new_insts {
   lassign [dict get $places $inst] x y
   set box [$inst getBBox]
   set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
   set moved_most [expr {max($moved_most, $distance)}]
+  if {$distance > 12 * $row_height} {
+    incr moved_far
+  }
+  lappend distances [ord::dbu_to_microns $distance]
+  puts $landing [format "%s %s %.3f %.3f %.3f %.3f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] [ord::dbu_to_microns $distance]]
 }
+close $landing
+set distances [lsort -real $distances]
 figure legalize_most_um [format %.2f [ord::dbu_to_microns $moved_most]]
+figure legalize_median_um [format %.2f [lindex $distances [expr {[llength $distances] / 2}]]]
+figure legalize_over_12_rows $moved_far
 
 # Near the macros
 set reach [ord::microns_to_dbu 5]

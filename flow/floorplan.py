@@ -220,6 +220,7 @@ def place_macros(plan, instances, lefs):
     plan["centre_gap"] = centre_gap
     plan["macro_band"] = [core[0], band_bottom, core[2], band_top]
     plan["fifo_centres"] = {k: round(v, 4) for k, v in fifo_centres.items()}
+    plan["fifo_width"] = ff["width"]
     plan["end_regions"] = {
         "west": [core[0], band_bottom, round(core[0] + end_region, 4), band_top],
         "east": [round(core[2] - end_region, 4), band_bottom, core[2], band_top],
@@ -270,10 +271,18 @@ def place_pins(plan, ports):
                 pins.append({"name": name, "side": side, "layer": layer, "x": x, "y": pos})
             sides[name] = side
 
+    # Each fetch group is centred on its FIFO, or stands beside the FIFO's pin edge, over the fetch logic,
+    # so that its wires drop into that logic instead of turning along the die edge to clear the macro.
     middle = (core[0] + core[2]) / 2
+    beside = setting("FP_FETCH_PINS_BESIDE", "0") == "1"
     for plane in ("v0", "g0", "g1", "v1"):
         members = group([f"fetch_{plane}_"])
-        add("N", ver_layer, spread(members, plan["fifo_centres"][plane], ver_pitch, core[0], core[2], *v_track))
+        centre = plan["fifo_centres"][plane]
+        if beside:
+            towards_middle = 1 if centre < middle else -1
+            reach = plan["fifo_width"] / 2 + float(setting("FP_FETCH_PIN_GAP")) + (len(members) - 1) * ver_pitch / 2
+            centre += towards_middle * reach
+        add("N", ver_layer, spread(members, centre, ver_pitch, core[0], core[2], *v_track))
 
     gap = float(setting("FP_SOUTH_PIN_GAP"))
     display = group(["disp_"])

@@ -89,3 +89,21 @@ foreach channel $::floorplan_channels {
   set blockage [odb::dbBlockage_create $block {*}[lmap v $box {ord::microns_to_dbu $v}]]
   $blockage setMaxDensity $::env(FP_CHANNEL_DENSITY)
 }
+
+# READ-PATH ROOM
+# The ECO patch of the tag rule lands under the line buffers, at the read path. FP_READ_ROOM (height in um
+# and density in %) holds the rows below each line buffer's halo down, so that room is left there.
+if {[env_var_exists_and_non_empty FP_READ_ROOM]} {
+  lassign $::env(FP_READ_ROOM) height density
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(FP_LINEBUF_MASTER)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [expr {[ord::dbu_to_microns [$box yMin]] - $::env(FP_MACRO_HALO)}]
+    set edges [list [ord::dbu_to_microns [$box xMin]] [expr {$top - $height}] [ord::dbu_to_microns [$box xMax]] $top]
+    set blockage [odb::dbBlockage_create $block {*}[lmap v $edges {ord::microns_to_dbu $v}]]
+    $blockage setMaxDensity $density
+  }
+  utl::info FLW 912 "read-path room: $height um under each line buffer at $density% density"
+}

@@ -9,7 +9,7 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_iterations 30
 
 # MACRO BAND
-# The picture covers the line buffers and their channels, with a few microns above and below.
+# The picture covers the line buffers and their channels, with a few microns above and below, or the die.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set low [$die yMax]
@@ -24,6 +24,10 @@ set margin [ord::microns_to_dbu 4]
 set area [lmap value [list [$die xMin] [expr {$low - $margin}] [$die xMax] [expr {$high + $margin}]] {
   ord::dbu_to_microns $value
 }]
+# With CONGESTION_AREA=die the picture covers the whole die: the macro band and the logic bands.
+if {[info exists ::env(CONGESTION_AREA)] && $::env(CONGESTION_AREA) eq "die"} {
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+}
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/Macro" visible true
