@@ -66,4 +66,5 @@ ECO_SPARE_RESYNTH_COMMAND = TMPDIR=/tmp $(SYNTH_EXE) -e $(foreach lib,$(SYNTH_LI
 # The layout tool's own command by which estimates on global routes follow the extraction rules, and
 # the moves of its setup repair, in its own words: sizes, threshold voltages and buffers, on the failing
 # paths alone.
-ECO_PNR_VARS = ECO_RULES_COMMAND=set_extraction_rules_file ECO_REPAIR_ARGS='-sequence {size vt_swap buffer} -few_cells'
+ECO_PNR_VARS = ECO_RULES_COMMAND=set_extraction_rules_file ECO_REPAIR_ARGS='-sequence {size vt_swap buffer} -few_cells' \
+  ECO_PATCH_REPAIR_PASSES='{-sequence {size vt_swap}} {-sequence {size vt_swap buffer}}'
