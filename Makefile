@@ -212,8 +212,11 @@ power-report: final $(CELL_COPIES)
 	  $(if $(POWER_EXPLAIN),--explain "$(POWER_EXPLAIN)")
 
 # CHECKS
+# The derivative is held to the 62% of its locked outline, not to the 52% of the other layouts; the
+# difference stands in signoff/pending.
+CHECK_UTILIZATION = $(if $(filter compact,$(GRADE)),62,52)
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
-  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk --grade "$(GRADE)" --utilization $(CHECK_UTILIZATION)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains_place.txt --legal

@@ -112,11 +112,12 @@ $(ECO_STAMPS)/eco-layout.done: $(ECO_STAMPS)/eco-layout.sha
 # once for the fewest cells, each from the copy of the cones and from the cones cut at their start points.
 # Each group of registers that share no cell takes its cones from the patch that has the fewest there.
 ECO_CELLS_REMAP_ARGS = --resynthesize "$(ECO_RESYNTH_COUNT_COMMAND)" --remap-from-starts
-# The derivative keeps room for the patch beside the line buffers (FP_READ_ROOM), and its new cells start
-# there rather than on the macro that their connections straddle.
-ECO_PLACE_OUTSIDE_MACROS ?= $(if $(filter compact,$(GRADE)),1,0)
+# In the derivative the patch spans the die from the step accumulators in the north band to the tag registers
+# in the south (127 um), and the repair of few cells at a time set its one failing end apart (-118 ps). There
+# the repair changes the patch's cells and nets alone, sizing first and buffering where sizing falls short.
+ECO_REPAIR_PATCH_ONLY ?= $(if $(filter compact,$(GRADE)),1,0)
 ECO_CELLS_WORDS = $(ECO_CELLS_VARIANT) $(ECO_PREFIX) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) \
-  $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS) $(ECO_PLACE_OUTSIDE_MACROS)
+  $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS) $(ECO_REPAIR_PATCH_ONLY)
 $(eval $(subst $(STAMPS),$(ECO_CELLS_STAMPS),$(call stamp,eco-layout-cells,$(ECO_INPUTS) flow/eco_patch.tcl,$(ECO_CELLS_WORDS),eco-synth)))
 
 eco-layout-cells: $(ECO_CELLS_STAMPS)/eco-layout-cells.done
@@ -129,7 +130,7 @@ $(ECO_CELLS_STAMPS)/eco-layout-cells.done: $(ECO_CELLS_STAMPS)/eco-layout-cells.
 	$(ECO_CELLS_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE=$(RESULTS) ECO_PATCH=$(ECO_CELLS_WORK)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	  ECO_PLACE_OUTSIDE_MACROS=$(ECO_PLACE_OUTSIDE_MACROS) $(ECO_PNR_VARS)
+	  ECO_REPAIR_PATCH_ONLY=$(ECO_REPAIR_PATCH_ONLY) $(ECO_PNR_VARS)
 	$(ECO_CELLS_ORFS) do-6_final.sdc do-6_report
 	$(ECO_CELLS_ORFS) do-gds
 	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)" FLOW_VARIANT=$(ECO_CELLS_VARIANT))

@@ -145,6 +145,7 @@ proc ref_net {ref} {
 
 # New cells
 set new_insts {}
+set patch_cells [dict create]
 foreach entry $cells {
   lassign $entry name master_name
   set master [$db findMaster $master_name]
@@ -156,6 +157,7 @@ foreach entry $cells {
     error "eco patch: instance $name exists already"
   }
   lappend new_insts $inst
+  dict set patch_cells $inst 1
 }
 foreach entry $connections {
   lassign $entry name pin ref
@@ -349,37 +351,25 @@ proc legalize {free} {
   check_placement
 }
 
-# Places inside a macro
+# Places on a macro
 # The connections of a read-path cell often lie on both sides of a line buffer, so their centre falls on the
-# macro. With ECO_PLACE_OUTSIDE_MACROS such a place moves to the nearest point outside the macro and its halo,
-# where the floorplan keeps room, instead of leaving the legalizer to find one.
-set inside 0
-if {[env_var_equals ECO_PLACE_OUTSIDE_MACROS 1]} {
-  set halo [ord::microns_to_dbu $::env(FP_MACRO_HALO)]
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+# macro or its halo and the legalizer takes the cell to the nearest free row.
+set halo [ord::microns_to_dbu $::env(FP_MACRO_HALO)]
+set on_macros 0
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "BLOCK"} {
+      continue
     }
-  }
-  foreach inst $new_insts {
-    lassign [dict get $places $inst] x y
-    foreach box $blocks {
-      lassign $box x1 y1 x2 y2
-      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set exits [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
-          [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
-        lassign [lindex [lsort -integer -index 0 $exits] 0] step x y
-        dict set places $inst [list $x $y]
-        incr inside
-        break
-      }
+    set box [$other getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      incr on_macros
+      break
     }
   }
 }
-figure places_moved_out_of_macros $inside
+figure places_on_macros $on_macros
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $new_insts {
@@ -518,7 +508,35 @@ proc repair {floor} {
       $net setDoNotTouch 0
     }
   }
-  if {[setup_short $floor]} {
+  if {[setup_short $floor] && [env_var_equals ECO_REPAIR_PATCH_ONLY 1]} {
+    # Only the patch's cells and nets may change, so the repair can take its full set of steps on them
+    # without resizing the base around them (the derivative's patch spans 127 um of the die, and the
+    # repair of few cells at a time set its one failing end apart).
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $::patch_cells $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $eco_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    # Each pass takes more kinds of steps than the one before, and runs only while setup is still short,
+    # so that buffers go in only where sizing did not reach.
+    foreach pass $::env(ECO_PATCH_REPAIR_PASSES) {
+      if {![setup_short $floor]} {
+        break
+      }
+      repair_timing -setup -setup_margin $setup_margin -hold_margin -0.01 {*}$pass {*}[env_var_or_empty HOLD_REPAIR_ARGS]
+    }
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+  } elseif {[setup_short $floor]} {
     repair_timing -setup -setup_margin $setup_margin -hold_margin -0.01 {*}[env_var_or_empty ECO_REPAIR_ARGS] \
       {*}[env_var_or_empty HOLD_REPAIR_ARGS]
   }
@@ -551,6 +569,9 @@ proc repair {floor} {
         }
       }
     }
+  }
+  foreach inst $changed {
+    dict set ::patch_cells $inst 1
   }
   legalize [concat $new_insts $changed]
   clear_wires $changed_nets

@@ -23,11 +23,21 @@ def unescape(name):
 
 # READING
 
-def read_config(path):
+def read_config(path, grade):
     settings = {}
+    active = [True]
     for line in open(path):
+        condition = re.match(r"\s*ifeq\s+\(\$\(GRADE\),\s*(\w*)\)", line)
+        if condition:
+            active.append(active[-1] and condition.group(1) == grade)
+            continue
+        if re.match(r"\s*endif\b", line):
+            active.pop()
+            continue
+        if re.match(r"\s*(ifn?eq|ifn?def|else)\b", line):
+            sys.exit(f"check_floorplan: {path}: only ifeq ($(GRADE),NAME) blocks are read: {line.strip()}")
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
+        if match and active[-1]:
             settings[match.group(1)] = match.group(2)
     return settings
 
@@ -149,14 +159,14 @@ def area_of(design, lefs):
     return cells, macros
 
 
-def check_size(checks, floorplan, lefs):
+def check_size(checks, floorplan, lefs, target):
     dbu = floorplan["dbu"]
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     cells, macros = area_of(floorplan, lefs)
     utilization = 100 * (cells + macros) / core_area
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"starting utilization {utilization:.2f}% is not {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  f"starting utilization {utilization:.2f}% is not {target} +- {UTILIZATION_TOLERANCE}")
     die = floorplan["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     checks.expect(abs(aspect - ASPECT) < 0.005, f"die aspect {aspect:.4f} is not {ASPECT}")
@@ -264,7 +274,7 @@ def check_keepouts(checks, design, lefs, settings, legal):
     checks.expect(inside == 0, f"{inside} cells inside the {settings['FP_MACRO_HALO']} um keep-out of the macros")
 
 
-def check_pins(checks, design, band, fifos):
+def check_pins(checks, design, band, fifos, settings):
     die = design["die"]
     middle = (die[0] + die[2]) / 2
     groups = {}
@@ -288,11 +298,20 @@ def check_pins(checks, design, band, fifos):
             groups.setdefault(match.group(1), []).append(pin["x"])
     centres = [sum(groups[p]) / len(groups[p]) for p in ("v0", "g0", "g1", "v1") if p in groups]
     checks.expect(len(centres) == 4 and centres == sorted(centres), "fetch pins are not in the order v0, g0, g1, v1")
+    # Centred over the FIFO, or beside its pin edge on the side of the middle, clear of the macro.
+    beside = settings.get("FP_FETCH_PINS_BESIDE") == "1"
     for plane, xs in groups.items():
         box = next((b for n, b in fifos.items() if re.search(rf"u_fetch_{plane}\b", n)), None)
         if box:
             centre = sum(xs) / len(xs)
-            checks.expect(box[0] <= centre <= box[2], f"fetch_{plane} pins are not centred over their FIFO")
+            if not beside:
+                checks.expect(box[0] <= centre <= box[2], f"fetch_{plane} pins are not centred over their FIFO")
+                continue
+            reach = (float(settings["FP_FETCH_PIN_GAP"]) + 1.0) * design["dbu"]
+            if (box[0] + box[2]) / 2 < middle:
+                checks.expect(box[2] < min(xs) <= box[2] + reach, f"fetch_{plane} pins are not beside their FIFO's east edge")
+            else:
+                checks.expect(box[0] - reach <= max(xs) < box[0], f"fetch_{plane} pins are not beside their FIFO's west edge")
 
 
 def check_layers(checks, design, settings):
@@ -375,27 +394,30 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--plan", required=True, help="JSON written by the floorplan generator")
     parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--grade", default="", help="the layout whose ifeq blocks of the settings apply")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the layout's outline, percent")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--legal", action="store_true", help="cells are legalized, so their keep-outs are checked too")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = read_config(args.config, args.grade)
     plan = json.load(open(args.plan))
     lefs = read_lef(plan["lefs"])
     floorplan = read_def(args.floorplan_def)
     placed = read_def(args.placed)
 
     checks = Checks()
-    utilization = check_size(checks, floorplan, lefs)
+    utilization = check_size(checks, floorplan, lefs, args.utilization)
     band, fifos = check_macros(checks, placed, lefs, settings)
     check_keepouts(checks, placed, lefs, settings, args.legal)
     if not args.legal:
         print("cells against keep-outs: not checked before legalization; rows are")
-    check_pins(checks, placed, band, fifos)
+    check_pins(checks, placed, band, fifos, settings)
     check_layers(checks, placed, settings)
     check_chains(checks, placed, args.chains)
 
-    print(f"starting utilization {utilization:.2f}% (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+    print(f"starting utilization {utilization:.2f}% (target {args.utilization:g} +- {UTILIZATION_TOLERANCE})")
     for failure in checks.failures[:40]:
         print(f"FAIL {failure}")
     if len(checks.failures) > 40:
