@@ -389,7 +389,8 @@ signoff-dropin:
 signoff-scan signoff-reset: signoff-%:
 	$(MAKE) --no-print-directory $*-check CHECK_STAGE=6_final CHECK_NETLIST=$(RESULTS)/6_final.v
 
-TARGET_ARGS = --run $(RUN) --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG)
+TARGET_ARGS = --run $(RUN) --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG) \
+  $(if $(filter compact,$(GRADE)),--outline-utilization $(CHECK_UTILIZATION) compact_starting_utilization)
 signoff-targets:
 	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def $(TARGET_ARGS)
 

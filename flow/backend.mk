@@ -35,7 +35,9 @@ export SKIP_REPORT_METRICS = 1
 # is repaired there to 22 ps, since the routed base must keep 15 ps at sign-off and s10 came out at
 # 15.9 ps without it.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
-export ROUTE_CLOCK_SKEW = 30
+# The derivative's routed tree, evened out to 30 ps, left a flop of the channels 26.9 ps from the mean at SS
+# (c3); evened out to 20 ps every flop is within 16.1 ps (t1), at +21.8 ps of mean insertion.
+export ROUTE_CLOCK_SKEW = $(if $(filter compact,$(GRADE)),20,30)
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 22
 # In the 1.2 GHz grade the ready inputs of the fetch channels bind setup, and their budgets moved by 9.6 ps

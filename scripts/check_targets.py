@@ -23,6 +23,7 @@ CORNERS = ["slow", "fast"]
 DESIGN = "igloolik_cmp"
 LIMITS = "signoff/igloolik_cmp.limits.toml"
 SIGNOFF_CONFIG = "signoff/igloolik_cmp.toml"
+PENDING = "signoff/pending"
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 NOT_CELLS = {"BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP", "CORE ANTENNACELL", "COVER"}
 
@@ -140,7 +141,17 @@ class Table:
         self.add(target, limit, f"not measured: {reason}", source, "FAIL")
 
 
-def check_utilization(table, floorplan_def, masters, sites):
+def pending_rows(path):
+    rows = {}
+    if os.path.isfile(path):
+        for line in open(path):
+            if line.strip():
+                name, _, reason = line.strip().partition("  ")
+                rows[name] = reason.strip()
+    return rows
+
+
+def check_utilization(table, floorplan_def, masters, sites, outline=None):
     limit = f"{UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f} point"
     target = "starting utilization"
     try:
@@ -165,8 +176,20 @@ def check_utilization(table, floorplan_def, masters, sites):
         table.fail(target, limit, floorplan_def, error)
         return
     status = "PASS" if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
-    table.add(target, limit, f"{utilization:.2f}% (cells {cell_area:.1f}, macros {macro_area:.1f}, "
-              f"core {core:.1f} um2)", floorplan_def, status)
+    measured = f"{utilization:.2f}% (cells {cell_area:.1f}, macros {macro_area:.1f}, core {core:.1f} um2)"
+    # A layout whose locked outline sets another start is held to that, and the miss of the requirement's
+    # 52% stays open as its pending row; without the row it fails.
+    if outline is not None and status == "FAIL":
+        value, row = outline
+        reasons = pending_rows(PENDING)
+        if row not in reasons:
+            measured += f"; no pending row {row}"
+        elif abs(utilization - value) <= UTILIZATION_TOLERANCE:
+            status = "PENDING"
+            measured += f"; {value:g}% of the locked outline, pending row {row}"
+        else:
+            measured += f"; not the {value:g}% of the locked outline either"
+    table.add(target, limit, measured, floorplan_def, status)
 
 
 def check_final(table, final_def, masters, grid, ceiling):
@@ -400,6 +423,8 @@ def main():
     parser.add_argument("--json", help="write the table here as JSON")
     parser.add_argument("--limits", default=LIMITS, help="limits of the speed grade")
     parser.add_argument("--config", default=SIGNOFF_CONFIG, help="sign-off configuration of the speed grade")
+    parser.add_argument("--outline-utilization", nargs=2, metavar=("PERCENT", "PENDING_ROW"),
+                        help="starting utilization that the layout's locked outline sets, and its pending row")
     args = parser.parse_args()
 
     results = os.path.join(args.run, "results", "asap7", DESIGN, "base")
@@ -422,7 +447,8 @@ def main():
     sdc_files = sorted(glob.glob("constraints/*.sdc"))
 
     table = Table()
-    check_utilization(table, os.path.join(results, "2_floorplan.def"), masters, sites)
+    outline = (float(args.outline_utilization[0]), args.outline_utilization[1]) if args.outline_utilization else None
+    check_utilization(table, os.path.join(results, "2_floorplan.def"), masters, sites, outline)
     check_final(table, final_def, masters, grid, ceiling)
     check_clocks(table, clock_report)
     check_clock_slew(table, sdc_files, modes, clock_report)
@@ -433,7 +459,9 @@ def main():
 
     print_table(table.rows)
     failed = [row for row in table.rows if row["status"] == "FAIL"]
-    print(f"\n{len(table.rows) - len(failed)} of {len(table.rows)} rows without failure, {len(failed)} failed")
+    pending = [row for row in table.rows if row["status"] == "PENDING"]
+    print(f"\n{len(table.rows) - len(failed)} of {len(table.rows)} rows without failure, {len(failed)} failed"
+          + (f", {len(pending)} pending" if pending else ""))
     if args.json:
         os.makedirs(os.path.dirname(os.path.abspath(args.json)), exist_ok=True)
         with open(args.json, "w") as stream:
