@@ -162,7 +162,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 
 # LAYOUT REPORTS
 # Hold buffers by the class of path that they serve, and the paths that need them once they are taken out;
-# each SRAM's clock lead, input hold buffers and write and read slack; and the cells by kind at each stage.
+# each SRAM's clock lead, input hold buffers and write and read slack; the cells by kind at each stage; and
+# the signal wire by layer.
 REPORT_RUN = $(ORFS_BACKEND) run FLOW_SCRIPT_DIR=$(CURDIR)/flow
 KIND_STAGES = 1_synth 3_place 4_cts 5_1_grt 6_final
 layout-reports: final
@@ -178,7 +179,8 @@ layout-reports: final
 	for stage in $(KIND_STAGES); do \
 	  $(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_kinds.tcl STAGE_DB=$$stage.odb RUN_LOG_NAME_STEM=$${stage}_kinds; \
 	done
-	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,6_final_tree_clk_core,cell_kinds}.txt
+	python3 scripts/wire_layers.py $(RESULTS)/6_final.def > $(RUN_DIR)/reports/asap7/igloolik_cmp/base/wire_layers.txt
+	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,6_final_tree_clk_core,cell_kinds,wire_layers}.txt
 
 # SETUP BY CLASS
 # clk_core endpoints under CLASS_SLACK ps of setup slack at SS on the database of CLASS_STAGE, by path class
@@ -255,11 +257,13 @@ pictures: final
 	  IMAGE=$(RUN_DIR)/units.png RUN_LOG_NAME_STEM=picture_units
 
 # The congestion map of the whole die on the global routes of CONGESTION_STAGE, the macro band and the logic
-# bands, as the floorplan of a layout is judged.
+# bands, and the placed cells by unit, as the floorplan of a layout is judged.
 CONGESTION_STAGE ?= 5_1_grt
-congestion-map:
+congestion-map: groute
 	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_congestion.tcl STAGE_DEF=$(CONGESTION_STAGE).def \
 	  CONGESTION_AREA=die IMAGE=$(RUN_DIR)/congestion_die_$(CONGESTION_STAGE).png RUN_LOG_NAME_STEM=picture_congestion_die
+	$(PICTURE_RUN) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/picture_units.tcl STAGE_DEF=3_place.def \
+	  IMAGE=$(RUN_DIR)/units_place.png RUN_LOG_NAME_STEM=picture_units_place
 
 # The small copies in doc/images are made from these pictures; they are the README's and the records'.
 # Those of the 1.2 GHz grade and of the derivative take its name first.

@@ -548,6 +548,144 @@ handshake and the staged set keep their margins at the new ratio, the
 line buffers, the capture buffer, the blanking rules and the scan shift are
 sized in cycles or run at 100 MHz. The synchronizer MTBF is not computed.
 
+Review of the area-recovery derivative
+--------------------------------------
+
+Release 1.4 adds a third layout of the 1.0 GHz grade in a 16% smaller
+outline. The change was reviewed by a reviewer new to the design, who read
+only the requirements and the plan (*Igloolik-CMP design plan*, The
+area-recovery derivative) as they stood after flow run c3. The findings
+and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The derivative starts at 62.27%, and the requirements set a starting
+       utilization of 52%. No die of at most 35,500 um2 starts at 52% with
+       these cells and macros (that takes a 40,463 um2 core).
+     - serious
+     - The derivative is built to its locked outline, as the release asks,
+       and the conflict stands in ``signoff/pending``
+       (``compact_starting_utilization``). The floorplan check holds the
+       derivative to 62% and the two grades to 52%.
+     - ``make check-floorplan`` and the CI flow check of each layout
+       (52.11%, 52.87% and 62.31%); the pending row
+   * - K2
+     - Fifteen bumps instead of 24 feed the same current, and the FIFOs on
+       the north edge, where the drop peaks, stand about 26 um from the
+       nearest bump against 10 um on the 1.0 GHz die.
+     - serious
+     - The array takes every 40 um bump cell that lies inside the die, so
+       5 x 3. We measured the drop rather than estimate it: 2.78% on the
+       first layout c0 and 2.55% on c3, worst at the FIFOs.
+     - sign-off's IR check on each recorded layout (run 14). A 6 x 4 array
+       and a chip bump grid offset by half a pitch were not analysed.
+   * - K3
+     - The 12 um channels leave no margin in a track count that omits via
+       pads and pin keep-outs, and no global route backs the width.
+     - serious
+     - The width was judged at global route: no vertical edge over
+       capacity in any channel on c1 to c3, every edge over capacity is
+       horizontal in the north band. "At or under half" now reads "about
+       half".
+     - overflow by layer and congestion maps of c0 to c3
+       (*Runs of the area-recovery derivative*); router and sign-off routing checks
+       with no violation and every SRAM pin connected (LVS)
+   * - K4
+     - The centre gap now holds the graphics planes, crossbar and blend
+       tree under the 256-bit crossing bus, with no area, density or
+       congestion figure and no region.
+     - serious
+     - The gap holds 1,259 um2 of cells at placement (c3), 49% of its
+       2,562 um2; the unit picture shows no crossbar or blend cell outside
+       it and the south band, and no gap edge is over capacity on M6. No
+       region is used.
+     - unit picture of c3; slack by unit at global route (``u_blend``
+       +115.4 ps on c2); sign-off setup
+   * - K5
+     - The hold buffer goal leaves 31 buffers of headroom, and one lagging
+       FIFO branch has cost 74.
+     - serious
+     - No change. The derivative takes 825 hold buffers (c3), 194 under the
+       goal. Tuning the branches on routed figures stays open.
+     - ``make layout-reports`` hold classes of run 14; pending row
+       ``sram_branch_hold_buffers``
+   * - K6
+     - Room for the ECO with new cells is not shown, and the read-path
+       rows may not be where the patch lands.
+     - serious
+     - Trial ECOs on c0 and c3 (ce0 to ce6). The patch lands in the rows under
+       the line buffers, where ``FP_READ_ROOM`` holds them at 30%, and in
+       the channels. Its path runs from the step accumulators in the north
+       band to the tag registers in the south band (127 um on c3), so the
+       repair of the derivative's ECO changes the patch's cells and nets
+       alone, sizes first and buffers only where sizing fails.
+     - ``eco_landing.txt`` and the ECO record; ``igloolik_cmp_compact_eco_cells``
+       sign-off in run 14
+   * - K7
+     - The tree's slew aim is left to the builder, which gave the 1.2 GHz
+       grade a 25.4 ps spread.
+     - minor
+     - No change: the derivative keeps the 1.0 GHz grade's tree, and its
+       ``clk_core`` insertion is 241.7 ps at SS in sign-off of c3, with
+       every flop within the 20 ps goal.
+     - sign-off clock figures and the targets check of run 14
+   * - K8
+     - The room for cells in the 12 um channels is not budgeted.
+     - minor
+     - The four channels hold 914 um2 at placement (c3), 34% of their
+       2,688 um2 inside the halos, under the 60% cap.
+     - placement of c3 by band (*Runs of the area-recovery derivative*)
+   * - K9
+     - The spare count on the smaller die is not derived.
+     - minor
+     - The spare plan is unchanged. On c3 it gives 701 spares (184 on the
+       grid, 517 at the tag logic) and 105 ties, 1.46% of the placed cells.
+     - spare list and targets check of run 14
+   * - K10
+     - The derivative has no defined sign-off or hand-off.
+     - minor
+     - Configurations ``igloolik_cmp_compact`` and
+       ``igloolik_cmp_compact_eco_cells``; ``make signoff`` builds and judges
+       all three layouts; ``make handoff`` builds the derivative's views.
+     - run 14; ``build/handoff-compact``
+   * - K11
+     - Shared scripts can change the released grades.
+     - minor
+     - Every new setting stands under ``GRADE=compact``.
+     - the 1.0 and 1.2 GHz grades rebuilt from an empty folder give the
+       final DEFs of release 1.3 (run 14)
+   * - K12
+     - The APB registers sit in the north band, away from their pins and
+       ``clk_apb`` root on the west edge.
+     - note
+     - They sit there in the 1.0 GHz grade too; the plan's bands text was
+       out of date and now says so.
+     - ``clk_apb`` and APB port timing in sign-off of run 14
+   * - K13
+     - Text slips: the 21.1 um of width come 12.0 um from the channels and
+       9.1 um from the gap, and two sections give different synthesized
+       areas.
+     - note
+     - Corrected. The derivative's figures use the floorplan script's
+       count (8,681.4 um2, scan twins counted).
+     - reading
+   * - K14
+     - Pins move: the macro band, with the pass-through pins, sits 14 um
+       lower, the die is 21 um narrower and the fetch groups stand beside
+       their FIFOs.
+     - note
+     - The integration notes give the derivative's edges and spans and say
+       that its LEF is not interchangeable with the grades'.
+     - *Igloolik-CMP integration notes*, Area-recovery derivative
+
 Results so far
 --------------
 
@@ -619,3 +757,13 @@ Results so far
   ECO with new cells passes under the grade's limits (G12). The round trip,
   reset and raster figures in nanoseconds are stated for integration but
   not simulated (G1 to G3), and the synchronizer MTBF was not computed.
+- K1 to K14: in sign-off run 14 the derivative passes every check with
+  setup +31.5 ps worst, SS and hold +7.7 ps worst, FF, func and shift (goal +5 ps), IR drop 2.55% (17.9 mV) on its 5 x 3 bumps
+  (K2), 830 hold buffers with no SRAM input padded (K5), ``clk_core`` flops
+  within 16.1 ps of their mean at SS (K7) and spares at 1.46% (K9). Its ECO
+  with new cells passes under its limits with 141 cells added and none moved
+  (K6). The two grades rebuilt from an empty folder give the final DEFs of
+  release 1.3 (K11). The starting utilization stays pending against the
+  requirements (K1), and the IR drop with an offset bump grid, a region for
+  the centre gap's units and the SRAM branch tuning were not done (K2, K4,
+  K5).

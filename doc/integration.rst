@@ -421,6 +421,89 @@ On the bench workload at TT the grade draws 110.1 mW (97.1 mW), of
 which 24.8 mW outside the macros (20.5 mW), and its static IR drop is
 2.21% (1.93%). The chip's grid and bumps must carry the higher current.
 
+
+Area-recovery derivative
+------------------------
+
+Release 1.4 adds a derivative of the 1.0 GHz grade
+(``igloolik_cmp_compact``) in a die 16% smaller, 230.445 x 153.630 um
+(35,403 um2, against 251.505 x 167.670 um). It is the same RTL, register
+map, resets, clocks, port timing and function as the 1.0 GHz grade, with
+the same ten scan chains on the same ports and the same ECO revision with
+new cells (``eco_cells``). The metal-only ECO form is not built for it.
+
+It is not a drop-in for the released grades. What changes for the chip:
+
+- Its own LEF, GDS, netlist, Liberty, SDC, SPEF, chain order and spare
+  list, in ``build/handoff-compact/base`` and
+  ``build/handoff-compact/eco_cells``.
+- Every interface keeps its edge and its pins keep their order along the
+  edge, but their places follow the new edges, as below. The pass-through
+  pins sit 14 um lower, with the macro band, and each fetch group stands
+  beside its FIFO instead of over it.
+- Its own power grid over the smaller die, with the same layers, widths and
+  pitches, and a 5 x 3 array of supply bumps on the 40 um pitch centred on
+  the die (6 x 4 on the 1.0 GHz die). The chip's bump grid must give the
+  block these 15 bumps, VDD and VSS in turn; an offset of the chip's grid
+  from this array was not analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Span along the edge, 1.0 GHz grade (um)
+     - Derivative (um)
+   * - north
+     - ``fetch_v0_``, ``fetch_g0_``, ``fetch_g1_``, ``fetch_v1_``
+     - 49.8-65.2, 88.0-103.5, 148.0-163.5, 186.3-201.7
+     - 59.7-75.1, 98.4-113.8, 116.6-132.0, 155.3-170.7
+   * - south
+     - ``disp_``, ``cap_``
+     - 112.2-121.7, 129.8-148.6
+     - 101.7-111.2, 119.2-138.1
+   * - west
+     - clocks, resets, ``apb_``; ``pt_in_``; test ports
+     - 15.9-32.7; 51.6-125.3; 146.0-150.0
+     - 8.9-25.6; 37.6-111.3; 132.0-136.0
+   * - east
+     - ``pt_out_``
+     - 51.6-125.3
+     - 37.6-111.3
+
+The exact places are in the derivative's LEF. The pass-through keeps its two
+register stages, so the neighbours' flow control sees the same latency.
+
+Clock arrivals and power of the derivative (sign-off run 14), with the
+1.0 GHz grade's in parentheses. Its routed ``clk_core`` tree is evened out
+more tightly, so it arrives later, and the chip's tree must be balanced to
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` mean arrival (ps)
+     - 264 (236)
+     - 204 (182)
+     - 173 (153)
+   * - ``clk_fabric`` mean arrival (ps)
+     - 220 (215)
+     - 174 (170)
+     - 149 (146)
+   * - ``clk_apb`` mean arrival (ps)
+     - 197 (187)
+     - 153 (146)
+     - 129 (124)
+
+On the bench workload at TT the derivative draws 96.5 mW (97.1 mW), of
+which 19.86 mW (20.48 mW) lies outside the macros, and its static IR drop
+is 2.55% (1.93%) on its own bumps. Its port registers lie within 15.6 ps
+of their clock's mean (13.3 ps).
+
 Spares and later metal fixes
 ----------------------------
 
@@ -464,8 +547,12 @@ Hand-off views
 layout, into ``build/handoff/base/``, ``build/handoff/eco_cells/`` (the
 delivered ECO) and ``build/handoff/eco/`` (the metal-only form), and for
 the 1.2 GHz grade into ``build/handoff-fast/base/`` and
-``build/handoff-fast/eco_cells/``. It fails unless the two grades' LEFs are
-the same. Each folder holds the same set of files:
+``build/handoff-fast/eco_cells/``, and for the derivative into
+``build/handoff-compact/base/`` and ``build/handoff-compact/eco_cells/``.
+It fails unless the two grades' LEFs are the same; the derivative's LEF is
+its own. Each folder holds the same set of files, and each revision's
+timing views take its own grade's constraints (release 1.3 wrote the
+1.2 GHz grade's views from the 1.0 GHz constraints):
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,10 @@ A measured figure names the run that made it: the synthesis record, the
 placements p1 to p3, the routed runs r1 to r3, the clock and hold trials h0
 to h11, the routed run r5 of release 1.0, the spare and repair runs s1 to
 s14, the ECO attempts e4 to e6, the release run r8 of 1.1, the clock
-gating and distribution runs g8 to g15, the release run r10 of 1.2, and
-the runs f0 to f4 of the 1.2 GHz grade with the release run r12 of 1.3,
-listed in *Runs*. The routed runs r1, r2, r3
+gating and distribution runs g8 to g15, the release run r10 of 1.2, the
+runs f0 to f4 of the 1.2 GHz grade with the release run r12 of 1.3, and
+the runs c0 to c3 and t1 of the area-recovery derivative with the release
+run r14 of 1.4, listed in *Runs*. The routed runs r1, r2, r3
 and r5 were judged by sign-off runs 1, 2, 3 and 5, run 5 from an empty
 build folder. Timing
 is at the slow corner (SS, 0.63 V, 100 C) unless another corner is named.
@@ -1934,8 +1935,195 @@ paths after routing are the ready inputs of the fetch channels and the
 vertical scalers' ``vert`` registers, each with about +23 ps in the flow's
 own report. The run record is ``runs/fast.rst``.
 
+The area-recovery derivative
+----------------------------
+
+The derivative is a third layout of the 1.0 GHz grade, with the same RTL,
+testbench, constraints by mode and scripts, built into its own folder
+(``make GRADE=compact``). Its die is 16% smaller and keeps the 1.5:1
+aspect and the core margins. It is not a drop-in for the released grades:
+it has its own pin places, power grid, bumps and LEF, while every interface
+keeps its edge and the pins keep their order along each edge.
+
+Outline
+~~~~~~~
+
+The die is at most 35,500 um2. Sizing at 62% from the synthesized area
+(8,681.4 um2 of cells with scan twins counted, 12,359.4 um2 of macros)
+gives a die of 230.85 x 153.90 um, 35,528 um2, just over, so the die is
+given to the floorplan script (``FP_DIE``) at the next row count down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - Derivative
+   * - die
+     - 251.505 x 167.670 um, 42,169.8 um2
+     - 230.445 x 153.630 um, 35,403.3 um2
+   * - core
+     - 247.374 x 163.350 um, 40,408.5 um2
+     - 226.314 x 149.310 um, 33,790.9 um2
+   * - starting utilization
+     - 52.07%
+     - 62.27%
+   * - north band
+     - 35.0 um
+     - 35.0 um
+   * - macro band
+     - 84.0 um
+     - 84.0 um
+   * - south band
+     - 44.3 um
+     - 30.3 um
+   * - channels
+     - 15 um
+     - 12 um
+   * - centre gap
+     - 39.6 um
+     - 30.5 um
+
+The eight line buffers and four FIFOs keep their size, and the north band
+cannot shrink below the FIFOs' 33.6 um. The 14.0 um of height that the die
+loses therefore all come out of the south band. Of the 21.1 um of width,
+12.0 um come out of the channels and 9.1 um out of the centre gap. The band order stays, since the data still
+flows from the fetch pins on the north edge through the FIFOs and line
+buffers to the output pins on the south edge.
+
+Channels
+~~~~~~~~
+
+Each channel faces the pin edges of two line buffers, 267 signal pins
+each, on M4. The write side (``wd_in``, ``addr_in``, ``we_in``, ``ce_in``,
+276 nets for the pair) comes from the write logic in the north band and
+runs down the upper half of the channel. The read side (``rd_out``, 256
+nets) leaves the lower half for the read registers and the vertical
+interpolators, in the channel or in the south band. The vertical layers
+give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks a micron on M3, M5 and M7,
+of which the global route uses 75%. The M5 straps take about 6 tracks in
+each 2.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel width
+     - Vertical tracks at 75%, less straps
+     - Write half, 276 nets
+     - Read half, 256 nets
+   * - 15 um
+     - 690
+     - 40%
+     - 37%
+   * - 12 um
+     - 551
+     - 50%
+     - 46%
+   * - 10 um
+     - 459
+     - 60%
+     - 56%
+
+At 12 um each half of a channel takes about half of its tracks, before
+the via pads of the grid and the keep-outs at the SRAM pin columns, and
+the centre gap grows from 18.5 to 30.5 um. We did not go to 10 um, which
+would leave the read half over half full before any cell of the channel
+routes there. The width was then judged at global route: on c1 to c3 no
+vertical edge of a channel is over capacity.
+
+Placement of the logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+- South band (30.3 um). The horizontal scalers sit under their planes and
+  the output stage over the ``disp_`` and ``cap_`` pins, as before. At the
+  first placement the band held 3,627 um2 of cells, 53% of its area.
+- Centre gap (30.5 um). The graphics planes, the crossbar and the blend
+  tree, which the south band no longer holds. With 15 um channels the gap
+  was 18.5 um and held only 697 um2, and part of the crossbar and blend
+  tree went to the north-east corner.
+- Channels. The read registers and vertical interpolators, with the
+  spill of the vertical scalers of each plane. The partial blockages keep
+  them at 60% as before.
+- North band. The fetch logic beside its FIFOs, the APB register file and
+  the write side of the line buffers, as in the 1.0 GHz layout, whose
+  register file also sits in the north band rather than at the west edge
+  that the bands above name.
+
+FIFOs and fetch pins
+~~~~~~~~~~~~~~~~~~~~
+
+The video FIFOs stay centred over their planes, on the abutted back edges
+of ``u_ram1`` and ``u_ram2``. The graphics FIFOs move from 30 um to 22 um
+either side of the middle, over the inner line buffers (``u_video_v0``
+``u_ram3`` and ``u_video_v1`` ``u_ram0``). At 30 um the ``g0`` FIFO stood
+over the top of the V0 plane's second channel and walled off its exit.
+
+Each fetch group of 108 pins (15.4 um at 0.144 um) stands beside its
+FIFO's pin edge, 1 um clear of the FIFO, on the side of the fetch logic.
+Centred on the FIFO, as in the 1.0 GHz grade, half of the pins stood over
+the macro, and their wires ran along the die edge above it to clear it.
+The groups keep their order from west to east (``v0``, ``g0``, ``g1``,
+``v1``), and the other edges keep their pin plan with the new lengths.
+
+Room for the ECO
+~~~~~~~~~~~~~~~~
+
+The patch of the tag rule connects the read registers in the channels to
+the horizontal scalers under the line buffers, so the centre of a new
+cell's connections often falls on a line buffer, and the legalizer takes
+the cell to the nearest free row, most often the first row under the
+macro's halo. The floorplan of the derivative holds the 12 rows (3.24 um)
+under each line buffer's halo at 30% density (``FP_READ_ROOM``), where
+the south band holds about half of its area in cells, so that the patch
+finds room there.
+
+The patch's longest path runs from the step accumulators of the
+horizontal scalers, which sit in the north band in every layout, to the tag
+registers in the south band: 85 um in the 1.0 GHz grade and 127 um in the
+derivative. The repair of the ECO stage, which changes a few cells at a
+time anywhere on the failing paths, set that one end apart at -118 ps
+(trial ce2). In the derivative the repair therefore changes the patch's own
+cells and nets alone, with the base held, sizing first and adding buffers
+only where sizing falls short.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the 1.0 GHz grade. Evened out after routing to
+30 ps, it left a flop in a channel 26.9 ps from the ``clk_core`` mean at SS
+(c3), over the 20 ps goal, since the leaves of the 12 um channels run the
+full 84 um of the band. The derivative evens its routed tree out to 20 ps
+(``ROUTE_CLOCK_SKEW``).
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (M5 pairs at 2.7 um, M8 at
+5.4 um, M9 at 21.6 um), since the cells and macros draw the same current
+per instance and the tighter die only shortens the straps. The bumps stay
+on the 40 um pitch of the package, and the array takes every 40 um bump
+cell that lies inside the die: 5 x 3 centred on the die, VDD and VSS in
+turn, against 6 x 4 on the 1.0 GHz die. Each bump then feeds 2,253 um2 of
+core against 1,684 um2, and the FIFOs on the north edge, where the drop
+peaks, stand about 26 um from the nearest bump against 10 um. We measured
+the drop rather than estimate it: 2.78% on c0 and 2.55% on c3 in sign-off
+trials, worst at the FIFOs, under the 3% limit.
+
+Results
+~~~~~~~
+
+In sign-off run 14 the derivative passes with setup +31.5 ps worst, SS and
+hold +7.7 ps worst, FF, func and shift (goal +5 ps), static IR drop 2.55% (17.9 mV), and 19.86 mW outside the
+macros at TT. Its figures beside the 1.0 GHz grade's, and the runs that
+decided each setting, are in *Runs of the area-recovery derivative*.
+
 Sign-off
 --------
+
+Sign-off run 14 judged the three layouts of release 1.4 from an empty
+folder on commit e33cc55. The two grades came out with the final DEFs of
+run 12, so their figures below stand; the derivative's are under The
+area-recovery derivative.
 
 Sign-off run 12 judged both grades of release 1.3 from an empty folder on
 commit 0c52746: the 1.0 GHz base, its ECO with new cells and its metal-only

@@ -259,3 +259,52 @@ and on the 1.1 base the new builder gives 128 cells against 131 (not laid
 out). The metal-only stage's sweep has the same pattern and was left as it
 is, since its patch does not free such a gate.
 
+Landing of the patch
+--------------------
+
+The stage places each new cell at the mean of its connections and lets the
+legalizer find a free site. For 114 to 123 of the 127 to 133 patch cells
+that mean falls on a macro or its halo, since the read path straddles the
+line buffers; the legalizer then takes them to the nearest free rows. The
+distances, centre of the cell to its place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Places on a macro
+     - Median
+     - Most
+     - Over 12 rows (3.24 um)
+   * - 1.0 GHz grade, run 14 (the release 1.3 base)
+     - 114 of 129
+     - 13.75 um
+     - 32.55 um (``eco_117``)
+     - 105
+   * - 1.2 GHz grade, run 14 (the release 1.3 base)
+     - 116 of 133
+     - 13.08 um
+     - 28.21 um (``eco_109``)
+     - 108
+   * - derivative c0, no room kept
+     - not counted
+     - 12.3 um
+     - 28.5 um
+     - 123
+   * - derivative, run 14 (c3's placement), room kept
+     - 123 of 127
+     - 12.06 um
+     - 18.81 um
+     - 119
+
+With the read-path rows kept at 30% the farthest cell lands 18.8 um from its
+place, against 28.5 um on c0. The median stays at 12 um, the distance from
+a place on the line buffer to the row under its halo, so most cells still
+count as over 12 rows. Moving the places to the nearest macro edge first
+(ce1) sent cells across abutted line buffers and made the path worse.
+
+On the derivative the ECO with new cells adds 141 cells (127 of the patch,
+14 buffers of the repair), removes 38, resizes 1 and moves none, and signs
+off in run 14 at +31.5 ps of setup at SS and +7.7 ps of hold at FF; its
+repair is described in *Runs of the area-recovery derivative*, ECO with new
+cells.

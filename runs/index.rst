@@ -287,3 +287,63 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - c0
+     - derivative, 1.0 GHz settings in the 230.445 x 153.630 um die, sign-off (not recorded)
+     - 54,946
+     - 9,329.1
+     - +28.8 (worst); -51.0 at placement
+     - 0
+     - +7.1
+     - 865 edges over adjusted capacity, none over the tracks
+     - 0
+     - ``compact.rst``
+   * - c1
+     - derivative, 12 um channels, global route
+     - 55,027
+     - not recorded
+     - +17.5 (``clk_core``, flow); +1.6 at placement
+     - 0
+     - +8.3
+     - 1,327 edges, 0.1% of the die over 100%
+     - not run
+     - ``compact.rst``
+   * - c2
+     - derivative, graphics FIFOs over the inner line buffers, fetch pins beside the FIFOs, global route
+     - 55,039
+     - not recorded
+     - +35.0 (``clk_core``, flow); +4.9 at placement
+     - 0
+     - +8.0
+     - 720 edges, none over the tracks
+     - not run
+     - ``compact.rst``
+   * - c3
+     - derivative, 12 rows under each line buffer at 30%, sign-off (not recorded)
+     - 55,087
+     - 9,305.6
+     - +50.8 (worst); flops 26.9 ps from the mean
+     - 0
+     - +7.8
+     - 823 edges, none over the tracks
+     - 0
+     - ``compact.rst``
+   * - t1
+     - c3 with the routed tree evened out to 20 ps, flow's final report
+     - 55,092
+     - not recorded
+     - +24.8 (``clk_core``, flow)
+     - 0
+     - +10.0
+     - as c3
+     - not run
+     - ``compact.rst``
+   * - r14
+     - sign-off of 1.4 from clean (e33cc55): the five revisions of 1.3; derivative base, ECO with new cells
+     - 55,117, 55,220, 55,117; 58,341, 58,449; 55,092, 55,195
+     - 9,338.2, 9,347.7, 9,338.2; 9,641.1, 9,652.1; 9,304.2, 9,313.5
+     - +30.6, +30.6, -153.5; +28.7, +28.9; +31.5, +31.5
+     - 0, 0, open; 0, 0; 0, 0
+     - +8.0, +8.1, +7.7; +7.6, +7.5; +7.7, +7.7
+     - none
+     - 0
+     - ``signoff.rst``, ``compact.rst``

@@ -14,6 +14,36 @@ igloolik_cmp,setup_slack_ns,0.030569
 igloolik_cmp,synth_cells,48294
 igloolik_cmp,timed_endpoints,56976
 igloolik_cmp,wire_length_um,505259
+igloolik_cmp_compact,bench_cycles,6300
+igloolik_cmp_compact,bench_pixels_per_cycle,2
+igloolik_cmp_compact,cell_area_um2,9304.17
+igloolik_cmp_compact,core_area_um2,33790.9
+igloolik_cmp_compact,die_area_um2,35403.3
+igloolik_cmp_compact,excepted_endpoints,2660
+igloolik_cmp_compact,exceptions,16
+igloolik_cmp_compact,hold_slack_ns,0.007663
+igloolik_cmp_compact,max_delays_ns,1
+igloolik_cmp_compact,period_ns,1
+igloolik_cmp_compact,power_mw,96.4974
+igloolik_cmp_compact,setup_slack_ns,0.031455
+igloolik_cmp_compact,synth_cells,48294
+igloolik_cmp_compact,timed_endpoints,56976
+igloolik_cmp_compact,wire_length_um,527932
+igloolik_cmp_compact_eco_cells,bench_cycles,6300
+igloolik_cmp_compact_eco_cells,bench_pixels_per_cycle,2
+igloolik_cmp_compact_eco_cells,cell_area_um2,9313.51
+igloolik_cmp_compact_eco_cells,core_area_um2,33790.9
+igloolik_cmp_compact_eco_cells,die_area_um2,35403.3
+igloolik_cmp_compact_eco_cells,excepted_endpoints,2660
+igloolik_cmp_compact_eco_cells,exceptions,16
+igloolik_cmp_compact_eco_cells,hold_slack_ns,0.007674
+igloolik_cmp_compact_eco_cells,max_delays_ns,1
+igloolik_cmp_compact_eco_cells,period_ns,1
+igloolik_cmp_compact_eco_cells,power_mw,96.4837
+igloolik_cmp_compact_eco_cells,setup_slack_ns,0.031452
+igloolik_cmp_compact_eco_cells,synth_cells,48348
+igloolik_cmp_compact_eco_cells,timed_endpoints,56976
+igloolik_cmp_compact_eco_cells,wire_length_um,533256
 igloolik_cmp_eco,bench_cycles,6300
 igloolik_cmp_eco,bench_pixels_per_cycle,2
 igloolik_cmp_eco,cell_area_um2,9338.21

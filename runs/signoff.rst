@@ -1,6 +1,50 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 14: release 1.4, record
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on commit e33cc55 in a fresh
+clone with an empty build folder. It built the 1.0 GHz base, its ECO with
+new cells and its metal-only ECO, the 1.2 GHz base with its ECO with new
+cells, and the derivative's base with its ECO with new cells, the 1.0 GHz
+grade in one lane and the other two in turn in the second. Every layout
+passed all of its steps (13, 10 and 9)::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    10 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    9 passed, 0 failed
+    0 of 3 layouts failed
+
+The five final DEFs of the two grades are byte for byte those of run 12,
+so their figures stand. The derivative's IR supplies match its final DEF,
+scan shift passes through all ten chains, the reset simulation passes on
+the RTL and on both final netlists, its ECO netlist is proved equal to the
+patched RTL (EQUIVALENT, exit 0), and the targets check passes on base and
+ECO with the starting utilization pending against the requirements::
+
+    signoff/igloolik_cmp_compact.toml: power sources match .../flow-compact/results/asap7/igloolik_cmp/base/6_final.def
+    scan shift passed on all 10 chains
+    every control output was known after reset
+    12 of 12 rows without failure, 0 failed, 1 pending
+
+The derivative's figures in run 14: setup +31.5 ps at SS and hold +7.7 ps
+at FF in both modes (ECO +31.5 and +7.7 ps), static IR drop 2.55%
+(17.9 mV), 96.5 mW at TT with 19.86 mW outside the macros, ``clk_core``
+mean arrival 264 ps at SS, port registers within 15.6 ps, 55,092 placed
+cells with 9,304.2 um2 of cell area, 527,932 um of wire and no DRC marker
+beyond a stock block's. CI (``bash .ci/run`` with an empty home folder)
+passed on commit 94a480c, which builds the same layouts, in 1,097 s: 6
+passed, 0 failed, while a sign-off run of the derivative's ECO shared the
+machine.
+
 Run 13: release check of 1.3
 ----------------------------
 
