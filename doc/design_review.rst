@@ -613,8 +613,10 @@ and what covers each:
      - The hold buffer goal leaves 31 buffers of headroom, and one lagging
        FIFO branch has cost 74.
      - serious
-     - No change. The derivative takes 825 hold buffers (c3), 194 under the
-       goal. Tuning the branches on routed figures stays open.
+     - No change. The derivative takes 830 hold buffers (run 14), 189 under
+       the goal, none at an SRAM input, and every SRAM branch leads its
+       launching flops by 10.2 ps or more at FF. Tuning the branches on
+       routed figures stays open for the grades.
      - ``make layout-reports`` hold classes of run 14; pending row
        ``sram_branch_hold_buffers``
    * - K6
@@ -633,9 +635,11 @@ and what covers each:
      - The tree's slew aim is left to the builder, which gave the 1.2 GHz
        grade a 25.4 ps spread.
      - minor
-     - No change: the derivative keeps the 1.0 GHz grade's tree, and its
-       ``clk_core`` insertion is 241.7 ps at SS in sign-off of c3, with
-       every flop within the 20 ps goal.
+     - The tree is built as in the 1.0 GHz grade. On c3 a flop stood
+       26.9 ps from the ``clk_core`` mean at SS after routing, so the
+       derivative evens its routed tree out to 20 ps instead of 30 ps: in
+       run 14 every flop is within 16.1 ps (SS) and 13.9 ps (FF), and the
+       mean arrival is 264 ps at SS.
      - sign-off clock figures and the targets check of run 14
    * - K8
      - The room for cells in the 12 um channels is not budgeted.

@@ -3,7 +3,9 @@ Runs of the area-recovery derivative
 
 The derivative is the 1.0 GHz grade's RTL and constraints in a 230.445 x
 153.630 um die, 16% under the 1.0 GHz die, at 62.27% starting utilization
-(*Igloolik-CMP design plan*, The area-recovery derivative). Its runs, in
+by the floorplan script's count of the cells (62.31% by the targets check,
+which counts the placed scan cells) (*Igloolik-CMP design plan*, The
+area-recovery derivative). Its runs, in
 order:
 
 .. list-table::
@@ -275,7 +277,9 @@ end far behind all others, set it apart (``RSZ-9934``). A repair with every
 step mended it but resized 2,363 cells of the base (ce3), and sizes alone
 left -11.2 ps (ce5). The derivative's stage now repairs the patch's own
 cells and nets with the base held, sizes first and then buffers (ce6), 8
-buffers fewer than both at once (ce4).
+buffers fewer than both at once (ce4). On the base of t1, which run 14
+rebuilt, the same stage adds the same 141 cells and leaves +24.8 ps in the
+flow (+38.5 ps at the changed registers) and +31.5 ps in sign-off.
 
 Where the patch lands
 ~~~~~~~~~~~~~~~~~~~~~

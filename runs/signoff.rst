@@ -1,6 +1,18 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 15: release check of 1.4
+----------------------------
+
+The first attempt of ``make signoff SIGNOFF_ARGS=--release`` on the release
+commit 47e4bbf stopped when the disk of the build folders filled up: the
+1.0 GHz base had passed (``SIGNOFF PASS igloolik_cmp: 29 passed``), and
+then the metal-only ECO's DRC step failed writing a window
+(``Write error on file: .../signoff-eco/drc//window66.gds (errno=28)``),
+and the other steps failed on ``sha256sum: write error``. Old build
+folders were removed and the check started again from an empty build
+folder on the same commit.
+
 Run 14: release 1.4, record
 ---------------------------
 
