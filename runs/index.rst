@@ -347,3 +347,13 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``, ``compact.rst``
+   * - r15
+     - release check of 1.4 (47e4bbf), all seven revisions
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - none
+     - 0
+     - ``signoff.rst``

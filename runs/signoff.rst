@@ -13,6 +13,34 @@ and the other steps failed on ``sha256sum: write error``. Old build
 folders were removed and the check started again from an empty build
 folder on the same commit.
 
+The second attempt, from an empty build folder on 47e4bbf, passed every
+delivered revision of the three layouts with the release bars and every
+figure matching the record, with the metal-only ECO open on its one row,
+and all 32 steps passed::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    13 passed, 0 failed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    10 passed, 0 failed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+
+The seven final DEFs (the grades' five and the derivative's two) are byte
+for byte those of run 14. ``make handoff`` on the layouts of run 14 built
+the views of all seven revisions; the two grades' LEFs are the same, and
+the derivative's (230.445 x 153.63 um) is its own.
+
 Run 14: release 1.4, record
 ---------------------------
 

@@ -34,7 +34,7 @@ A release is named by its commit; the repository holds no tags.
 | 1.1 | `94a31cd` | base with spare cells, the ECO revision made with new cells (delivered), and the metal-only form of the ECO (pending) | run 8 on `1733e4c`, release check run 9 on `94a31cd` (`runs/release11.rst`, `runs/signoff.rst`) |
 | 1.2 | `f9ee2e9` | base with clock gating and the planned clock distribution, the ECO revision made with new cells on it (delivered), and the metal-only form (pending) | run 10 on `4c92bb4`, release check run 11 on `f9ee2e9` (`runs/release12.rst`, `runs/signoff.rst`) |
 | 1.3 | `82fc1d7` | the 1.0 GHz grade of 1.2 with a smaller ECO patch, and the 1.2 GHz grade with its own ECO revision made with new cells | run 12 on `0c52746`, release check run 13 on `82fc1d7` (`runs/fast.rst`, `runs/signoff.rst`) |
-| 1.4 | the commit that records run 14 | the two grades of 1.3 (the same final DEFs), and the area-recovery derivative of the 1.0 GHz grade with its ECO revision made with new cells | run 14 on `e33cc55` (`runs/compact.rst`, `runs/signoff.rst`) |
+| 1.4 | `47e4bbf` | the two grades of 1.3 (the same final DEFs), and the area-recovery derivative of the 1.0 GHz grade with its ECO revision made with new cells | run 14 on `e33cc55`, release check run 15 on `47e4bbf` (`runs/compact.rst`, `runs/signoff.rst`) |
 
 To build a past release, check out its commit in a fresh clone, point
 `build/` at an empty folder, and run `make signoff` (`SIGNOFF_ARGS=--release`
@@ -63,8 +63,12 @@ each final netlist (scan shift through all ten chains, four-state reset
 simulation, targets check, the proof of each ECO netlist against the
 patched RTL, the IR supplies against the final DEF, and the 1.2 GHz grade's
 drop-in check against the 1.0 GHz layout). The figures below come from
-that run. CI passed on commit `94a480c` in 1,097 s, beside a sign-off run
-of the derivative's ECO.
+that run. `make signoff SIGNOFF_ARGS=--release` from an empty build folder
+on the release commit `47e4bbf` passed for the three layouts and their
+delivered ECOs with every figure matching the record (run 15, the same
+seven final DEFs as run 14; a first attempt stopped on a full build disk).
+CI passed on `94a480c` in 1,097 s beside a sign-off run of the derivative's
+ECO, and on `47e4bbf` in 1,310 s beside the release check.
 
 The two grades are the layouts of release 1.3 (run 14 gave the same five
 final DEFs as run 12), so their figures are those of 1.3. The derivative
