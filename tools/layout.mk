@@ -6,7 +6,9 @@
 # At 833 ps the tree builder aims the leaves of clk_core at 33.1 ps of slew by itself (37.5 ps at 1000 ps),
 # which drew the 1.2 GHz grade a tree of nine levels, 266 ps late at SS, whose registers lay up to 25.4 ps
 # from their mean once routed (run f0). Aimed at 45 ps it builds the planned depth, 224 ps and 16.4 ps (t2).
-PNR_CTS_ARGS = -max_skew 25 -repair_clock_nets $(if $(filter fast,$(GRADE)),-max_slew 45)
+# At 1000 ps and its 12,732 sinks the wide derivative got nine levels as well, 270.8 ps at SS and 173.2 ps at
+# FF, 21 ps over the 1.0 GHz grade, and its port registers took 897 hold buffers (w0).
+PNR_CTS_ARGS = -max_skew 25 -repair_clock_nets $(if $(filter fast wide,$(GRADE)),-max_slew 45)
 
 # Hold repair otherwise pads ends that already meet the hold margin, which doubled the hold buffers
 # after global route.

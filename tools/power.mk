@@ -15,7 +15,7 @@ POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(POWER_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
   $(POWER_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
   $(POWER_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
-  $(POWER_LIB_DIR)/fakeram_256x128.lib $(POWER_LIB_DIR)/fakeregfile_128x64.lib
+  $(POWER_LIB_DIR)/$(LINEBUF_MACRO).lib $(POWER_LIB_DIR)/fakeregfile_128x64.lib
 POWER_RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # The SRAM models give x on read data while not enabled. Sign-off's simulator runs two-state, where that x

@@ -17,7 +17,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),\
   $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-SYNTH_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_MACRO_LIBS = $(SYNTH_LIB_DIR)/$(LINEBUF_MACRO).lib $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_SCRIPT = tools/synth.tcl
 # The constraints source the procedures of the sign-off command for their port references.
 SYNTH_SDC_DIR = /opt/signoff
