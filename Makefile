@@ -6,16 +6,18 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 # SPEED GRADES AND LAYOUTS
 # GRADE is empty for the 1.0 GHz grade, fast for the 1.2 GHz grade and compact for the area-recovery
-# derivative of the 1.0 GHz grade in a smaller outline. Each is built by the same scripts from the same files
-# into its own folder. The 1.2 GHz grade has its own constraints, in which only clk_core's functional period
-# differs; the derivative runs at 1.0 GHz and takes the 1.0 GHz constraints. What else differs stands in
-# flow/config.mk, flow/backend.mk and tools/ with its reason.
+# derivative of the 1.0 GHz grade in a smaller outline, wide for the derivative of the 1.0 GHz grade whose
+# line buffers stand on 256 x 256 macros. Each is built by the same scripts into its own folder. The 1.2 GHz
+# grade has its own constraints, in which only clk_core's functional period differs; the derivatives run at
+# 1.0 GHz and take the 1.0 GHz constraints. The wide derivative has its own design file, which names its own
+# line buffer. What else differs stands in flow/config.mk, flow/backend.mk and tools/ with its reason.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 # The suffix of the constraint and design files, which follow clk_core's period.
 PERIOD_SUFFIX = $(if $(filter fast,$(GRADE)),_fast)
 RUN ?= build/flow$(if $(GRADE),-$(GRADE))
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(if $(filter wide,$(GRADE)),design_wide.json,design.json)
+export LINEBUF_MACRO = $(if $(filter wide,$(GRADE)),fakeram7_256x256,fakeram_256x128)
 # The flow SDC leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
 FLOW_SDC ?= constraints/flow$(PERIOD_SUFFIX).sdc
 
@@ -218,7 +220,7 @@ power-report: final $(CELL_COPIES)
 # difference stands in signoff/pending.
 CHECK_UTILIZATION = $(if $(filter compact,$(GRADE)),62,52)
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
-  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk --grade "$(GRADE)" --utilization $(CHECK_UTILIZATION)
+  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk --grade "$(GRADE)" --utilization $(CHECK_UTILIZATION) --linebuf $(LINEBUF_MACRO)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(CHECK_ARGS) --def $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains_place.txt --legal
@@ -304,28 +306,40 @@ define handoff_views
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
-# The 1.2 GHz grade and the derivative hand off their base and their ECO with new cells. The 1.2 GHz grade's
-# LEF must be that of the 1.0 GHz grade, which make handoff builds first; the derivative has a LEF of its own.
+# The 1.2 GHz grade and the derivatives hand off their base and their ECO with new cells. The 1.2 GHz grade's
+# LEF must be that of the 1.0 GHz grade, which make handoff builds first; the area-recovery derivative has a
+# LEF of its own, and the wide derivative's is compared with the grades'.
 handoff: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	$(call handoff_views,base,base,$(RESULTS))
 	$(if $(GRADE),,$(call handoff_views,eco,$(ECO_VARIANT),$(ECO_RESULTS)))
 	$(call handoff_views,eco_cells,$(ECO_CELLS_VARIANT),$(ECO_CELLS_RESULTS))
 	$(if $(filter fast,$(GRADE)),cmp build/handoff/base/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef && echo "the grades' LEFs are the same")
 	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=fast handoff)
+	$(if $(filter wide,$(GRADE)),cmp -s build/handoff/base/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef \
+	  && echo "the wide derivative's LEF is the grades' LEF" || echo "the wide derivative's LEF differs from the grades' LEF")
 	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=compact handoff)
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=wide handoff)
 
 clean-flow:
 	rm -rf $(RUN_DIR)
 
 # CONTINUOUS INTEGRATION
 # Every landing: the model's own tests and the cases against their generator, the bench with coverage and
-# mutants, the flow through global placement with its checks and proof, and the early sign-off run.
-CI_STEPS = ci-model ci-bench ci-flow ci-early ci-fast ci-compact
+# mutants, and for each layout the flow through global placement with its checks and proof and the early
+# sign-off run. The steps run side by side, each into its own log, and the target fails if any of them failed.
+CI_LAYOUTS = std fast compact wide
+CI_STEPS = ci-model ci-bench ci-bench-wide $(addprefix ci-layout-,$(CI_LAYOUTS))
+CI_CORES ?= 3
 
 ci:
+	@mkdir -p build && rm -f $(foreach step,$(CI_STEPS),build/$(step).log build/$(step).status)
+	@for step in $(CI_STEPS); do \
+	  { $(MAKE) --no-print-directory NUM_CORES=$(CI_CORES) $$step > build/$$step.log 2>&1; echo $$? > build/$$step.status; } & \
+	done; wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  if [ "$$(cat build/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASSED: $$step (build/$$step.log)"; \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step (build/$$step.log)"; tail -30 build/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -336,31 +350,34 @@ ci-model:
 	python3 scripts/check_grades.py
 
 # SIGN-OFF
-# Both speed grades and the derivative are rebuilt as far as their stamps ask, and the base and ECO revisions
-# of each are then judged by the sign-off command and the project's own checks, each layout into its own log.
-# The 1.0 GHz base comes first, since the 1.2 GHz grade is held to its outline, pins and grid. Two sign-off
-# runs at a time fit the machine's memory, so the 1.0 GHz grade has a lane of its own, and the derivative is
-# built beside the 1.2 GHz grade and judged after it in the second lane.
+# Both speed grades and the two derivatives are rebuilt as far as their stamps ask, and the base and ECO
+# revisions of each are then judged by the sign-off command and the project's own checks, each layout into its
+# own log. The 1.0 GHz base comes first, since the 1.2 GHz grade and the wide derivative are held to its
+# outline, pins and grid. Two sign-off runs at a time fit the machine's memory, so the layouts take two lanes:
+# the 1.0 GHz grade and then the wide derivative in one, the 1.2 GHz grade and then the area-recovery
+# derivative in the other, the derivatives being built while the grades are judged.
 # Every step runs, and the target fails if any of them failed. The metal-only revision has open items on its
 # pending list, so it never takes --release; the revision with new cells is the delivered one, and the only
-# ECO of the 1.2 GHz grade and of the derivative.
-SIGNOFF_GRADES = std fast compact
+# ECO of the 1.2 GHz grade and of the derivatives.
+SIGNOFF_GRADES = std fast compact wide
 SIGNOFF_CONFIG = signoff/igloolik_cmp$(GRADE_SUFFIX).toml
 SIGNOFF_LIMITS = signoff/igloolik_cmp$(GRADE_SUFFIX).limits.toml
 BASE_RESULTS = $(abspath build/flow)/results/asap7/igloolik_cmp/base
 SIGNOFF_STEPS = signoff-run signoff-sources signoff-scan signoff-reset signoff-targets \
-  $(if $(filter fast,$(GRADE)),signoff-dropin) \
+  $(if $(filter fast wide,$(GRADE)),signoff-dropin) \
   $(if $(GRADE),,eco-signoff-run eco-signoff-checks eco-signoff-equivalence eco-signoff-targets) \
   eco-cells-signoff-run eco-cells-signoff-checks eco-cells-signoff-equivalence eco-cells-signoff-targets
-SIGNOFF_LANE = build/.signoff-lane
+SIGNOFF_LANES = build/.signoff-lane-grades build/.signoff-lane-derivatives
 .PHONY: $(SIGNOFF_STEPS) signoff-grade
 signoff:
 	$(MAKE) --no-print-directory GRADE= final eco-rtl
-	@rm -f build/signoff-{std,fast,compact}.log
-	@$(MAKE) --no-print-directory GRADE= signoff-grade > build/signoff-std.log 2>&1 & \
-	flock $(SIGNOFF_LANE) $(MAKE) --no-print-directory GRADE=fast signoff-grade > build/signoff-fast.log 2>&1 & \
+	@rm -f build/signoff-{std,fast,compact,wide}.log
+	@flock $(word 1,$(SIGNOFF_LANES)) $(MAKE) --no-print-directory GRADE= signoff-grade > build/signoff-std.log 2>&1 & \
+	flock $(word 2,$(SIGNOFF_LANES)) $(MAKE) --no-print-directory GRADE=fast signoff-grade > build/signoff-fast.log 2>&1 & \
 	{ sleep 5; $(MAKE) --no-print-directory GRADE=compact final eco-layout-cells && \
-	  flock $(SIGNOFF_LANE) $(MAKE) --no-print-directory GRADE=compact signoff-grade; } > build/signoff-compact.log 2>&1 & \
+	  flock $(word 2,$(SIGNOFF_LANES)) $(MAKE) --no-print-directory GRADE=compact signoff-grade; } > build/signoff-compact.log 2>&1 & \
+	{ sleep 10; $(MAKE) --no-print-directory GRADE=wide final eco-layout-cells && \
+	  flock $(word 1,$(SIGNOFF_LANES)) $(MAKE) --no-print-directory GRADE=wide signoff-grade; } > build/signoff-wide.log 2>&1 & \
 	wait
 	@failed=0; for grade in $(SIGNOFF_GRADES); do \
 	  echo "== $$grade (build/signoff-$$grade.log)"; grep -E '^SIGNOFF |^FAILED:|passed, [0-9]+ failed$$' build/signoff-$$grade.log; \
@@ -376,8 +393,14 @@ signoff-grade: final $(if $(GRADE),,eco-layout) eco-layout-cells
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && echo "grade passed"
 
-signoff-run:
+signoff-run: $(if $(filter wide,$(GRADE)),$(RUN_DIR)/dropin/start.def)
 	TMPDIR=/tmp signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The start of the wide derivative's frozen check: the 1.0 GHz final DEF without its line buffers, which the
+# derivative replaces by design and whose masters its sign-off does not read.
+$(RUN_DIR)/dropin/start.def: $(BASE_RESULTS)/6_final.def scripts/dropin_start.py
+	mkdir -p $(@D)
+	python3 scripts/dropin_start.py $< --masters fakeram_256x128 --out $@
 
 # The supplies of the IR analysis follow the final DEF of the grade.
 signoff-sources:
@@ -385,10 +408,13 @@ signoff-sources:
 	  $(if $(GRADE),,$(ECO_SIGNOFF_CONFIG)) $(ECO_CELLS_SIGNOFF_CONFIG)
 
 # Where sign-off's frozen items leave off: macros, the whole power grid, scan chains and the spare grid.
+# The wide derivative replaces the line buffers by design, so its grid is compared on M8 and M9, which hold
+# the bumps' straps, and sign-off's frozen table holds those layers and their vias.
 signoff-dropin:
 	python3 scripts/check_dropin.py --base $(BASE_RESULTS)/6_final.def --grade $(RESULTS)/6_final.def \
 	  --base-chains $(BASE_RESULTS)/scan_chains.txt --grade-chains $(RESULTS)/scan_chains.txt \
-	  --base-spares $(BASE_RESULTS)/spares.tsv --grade-spares $(RESULTS)/spares.tsv
+	  --base-spares $(BASE_RESULTS)/spares.tsv --grade-spares $(RESULTS)/spares.tsv \
+	  $(if $(filter wide,$(GRADE)),--other-macros 'fakeram_256x128|fakeram7_256x256' --grid-layers M8 M9)
 
 signoff-scan signoff-reset: signoff-%:
 	$(MAKE) --no-print-directory $*-check CHECK_STAGE=6_final CHECK_NETLIST=$(RESULTS)/6_final.v
@@ -425,12 +451,16 @@ eco-cells-signoff-targets:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# The wide derivative has a line buffer of its own, so its bench, coverage and mutants run on its RTL too.
+ci-bench-wide:
+	signoff run signoff/igloolik_cmp_wide.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-wide
+
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff-early$(subst _,-,$(GRADE_SUFFIX))
 
-# The 1.2 GHz grade's and the derivative's flow through global placement and their early sign-off runs.
-ci-fast ci-compact: ci-%:
-	$(MAKE) --no-print-directory GRADE=$* ci-flow ci-early
+# Each layout's flow through global placement and its early sign-off run.
+ci-layout-%:
+	$(MAKE) --no-print-directory GRADE=$(filter-out std,$*) ci-flow ci-early
 
 # ECO REVISION
 # The patched RTL and its bench (eco/eco.mk), and the ECO on the routed base layout (flow/eco.mk).

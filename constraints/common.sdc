@@ -31,10 +31,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, so they take twice the derate of the cells.
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # TEST MODE
 # The layout flow leaves scan_en and test_mode free, so that it repairs hold on the shift paths as well.

@@ -2117,6 +2117,192 @@ hold +7.7 ps worst, FF, func and shift (goal +5 ps), static IR drop 2.55% (17.9 
 macros at TT. Its figures beside the 1.0 GHz grade's, and the runs that
 decided each setting, are in *Runs of the area-recovery derivative*.
 
+The wide-macro derivative
+-------------------------
+
+The wide derivative is a fourth layout of the 1.0 GHz grade, built into its
+own folder (``make GRADE=wide``). Each video plane keeps its line buffer on
+two ``fakeram7_256x256`` macros (33.25 x 84 um, 256 words of 256 bits,
+single port, no write mask) instead of four ``fakeram_256x128``. The block
+then has eight macros: four line buffers and the four FIFOs. Function,
+ports, clocks, the constraints by mode, the testbench and the ECO are
+those of the 1.0 GHz grade, and the layout drops into that grade's place on
+the chip: the same die, pin places and order, M8 and M9 grid and bumps.
+
+The reason is power. Sign-off charges every line-buffer macro 2.69 mW on
+its clock pin at every edge, enabled or not, and 0.13 mW of leakage, so
+the 1.0 GHz grade's eight line buffers cost 22.6 mW of its 97.1 mW. The
+256 x 256 macro has the same clock energy (1.345 pJ an edge), so four
+macros fewer save about 11.3 mW.
+
+Storage
+~~~~~~~
+
+The derivative's line buffer is its own unit (``rtl/wide``), chosen by its
+design file ``design_wide.json``. It keeps the ports of ``cmp_linebuf``, so
+the scalers see the same reads at the same latency and neither they nor
+the ECO patch change. The scalers read 128-bit words (four pixels with
+their tags) by position ``rd_count``, from both line slots at once, and
+take ``rd_data`` one cycle after ``rd_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - Wide derivative
+   * - macros a plane
+     - 4 x ``fakeram_256x128``
+     - 2 x ``fakeram7_256x256``
+   * - macro ``u_ram0``
+     - even words, slot 0
+     - slot 0
+   * - macro ``u_ram1``
+     - even words, slot 1
+     - slot 1
+   * - macros ``u_ram2``, ``u_ram3``
+     - odd words, slots 0 and 1
+     - none
+   * - macro word
+     - one 128-bit word
+     - 128-bit words 2w (low half) and 2w + 1 (high half)
+   * - capacity
+     - 2 lines x 512 words x 4 pixels
+     - 2 lines x 256 words x 8 pixels
+   * - write
+     - two beats a word
+     - four beats a word
+   * - read access
+     - every word, two macros of one parity
+     - every even word, both macros
+
+The unit works as follows.
+
+- Writer. Four 64-bit fetch beats make a macro word. The first three wait
+  in a collector of 192 bits. The beat that completes the word goes
+  straight into the 256-bit pending word with them, so at an odd count of
+  beats a new beat waits until the pending word is free. The pending word
+  is written into the macro of its line's slot (``wr_line[0]``), at its
+  position in the line.
+- Reader. At an even ``rd_count`` the reader reads macro word
+  ``rd_count / 2`` from both macros. In the next cycle the low halves go to
+  the scalers straight from the macros as words ``2w`` of both slots, and
+  the high halves are loaded into ``odd_word``, two 128-bit registers,
+  where word ``2w + 1`` waits for the next read. The macro's read data is
+  valid for one cycle only, and unknown without an enable, so the word is
+  held in registers between accesses. The reader's positions only rise
+  within a line and start at 0, so an odd read always follows the even
+  read of its macro word.
+- Collisions. A read access takes both macros, so it has priority, and a
+  pending write waits for a cycle without one. The reader accesses the
+  macros on at most every other cycle, which leaves the writer at least
+  one cycle in two. At 1:1 the writer needs one write in four cycles.
+- Line end. A source line is a whole number of 128-bit words. A line
+  that ends after two beats of a macro word writes a half word, whose
+  high half holds copies that the reader never asks for, and the slot
+  counts its words in 128-bit words, so the reader stops at the last real
+  word. A line of an odd beat count is a fault and is asserted against.
+- Behind the reader. As before, line ``n + 2`` goes into the slot of line
+  ``n`` only behind the reader on the last output line that uses line
+  ``n``. A macro word ``w`` holds two of the reader's words, so it may be
+  overwritten only once both are read (``2w + 1 < rd_count``, that is
+  ``w < rd_count / 2``).
+- ``restart`` (a frame start) and ``rst`` clear the collector count, the
+  pending word, the slot records and the write line, in mid-line too. A
+  pending word and collected beats are dropped. ``odd_word`` keeps its
+  data, which is never read before the next read access, since the scaler
+  clears its read position on the same ``restart``.
+
+The reference model holds each source line whole and models no storage
+order, so it serves the derivative unchanged. The locked testbench runs
+on the derivative's RTL as it is, with a model of the new macro in
+``tb/models`` that behaves like the other macro models.
+
+The unit adds registers. The collector and pending word take 448 bits a
+plane against 192, and ``odd_word`` 256 bits a plane, so the derivative has
+1,024 more flops than the 1.0 GHz grade, all behind enables. Synthesis
+gates them, and the collector and ``odd_word`` load on one cycle in four
+and one in two of an active line. We estimate their clock and internal
+power at under 1 mW, against the 11.3 mW that the four macros save.
+
+The macros' clocks stay free. Gating a macro clock by ``ce_in`` would
+stop the 2.69 mW a macro for the cycles without an access, about half of
+the active cycles at 1:1. It would also put a clock gate on each SRAM
+branch, whose leads the tree builder already sets on placement estimates
+(the open item of release 1.2), and a gated branch is not balanced with
+the free ones. We did not build it.
+
+Floorplan
+~~~~~~~~~
+
+The die, the bands and the pins are those of the 1.0 GHz grade. The data
+still flows from north to south. Write data come from the FIFOs in the
+north band into the upper half of each macro's pin edge (``wd_in``, y 39.7
+to 76.5 um), and read data leave its lower half (``rd_out``, y 0 to
+36.8 um) for the read registers and vertical interpolators, whose output
+goes south to the horizontal scalers. Each plane is therefore
+``[MY] channel [R0]``: ``u_ram0`` (slot 0) turned to face east, the
+channel, and ``u_ram1`` (slot 1) facing west, both pin edges on the one
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - Wide derivative
+   * - plane
+     - 4 x 16.72 um macros, 2 channels of 15 um, 96.88 um
+     - 2 x 33.25 um macros, 1 channel of 30.38 um, 96.88 um
+   * - signal pins facing a channel
+     - 2 x 267
+     - 2 x 522
+   * - nets into a channel from the north
+     - 148
+     - 268
+   * - read nets out of the macros into a channel
+     - 256
+     - 512
+   * - centre gap
+     - 39.6 um
+     - 39.6 um
+
+A channel of 30.38 um keeps each plane 96.88 um wide, so the FIFO centres,
+which follow the planes, and the fetch pins, which follow the FIFOs, come
+out exactly where they are in the 1.0 GHz grade, and the centre gap keeps
+its 39.6 um for the crossbar and blend tree. The width follows from what
+the channel carries:
+
+- Cells. The channel holds the read registers and the interpolators of
+  both word parities, twice those of a 15 um channel, plus ``odd_word``
+  (256 flops). That is about 1,550 flops and 24 multipliers, some
+  750 um2, against 1,330 um2 that the channel offers inside its halos at
+  the 60% density cap.
+- Vertical tracks. M3, M5 and M7 give 64.2 tracks a micron, of which the
+  global route uses 75%, less about 6 tracks in each 2.7 um for the M5
+  straps. That is 1,410 tracks in 30.38 um. The 268 write nets (256 of
+  ``wd_in``, shared by both macros, 8 of address and the four enables) take
+  19% of them in the upper half, and even if every one of the 512 read
+  nets ran south they would take 36% of the lower half.
+- Pin escape. The pins stand at 0.144 um, three M4 tracks, on both sides
+  of the channel at the same heights, so each M4 track at a pin row is
+  entered from both sides. Horizontal tracks are the channel's narrowest
+  resource, and the global route decides whether 30.38 um is enough.
+
+The pass-through keeps its two register stages in the end regions, and its
+256 wires cross the macro band on M6, above the macros, whose obstructions
+stop at M4 in both macro types. The FIFOs keep their places flush with the
+north edge under the frozen fetch pins. The grid below M8 keeps its layers
+and pitches. The floorplan script sets the M5 strap offset so that each
+channel, the centre gap and both end regions hold both supplies, which on
+the derivative is 1.296 um. For IR analysis each wide macro adds 6 mW
+(3 mW for each 256 x 128 of line buffer that it holds), so the macros add
+4 x 6 + 4 x 2 = 32 mW, as in the 1.0 GHz grade.
+
+The clock tree has eight SRAM branches instead of twelve. The two macros of
+a plane stand 30.38 um apart across their channel, where the four of the
+1.0 GHz grade spread over 96.88 um.
+
 Sign-off
 --------
 

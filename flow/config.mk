@@ -9,8 +9,10 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The line buffers stand on fakeram_256x128, or on fakeram7_256x256 in the wide derivative (LINEBUF_MACRO).
+LINEBUF_MACRO ?= fakeram_256x128
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LINEBUF_MACRO).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(LINEBUF_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
@@ -42,7 +44,8 @@ export FP_DIE = 230.445 153.630
 endif
 export FP_ASPECT = 1.5
 export FP_CORE_MARGIN = 2.0
-export FP_LINEBUF_MASTER = fakeram_256x128
+export FP_LINEBUF_MASTER = $(LINEBUF_MACRO)
+export FP_LINEBUF_COUNT = 4
 export FP_FIFO_MASTER = fakeregfile_128x64
 export FP_NORTH_BAND = 35.0
 export FP_CHANNEL_WIDTH = 15.0
@@ -70,6 +73,19 @@ export FP_FETCH_PIN_GAP = 1.0
 # Room for the ECO patch of the tag rule, which lands under the line buffers: 12 rows at 30% density (the
 # south band holds 51% on average).
 export FP_READ_ROOM = 3.24 30
+endif
+# WIDE DERIVATIVE FLOORPLAN
+# Each plane is [MY] channel [R0] on two 33.25 um macros, one a line slot. A channel of 30.38 um keeps the
+# plane 96.88 um wide, as on four 16.72 um macros with two 15 um channels, so the FIFOs, the fetch pins and
+# the centre gap stand where they stand in the 1.0 GHz grade. The channel takes the read registers and
+# interpolators of both word parities, twice the logic of a 15 um channel.
+ifeq ($(GRADE),wide)
+export FP_DIE = 251.505 167.670
+export FP_LINEBUF_COUNT = 2
+export FP_CHANNEL_WIDTH = 30.38
+# The M5 strap offset of the 1.0 GHz grade, so that the via stacks up to the frozen M8 straps stand where
+# they stand there (the floorplan script's own choice for these channels, 1.296 um, moved every V7 via).
+export FP_M5_OFFSET = 1.248
 endif
 export FP_MACRO_Y_PITCH = 0.048
 export FP_CHANNEL_DENSITY = 60

@@ -6,7 +6,7 @@ include tools/eco.mk
 # (eco-layout, flow variant ECO_VARIANT): the patch is mapped onto the spare types of the base and takes
 # free spares, and only the signal metals change. The change with new cells of release 1.0
 # (eco-layout-cells, flow variant ECO_CELLS_VARIANT) stays as the fallback.
-ECO_DESIGN_JSON ?= eco/igloolik_cmp_eco.json
+ECO_DESIGN_JSON ?= eco/igloolik_cmp$(if $(filter wide,$(GRADE)),_wide)_eco.json
 ECO_RTL_TARGET ?= eco-rtl
 ECO_RUN ?= build/eco$(if $(GRADE),-$(GRADE))
 ECO_VARIANT ?= eco

@@ -158,14 +158,15 @@ def place_macros(plan, instances, lefs):
     y_pitch = float(setting("FP_MACRO_Y_PITCH"))
     fifo_offset = float(setting("FP_GRAPHICS_FIFO_OFFSET"))
 
+    count = int(setting("FP_LINEBUF_COUNT"))
     sep = r"[./]"
     rams = find_instances(instances, linebuf,
-                          rf"u_video_(v[01]){sep}.*u_linebuf{sep}(?:.*{sep})?u_ram([0-3]){sep}u_macro$")
+                          rf"u_video_(v[01]){sep}.*u_linebuf{sep}(?:.*{sep})?u_ram([0-9]){sep}u_macro$")
     fifos = find_instances(instances, fifo, rf"u_fetch_(v[01]|g[01]){sep}(?:.*{sep})?u_ram{sep}u_macro$")
-    if len(rams) != 8 or len(fifos) != 4:
-        sys.exit(f"floorplan.py: found {len(rams)} line buffers and {len(fifos)} FIFOs, expected 8 and 4")
+    if len(rams) != 2 * count or len(fifos) != 4:
+        sys.exit(f"floorplan.py: found {len(rams)} line buffers and {len(fifos)} FIFOs, expected {2 * count} and 4")
 
-    # Each plane is [MY] channel [R0][MY] channel [R0], so that pin edges face the channels.
+    # Each plane is [MY] channel [R0], once or twice, so that pin edges face the channels.
     # The default pin edge is west (R0); MY turns it east.
     edge = pin_edge(lb)
     facing_east = "MY" if edge == "W" else "R0"
@@ -174,14 +175,14 @@ def place_macros(plan, instances, lefs):
     band_bottom = round(band_top - lb["height"], 4)
     if band_bottom < core[1]:
         sys.exit("floorplan.py: the macro band does not fit the core height")
-    plane_width = 4 * lb["width"] + 2 * channel
+    plane_width = count * lb["width"] + count // 2 * channel
     west_start = snap(core[0] + end_region + end_clear, site_w, mode="up")
     east_start = snap(core[2] - end_region - end_clear - plane_width, site_w, mode="down")
     macros = []
     channels = []
     for plane, start in (("v0", west_start), ("v1", east_start)):
         x = start
-        for index in range(4):
+        for index in range(count):
             orient = facing_east if index % 2 == 0 else facing_west
             macros.append({"inst": rams[(plane, str(index))], "master": linebuf, "orient": orient,
                            "x": round(x, 4), "y": band_bottom, "w": lb["width"], "h": lb["height"]})
@@ -322,17 +323,26 @@ def strap_offset(plan):
     regions = [[west[0], west[2]], [east[0], east[2]], plan["centre_gap"][0:3:2]]
     regions += [[c["box"][0] + halo, c["box"][2] - halo] for c in plan["channels"]]
     pair = 2 * width + spacing
-    best = None
-    steps = int(round(pitch / track))
-    for step in range(steps):
-        offset = step * track
+
+    def clearance_of(offset):
         worst = math.inf
         for low, high in regions:
             first = core[0] + offset + pitch * math.ceil((low - core[0] - offset) / pitch - 1e-9)
             clearance = min(first - low, high - (first + pair)) if first + pair <= high else -1.0
             worst = min(worst, clearance)
-        if best is None or worst > best[1]:
-            best = (round(offset, 4), worst)
+        return worst
+
+    # A layout that drops in for another takes that layout's offset, so that the stacks under M8 stay.
+    given = setting("FP_M5_OFFSET", "")
+    if given:
+        best = (float(given), clearance_of(float(given)))
+    else:
+        best = None
+        for step in range(int(round(pitch / track))):
+            offset = step * track
+            worst = clearance_of(offset)
+            if best is None or worst > best[1]:
+                best = (round(offset, 4), worst)
     if best[1] < 0:
         sys.exit("floorplan.py: no M5 strap offset gives every channel and end region both supplies")
     plan["m5_offset"] = best[0]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that a speed grade's layout drops in for another: macros, power grid, scan chains and spare plan."""
+"""Check that a layout drops in for another: macros, power grid, scan chains and spare plan."""
 import argparse
 import re
 import sys
@@ -7,7 +7,7 @@ import sys
 
 # READING
 
-def read_def(path):
+def read_def(path, layers=None):
     text = open(path).read()
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     macros = {}
@@ -21,7 +21,8 @@ def read_def(path):
     for block in re.split(r"\n\s*- ", special)[1:]:
         net = block.split()[0]
         wiring = block[block.index("+ ROUTED") + len("+ ROUTED"):] if "+ ROUTED" in block else ""
-        grid[net] = sorted(" ".join(item.split()) for item in re.split(r"\sNEW\s", wiring))
+        items = [" ".join(item.split()) for item in re.split(r"\sNEW\s", wiring)]
+        grid[net] = sorted(item for item in items if layers is None or item.split()[0] in layers)
     return macros, grid
 
 
@@ -74,16 +75,27 @@ def main():
     parser.add_argument("--base-spares", required=True)
     parser.add_argument("--grade-spares", required=True)
     parser.add_argument("--spare-island", default="grid_", help="islands of the spare grid")
+    parser.add_argument("--other-macros", help="masters of the base's macros that the layout replaces by design")
+    parser.add_argument("--grid-layers", nargs="+", help="compare the power grid on these layers only")
     args = parser.parse_args()
 
-    base_macros, base_grid = read_def(args.base)
-    grade_macros, grade_grid = read_def(args.grade)
-    if not base_macros or not base_grid:
+    base_macros, base_grid = read_def(args.base, args.grid_layers)
+    grade_macros, grade_grid = read_def(args.grade, args.grid_layers)
+    if not base_macros or not any(base_grid.values()):
         sys.exit(f"check_dropin.py: no macros or power grid in {args.base}")
 
     failures = []
+    if args.other_macros:
+        replaced = {name: place for name, place in base_macros.items() if re.fullmatch(args.other_macros, place[0])}
+        added = {name: place for name, place in grade_macros.items() if name not in base_macros or name in replaced}
+        print(f"NOTE macros replaced by design: {len(replaced)} of the base, {len(added)} in their place")
+        for name, place in sorted(added.items()):
+            print(f"     {name}: {' '.join(place)}")
+        base_macros = {n: p for n, p in base_macros.items() if n not in replaced}
+        grade_macros = {n: p for n, p in grade_macros.items() if n not in added}
     compare("macros (master, place, orientation)", base_macros, grade_macros, failures)
-    compare("power grid nets (every special wire)", base_grid, grade_grid, failures)
+    label = "power grid nets (every special wire" + (f" on {' '.join(args.grid_layers)})" if args.grid_layers else ")")
+    compare(label, base_grid, grade_grid, failures)
     for net in base_grid:
         print(f"     {net}: {len(base_grid[net])} special wires")
     compare("scan chains (count and clock)", read_chains(args.base_chains), read_chains(args.grade_chains), failures)

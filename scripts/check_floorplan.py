@@ -199,7 +199,8 @@ def check_macros(checks, design, lefs, settings):
     boxes = macro_boxes(design, lefs)
     linebufs = {n: b for n, b in boxes.items() if design["components"][n]["master"] == LINEBUF}
     fifos = {n: b for n, b in boxes.items() if design["components"][n]["master"] == FIFO}
-    checks.expect(len(linebufs) == 8 and len(fifos) == 4, f"{len(linebufs)} line buffers and {len(fifos)} FIFOs")
+    count = 2 * int(settings["FP_LINEBUF_COUNT"])
+    checks.expect(len(linebufs) == count and len(fifos) == 4, f"{len(linebufs)} line buffers and {len(fifos)} FIFOs")
     core = core_box(design)
     channel = float(settings["FP_CHANNEL_WIDTH"]) * dbu
     m4_offset, m4_pitch = design["tracks"][("M4", "Y")]
@@ -235,7 +236,7 @@ def check_macros(checks, design, lefs, settings):
         back = box[2] if edge == "W" else box[0]
         abutted = any(b[1] == box[1] and (b[0] == back or b[2] == back) for o, b in linebufs.items() if o != name)
         index = re.search(r"u_ram(\d)", name)
-        if index and index.group(1) in ("1", "2"):
+        if index and count == 8 and index.group(1) in ("1", "2"):
             checks.expect(abutted, f"{name}: back edge does not abut its neighbour")
 
     # FIFOs flush with the north edge, west to east v0, g0, g1, v1.
@@ -398,9 +399,12 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="starting utilization of the layout's outline, percent")
     parser.add_argument("--chains", required=True, help="scan chain order")
+    parser.add_argument("--linebuf", default=LINEBUF, help="master of the line-buffer macros")
     parser.add_argument("--legal", action="store_true", help="cells are legalized, so their keep-outs are checked too")
     args = parser.parse_args()
 
+    global LINEBUF
+    LINEBUF = args.linebuf
     settings = read_config(args.config, args.grade)
     plan = json.load(open(args.plan))
     lefs = read_lef(plan["lefs"])
