@@ -27,6 +27,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   write_spef $spef
 }
 read_spef $spef
+# Counted so that a SPEF of another layout, which covers some nets in part, stops the report.
+report_parasitic_annotation > $out/power_parasitics.txt
 
 # ACTIVITY
 # POWER_ACTIVITY ports: a dump of the block's ports, which report_power_profile plays through the netlist.
