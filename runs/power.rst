@@ -16,10 +16,12 @@ The testbench runs unchanged under a small wrapper
 with the kit's cell models and the SRAM models, and dumps every top-level
 net of the block. The layout tool then reads the TT Liberty of RVT, LVT and
 SLVT and the SRAM views, the routed database, the flow's constraints with
-the input drivers taken from the TT library, and the flow's extraction
-(``6_final.spef``, the kit's only rule set), annotates the dump and reports
-the power of every instance. ``scripts/power_units.py`` sums the instances
-by unit:
+the input drivers taken from the TT library, and the TT parasitics of the
+sign-off run that the report is compared with, annotates the dump and
+reports the power of every instance. Without a sign-off run it reads the
+flow's extraction (``6_final.spef``, the kit's only rule set), as the
+baseline below did until release 1.4. ``scripts/power_units.py`` sums the
+instances by unit:
 
 - Registers and macros take the unit of their instance name.
 - The clock network is traced from the clock ports through buffers,
@@ -284,8 +286,9 @@ The same run on a SPEF that OpenROAD's extractor wrote from the final DEF
 with the same rules gives 24.8482 mW outside the macros (+0.05%), with
 the clock group at +0.09% and switching at -0.24%. The layout tool's
 extraction thus puts about 3% more capacitance on the switching nets than
-the extraction behind the sign-off figure. The make target keeps the
-flow's own extraction, and ``POWER_SPEF`` takes another file.
+the extraction behind the sign-off figure. The make target kept the
+flow's own extraction until release 1.4, which moved it onto sign-off's
+parasitics (*Release 1.4*). ``POWER_SPEF`` takes another file.
 
 The route that plays a dump of the ports alone through the netlist
 (``POWER_ACTIVITY=ports``, the layout tool's power profile on an RTL
@@ -341,6 +344,150 @@ the gated base, since the gates that synthesis puts in carry no unit in
 their names (``clockgate$_N``) and the logic in front of their enables
 found no unit. A gate now takes the unit of its registers, and so does
 that logic.
+
+Release 1.4
+-----------
+
+On the layouts of release 1.4 the report lay over sign-off outside the
+macros, and on the derivative over its 1% bar (run q0). Each run was
+``make power-report -o final`` with ``GRADE`` empty, ``fast``, ``compact``
+and ``wide``, in a clone whose build folder links or copies the routed
+results and the sign-off runs, so that no layout was rebuilt. The three
+layouts of the release come from the build folder of run 14. The wide
+derivative is its first layout, w0, with the sign-off run of w0, which
+failed its frozen and record checks but gives the power figures. Its q0
+ran with the fix and ``POWER_SPEF`` set to ``6_final.spef``, since the
+layout came after the fix. Run q0 on the derivative::
+
+    internal (macros included)        56.3885      56.3708      +0.03%
+    switching (macros included)        6.7088       6.5110      +3.04%
+    clock                              6.3008       6.1823      +1.92%
+    outside macros                    20.0706      19.8604      +1.06%
+    FAIL: gap to sign-off +1.06% outside macros, over 1.0%
+
+We compared each input of the report with sign-off's own power run of the
+derivative. Only the parasitics differ:
+
+- Both price the same 129,433 instances of the routed layout, and none is
+  on one side only.
+- Both simulate ``+test=workload +seed=1`` on the routed netlist with
+  ``clk_core`` at 1.000 ns (6,299 and 6,300 cycles). The toggle densities
+  of the 2,251 clock gate pins and clock ports add up to within 0.011% of
+  sign-off's, and internal power, which follows the activity, is within
+  0.03%.
+- The report loads the derivative's own ``6_final.sdc``, with ``clk_core``
+  at 1000 ps from the 1.0 GHz constraints and the same 5 fF loads and
+  BUFx2 input drivers as sign-off.
+- Sign-off prices on its own extraction of the final DEF with the kit's
+  rules (``parasitics/TT.spef`` in its run folder, written by OpenROAD).
+  The report read the layout tool's ``6_final.spef``.
+
+The excess is switching power on every kind of cell (clock buffers +3.0%,
+flops +3.9%, clock gates +4.8%, logic +2.6%), while internal power is
+within 0.9% in each. The layout tool's extraction puts 8.7 to 8.9% more
+capacitance on the wires of every layout, and grounds much of what the
+other extraction keeps as coupling. The sums of the ``*D_NET`` totals, in
+pF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``6_final.spef``
+     - Sign-off ``TT.spef``
+     - Difference
+     - Coupling, ``6_final.spef`` and sign-off
+   * - 1.0 GHz grade
+     - 81.07
+     - 74.54
+     - +8.8%
+     - 21.96 and 33.96
+   * - 1.2 GHz grade
+     - 84.48
+     - 77.71
+     - +8.7%
+     - 23.08 and 35.57
+   * - Derivative
+     - 87.46
+     - 80.45
+     - +8.7%
+     - 25.60 and 38.77
+   * - Wide derivative (w0)
+     - 85.34
+     - 78.38
+     - +8.9%
+     - 23.73 and 36.79
+
+The derivative's denser routing carries the most wire capacitance at the
+lowest power outside the macros, so the same excess weighs most there:
+0.210 mW or 1.06%, against 0.190 mW (0.93%) on the 1.0 GHz grade and
+0.180 mW (0.72%) on the 1.2 GHz grade.
+
+The fix is in the report:
+
+- ``make power-report`` reads the TT parasitics of the sign-off run that
+  it is compared with (``parasitics/TT.spef`` beside the run's
+  ``report.json``). Without a sign-off run it takes ``6_final.spef``, and
+  its total then lies 0.7 to 1.1% high. ``POWER_SPEF`` still takes
+  another file, and the target stops when the file is missing.
+- The report counts the drivers without parasitics and those with
+  parasitics in part, and fails on any of the latter, since a SPEF of
+  another layout covers many nets in part. Run q2 priced the derivative on
+  the 1.0 GHz grade's sign-off parasitics and failed on 18,751 such
+  drivers (and -4.31%). On its own parasitics none is in part, and the
+  719 drivers without any are 596 spare outputs, 119 unused full adder
+  outputs, two unloaded buffers and the two unused ``apb_paddr`` bits.
+
+Run q1 is q0 again with the fix. Power outside the macros, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off
+     - Report, q0
+     - Gap, q0
+     - Report, q1
+     - Gap, q1
+   * - 1.0 GHz grade
+     - 20.4761
+     - 20.6660
+     - +0.93%
+     - 20.4800
+     - +0.02%
+   * - 1.2 GHz grade
+     - 24.8451
+     - 25.0253
+     - +0.72%
+     - 24.8026
+     - -0.17%
+   * - Derivative
+     - 19.8604
+     - 20.0706
+     - +1.06%
+     - 19.8636
+     - +0.02%
+   * - Wide derivative (w0)
+     - 19.8367
+     - 20.0173
+     - +0.91%
+     - 19.8244
+     - -0.06%
+
+On the derivative, q1 gives internal power +0.04%, switching -0.26%,
+leakage +0.07%, clock +0.01%, sequential +0.17% and combinational -0.60%
+against sign-off. The units' total falls from 19.51 to 19.32 mW, most of
+it in the clock network (6.30 to 6.18 mW), so the derivative's figures by
+unit from the report before the fix stand about 1% high.
+
+Not checked with this fix:
+
+- The 1.2 GHz grade lies 0.17% under sign-off in q1, with combinational
+  power 1.92% low. The cause was not traced.
+- The route that plays a dump of the ports (``POWER_ACTIVITY=ports``) was
+  not run again.
+- The flow's own timing reports read ``6_final.spef`` too. How its excess
+  capacitance moves their slack against sign-off was not looked at.
 
 Not covered
 -----------

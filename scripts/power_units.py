@@ -115,6 +115,17 @@ def read_summary(path):
     return summary
 
 
+def read_parasitics(path):
+    counts = {}
+    for line in read_lines(path):
+        match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip())
+        if match:
+            counts[match.group(2)] = int(match.group(1))
+    if set(counts) != {"unannotated", "partially unannotated"}:
+        raise InputError(f"{path}: no counts of drivers without parasitics")
+    return counts
+
+
 def read_signoff(path):
     try:
         with open(path) as handle:
@@ -303,6 +314,7 @@ def build(args):
     instances = read_instances(f"{args.dir}/power_instances.txt")
     groups = read_groups(f"{args.dir}/power_groups.txt")
     summary = read_summary(f"{args.dir}/power_summary.txt")
+    parasitics = read_parasitics(f"{args.dir}/power_parasitics.txt")
     netlist = Netlist(f"{args.dir}/power_cells.tsv", f"{args.dir}/power_pins.tsv")
     activity = {clean(row[0]): (number(row[1], row[0]), row[3])
                 for row in read_tsv(f"{args.dir}/power_activity.tsv", ["pin", "density", "duty", "source"])}
@@ -431,7 +443,7 @@ def build(args):
         "summary": summary, "groups": groups, "rows": rows, "counts": counts, "unassigned": unassigned,
         "gates": gates, "gated_flops": dict(gated_flops), "all_flops": dict(all_flops),
         "shared_clock": shared_clock, "odd_loads": odd_loads, "total": total, "macro": macro,
-        "tree_cells": len(tree_cells),
+        "tree_cells": len(tree_cells), "parasitics": parasitics,
     }
 
 
@@ -453,6 +465,8 @@ def write_report(result, args, signoff):
     add(f"Power by unit at TT, {args.label}")
     add(f"layout     {summary.get('database', '?')}")
     add(f"parasitics {summary.get('parasitics', '?')}")
+    add(f"           drivers without parasitics {result['parasitics']['unannotated']}, "
+        f"with parasitics in part {result['parasitics']['partially unannotated']}")
     add(f"activity   {summary['activity']}")
     add("")
     header = f"{'unit':34} {'registers':>10} {'clock':>9} {'logic':>9} {'total':>9}  {'flops':>6} {'clock':>6} {'logic':>6}"
@@ -597,6 +611,10 @@ def main():
     if result["unassigned"]:
         status = 1
         lines.append(f"FAIL: {len(result['unassigned'])} cells have no unit")
+    partial = result["parasitics"]["partially unannotated"]
+    if partial:
+        status = 1
+        lines.append(f"FAIL: {partial} drivers have parasitics in part only, so the SPEF is not of this layout")
     if gap is not None and abs(gap) > args.tolerance:
         if args.explain:
             lines.append(f"Gap to sign-off {gap:+.2f}% outside macros, over {args.tolerance}%: {args.explain}")
@@ -611,7 +629,7 @@ def main():
         "counts": {key: dict(parts) for key, parts in result["counts"].items()},
         "groups_mw": {key: {part: mw(value) for part, value in parts.items()} for key, parts in result["groups"].items()},
         "outside_macros_mw": mw(nonmacro), "signoff": signoff, "gap_percent": gap, "explain": args.explain,
-        "shared_clock_mw": mw(result["shared_clock"]), "gates": result["gates"],
+        "shared_clock_mw": mw(result["shared_clock"]), "parasitics": result["parasitics"], "gates": result["gates"],
         "flops": result["all_flops"], "gated_flops": result["gated_flops"], "unassigned": result["unassigned"],
         "status": status,
     }
