@@ -1,0 +1,393 @@
+Igloolik-CMP releases
+=====================
+
+Igloolik-CMP is one flat hardened block in ASAP7 with 12 SRAM macros.
+Release 1.4 delivers three layouts of one RTL: the 1.0 GHz grade, the
+1.2 GHz grade and the area-recovery derivative of the 1.0 GHz grade. Each
+has a base and an ECO revision made with new cells, in which the video
+scalers take the highest tag of every source pixel that they mix with a
+weight that is not zero. The targets of the 1.0 GHz grade and a short
+table of the other layouts are in the README.
+
+Releases
+--------
+
+A release is named by its commit, and the repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Contents
+     - Sign-off record
+   * - 1.0
+     - ``0e5ea45``
+     - base, and the ECO revision made with new cells
+     - run 6 on ``29202bb``, release check run 7 on ``0e5ea45``
+       (*Sign-off from a clean checkout*)
+   * - 1.1
+     - ``94a31cd``
+     - base with spare cells, the ECO revision made with new cells
+       (delivered), and the metal-only form of the ECO (pending)
+     - run 8 on ``1733e4c``, release check run 9 on ``94a31cd``
+       (*Release 1.1 against release 1.0*, *Sign-off from a clean
+       checkout*)
+   * - 1.2
+     - ``f9ee2e9``
+     - base with clock gating and the planned clock distribution, the ECO
+       revision made with new cells on it (delivered), and the metal-only
+       form (pending)
+     - run 10 on ``4c92bb4``, release check run 11 on ``f9ee2e9``
+       (*Release 1.2 against release 1.1*, *Sign-off from a clean
+       checkout*)
+   * - 1.3
+     - ``82fc1d7``
+     - the 1.0 GHz grade of 1.2 with a smaller ECO patch, and the 1.2 GHz
+       grade with its own ECO revision made with new cells
+     - run 12 on ``0c52746``, release check run 13 on ``82fc1d7`` (the run
+       record *The 1.2 GHz grade*, *Sign-off from a clean checkout*)
+   * - 1.4
+     - ``47e4bbf``
+     - the two grades of 1.3 (the same final DEFs), and the area-recovery
+       derivative of the 1.0 GHz grade with its ECO revision made with new
+       cells
+     - run 14 on ``e33cc55``, release check run 15 on ``47e4bbf``
+       (*Runs of the area-recovery derivative*, *Sign-off from a clean
+       checkout*)
+
+What each release added:
+
+- 1.1 added spare cells for later metal-only changes.
+- 1.2 gates the clocks of 4,018 register bits from their enables, drives
+  ``clk_core`` through an SLVT tree planned from the floorplan, and takes
+  the power outside the macros from 24.8 to 20.5 mW.
+- 1.3 adds a 1.2 GHz speed grade of the same RTL in the same outline, pins,
+  macros and power grid, so that the chip can take either grade without a
+  change to its floorplan.
+- 1.4 adds an area-recovery derivative of the 1.0 GHz grade in a die 16%
+  smaller (35,403 um2), with the same RTL, function, clocks and pin order.
+
+Building a past release
+-----------------------
+
+We build a past release from its commit in a fresh clone, with ``build/``
+pointed at an empty folder, by ``make signoff`` (with
+``SIGNOFF_ARGS=--release`` for the release bars). A build from an empty
+folder is deterministic, so the figures of the record come out again.
+
+The locked limits now include the files of the 1.2 GHz grade and the
+derivative, which earlier commits lack. The sign-off of such a commit
+therefore fails the lock check on those files alone. This was seen on
+``82fc1d7`` and ``f9ee2e9`` with ``signoff run signoff/igloolik_cmp.toml
+--only lock``, which passes on ``82fc1d7`` once the derivative's file is
+copied in. To run the whole sign-off of such a checkout, copy
+``signoff/igloolik_cmp_fast.limits.toml`` and
+``signoff/igloolik_cmp_compact.limits.toml`` from a 1.4 commit into it.
+
+Sign-off of release 1.4
+-----------------------
+
+Run 14 was ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder on commit ``e33cc55``. It ended in ``SIGNOFF PASS`` for
+``igloolik_cmp``, ``igloolik_cmp_eco_cells``, ``igloolik_cmp_fast``,
+``igloolik_cmp_fast_eco_cells``, ``igloolik_cmp_compact`` and
+``igloolik_cmp_compact_eco_cells``. The project's own checks passed on each
+final netlist:
+
+- scan shift through all ten chains
+- four-state reset simulation
+- the targets check
+- the proof of each ECO netlist against the patched RTL
+- the IR supplies against the final DEF
+- the drop-in check of the 1.2 GHz grade against the 1.0 GHz layout
+
+Run 15 was ``make signoff SIGNOFF_ARGS=--release`` from an empty build
+folder on the release commit ``47e4bbf``. It passed for the three layouts
+and their delivered ECOs, with every figure matching the record and the
+same seven final DEFs as run 14. A first attempt of run 15 stopped on a
+full build disk.
+
+CI passed on ``94a480c`` in 1,097 s beside a sign-off run of the
+derivative's ECO, and on ``47e4bbf`` in 1,310 s beside the release check.
+
+Run 14 gave the same five final DEFs as run 12, so the two grades are the
+layouts of release 1.3 and their figures are those of 1.3.
+
+The 1.0 GHz grade
+-----------------
+
+The four fetch FIFOs sit on the north edge. The eight line buffers of the
+two video planes fill the macro band, each pair of macros facing its
+channel, and the pass-through crosses the band from west to east.
+
+.. image:: images/clock.png
+   :width: 100%
+
+The ``clk_core`` network of the 1.0 GHz grade (``make doc-pictures``).
+
+.. image:: images/units.png
+   :width: 100%
+
+The placed cells by unit (``make doc-pictures``).
+
+Power
+-----
+
+On the bench workload at TT the 1.0 GHz base draws 97.1 mW and the 1.2 GHz
+base 110.1 mW, of which 76.6 and 85.2 mW are the SRAMs' estimate (sign-off
+run 12, on the same final DEFs as run 14). Outside the macros the 1.2 GHz
+grade costs 4.4 mW more (+21%) at 20% more cycles a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outside the macros (mW)
+     - 1.0 GHz base
+     - 1.2 GHz base
+   * - clock network
+     - 6.80
+     - 8.76
+   * - registers
+     - 11.04
+     - 13.11
+   * - logic
+     - 2.63
+     - 2.97
+   * - leakage
+     - 1.60
+     - 1.62
+
+The SRAMs have only typical views, so every SRAM timing and power figure is
+an estimate. The power by unit is in the run records *Power by unit* and
+*The 1.2 GHz grade*.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade needed no RTL change. It was closed by synthesis at
+833 ps, the timing repair, an explicit slew aim for its clock tree, and
+port delays read again after the routed tree is evened out (the run record
+*The 1.2 GHz grade*, and *Igloolik-CMP design plan*, The 1.2 GHz grade).
+
+.. image:: images/fast_routed.png
+   :width: 100%
+
+The 1.2 GHz grade, routed.
+
+The area-recovery derivative
+----------------------------
+
+The derivative keeps the bands of the 1.0 GHz floorplan in a die 21.1 um
+narrower and 14.0 um lower. Against the 1.0 GHz settings:
+
+- its channels narrow from 15 to 12 um, so that the crossbar and blend tree
+  fit the centre gap
+- its graphics FIFOs move over the inner line buffers
+- each fetch pin group stands beside its FIFO
+- 12 rows under each line buffer keep room for the ECO patch
+- its routed clock tree is evened out to 20 ps
+
+These settings (outline, channels, FIFO and pin places, read-path room,
+routed tree, ECO repair) stand under ``GRADE=compact`` beside their reasons
+in ``flow/`` and ``tools/``. It shares the RTL, testbench, constraints and
+scripts of the grades. The first placement with the 1.0 GHz settings, its
+congestion by layer and map, and each fix with its figures are in *Runs of the area-recovery derivative* (see also
+*Igloolik-CMP design plan*, The area-recovery derivative).
+
+The derivative starts at 62.31%, as its locked outline sets, where the
+requirements give 52%. That conflict stands in ``signoff/pending``
+(``compact_starting_utilization``), and the targets check marks the row
+pending.
+
+.. image:: images/compact_routed.png
+   :width: 100%
+
+The derivative, routed.
+
+Targets of the other layouts
+----------------------------
+
+The figures come from sign-off run 14 on ``e33cc55``, and the Limit column
+gives the limit of every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.2 GHz base
+     - 1.2 GHz ECO (new cells)
+     - Derivative base
+     - Derivative ECO (new cells)
+   * - clk_core
+     - 1.0 GHz, or 1.2 GHz in the fast grade; clk_fabric 1.1 GHz,
+       clk_apb 100 MHz
+     - +28.7 ps (goal +15 ps)
+     - +28.9 ps
+     - +31.5 ps worst, SS (goal +15 ps)
+     - +31.5 ps
+   * - Hold
+     - 10 ps uncertainty
+     - +7.6 ps (goal +5 ps)
+     - +7.5 ps
+     - +7.7 ps worst, FF, func and shift (goal +5 ps)
+     - +7.7 ps
+   * - Modes
+     - func and scan shift
+     - both signed off at SS, TT and FF
+     - same
+     - same
+     - same
+   * - Throughput
+     - 2.0 pixels a clock
+     - 2.0, 2.4 Gpixel/s
+     - 2.0
+     - 2.0, 2.0 Gpixel/s
+     - 2.0
+   * - Power outside the macros
+     - 1.0 GHz and derivative: at most 22.35 mW
+     - 24.85 mW
+     - 24.84 mW
+     - 19.86 mW
+     - 19.85 mW
+   * - clk_core insertion
+     - 1.0 GHz and derivative: mean at most 285 ps at SS, flops within
+       20 ps of it
+     - 225 ps, flops within 16.4 ps
+     - 225 ps
+     - 264 ps, flops within 16.1 ps
+     - 264 ps
+   * - Port budgets
+     - 40 to 50% of the period
+     - met, within 13.0 ps
+     - 12.9 ps
+     - met, within 15.6 ps
+     - 15.7 ps
+   * - Hold buffers
+     - 1.0 GHz and derivative: at most 1,019, none for a lagging SRAM
+       branch
+     - 824, of which 34 at ``u_fetch_v1``
+     - same
+     - 830, no SRAM branch lags, none at SRAM inputs
+     - same
+   * - SLVT share
+     - at most 32%
+     - 5.9%
+     - 5.9%
+     - 6.5%
+     - 6.5%
+   * - Static IR drop
+     - at most 3% a rail
+     - 2.21% (15.5 mV)
+     - 2.21%
+     - 2.55% (17.9 mV), its own 5 x 3 bumps
+     - 2.55%
+   * - Starting utilization
+     - 52% (derivative: its locked outline)
+     - 52.87% in the common outline
+     - same floorplan
+     - 62.31%, as the locked outline sets (pending against 52%)
+     - same floorplan
+   * - Outline
+     - 1.5:1, die at most 43,126 um2 (derivative 35,500 um2)
+     - the same die, macros, pins and grid
+     - same
+     - 230.445 x 153.63 um, 35,403 um2 (at most 35,500)
+     - same
+   * - Placed cells
+     - about 50,000
+     - 58,341
+     - 58,449
+     - 55,092, 562 clock gates, 806 spares and ties
+     - 55,195
+   * - Spares
+     - 1 to 2% of placed cells, islands at the tag logic
+     - 1.67% (836 spares, 139 tie cells)
+     - unused
+     - 1.46% (701 spares, 105 tie cells)
+     - unused
+   * - ECO cells
+     - at most 150 added, 400 moved
+     -
+     - 140 added (133 of the patch, 7 of repair), 32 removed, 28 resized,
+       10 moved
+     -
+     - 141 added (127 of the patch, 14 of repair), 38 removed, 1 resized,
+       0 moved
+   * - ECO frozen
+     - macros, pins, clock tree, M8, M9, V7, V8
+     -
+     - unchanged
+     -
+     - unchanged
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers beyond a stock block's, LVS clean, 0 router violations
+     - same
+     - same
+     - same
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70%
+     - 99.5% and 98.8%; 27 of 30 and 20 of 20 (at 0.833 ns)
+     - same
+     - same
+     - same
+
+The metal-only ECO
+------------------
+
+The metal-only form of the ECO (``igloolik_cmp_eco``, 1.0 GHz grade) takes
+only spare cells of the base and changes only M1 to M7 and V1 to V6. It
+adds and moves no cell, keeps every base layer and is proved equal to the
+patched RTL. It misses setup at SS by 153.5 ps (5 endpoints), and by
+113.2 ps on the 1.1 base. After three attempts on 1.1 it stands on the
+pending list (``signoff/pending``) and is not delivered (*ECO revision on
+the routed base*). It is not built for the 1.2 GHz grade or the
+derivative.
+
+Flow notes
+----------
+
+- A restart of a stage now gives what a build from an empty folder gives.
+  The tree stage read the scan order that its own earlier run had written
+  (``scan_chains.txt``), and it now reads the placement order alone. A
+  restart of the 1.2 GHz tree stage after a run on another tree matched
+  the empty-folder build byte for byte.
+- The 278 cells that placement repair adds "behind tie cells" are one tie
+  cell per pin. 255 are on the FIFOs' write masks, which are constant by
+  design, and 23 on 24 constant ``pix_alpha`` flops that synthesis keeps.
+  The RTL fix would save 48 cells and 9.8 um2 a layout. It is not made,
+  because the release keeps the RTL (*Runs of the area-recovery
+  derivative*).
+- Release 1.3 wrote the 1.2 GHz grade's hand-off timing views from the
+  1.0 GHz constraints. ``make handoff`` now takes each grade's own. The two
+  grades have one LEF, and the derivative has its own.
+
+Open points
+-----------
+
+- The derivative's starting utilization (62.31%) is above the
+  requirements' 52%, which its locked outline cannot meet (pending row
+  ``compact_starting_utilization``).
+- The SRAM branch of ``u_fetch_v1`` lags after routing in both grades, and
+  its inputs take 74 (1.0 GHz) and 34 (1.2 GHz) hold buffers against the
+  release 1.2 goal of none (pending row ``sram_branch_hold_buffers``, three
+  attempts). In the derivative no branch lags.
+- The metal-only ECO misses setup by 153.5 ps at SS (*ECO revision on the
+  routed base*).
+- Most ECO patch cells still land more than 12 rows from the mean of their
+  connections on every base, since that mean falls on a line buffer (*ECO
+  revision on the routed base*, Landing of the patch).
+- The derivative's IR drop was not analysed for a bump grid offset from its
+  5 x 3 array.
+- The derivative's power report by unit lies 1.06% over sign-off outside
+  the macros, over that report's 1% bar, for a reason not traced.
+- Three mutants survive the bench. *Igloolik-CMP testbench* argues why no
+  allowed input can tell them from the design.
+- DRC ran on a sample of the die's windows, and the rtl check rests some
+  compare points on random cycles.
+- Antennas are unchecked, because the kit has no rules.
+- ``scan_en`` is not timed as a signal in shift, and the synchronizer MTBF
+  is not computed.
+- The SRAM figures are estimates (*Igloolik-CMP design plan*, Sign-off).
