@@ -111,3 +111,50 @@ reset-check-fault: $(CELL_COPIES)
 	@test "$$(cat $(RESET_FAULT_DIR)/status)" != 0 && grep -q '^pt_out_valid .* FAIL$$' $(RESET_FAULT_DIR)/sim.log \
 	  || { echo "reset-check-fault: the missing reset was not found"; exit 1; }
 	@echo "reset-check-fault: pt_out_valid failed, as it must"
+
+# WIDE LINE BUFFER
+# The unit testbench of the wide derivative's line buffer runs on the RTL and the macro model alone.
+LINEBUF_DIR = $(CHECK_DIR)/linebuf
+LINEBUF_RTL = rtl/wide/cmp_linebuf_ram.sv rtl/wide/cmp_linebuf.sv
+LINEBUF_BENCH = $(abspath tests/linebuf/linebuf_wide_tb.sv)
+LINEBUF_SEEDS ?= 1 2 3 4
+LINEBUF_FRAMES ?= 500
+
+.PHONY: linebuf-check linebuf-check-fault
+
+# $(1) seed
+define linebuf_run
+$(call simulate,$(LINEBUF_DIR)/seed$(1),$(abspath $(LINEBUF_RTL)) $(LINEBUF_BENCH),linebuf_wide_tb,+seed=$(1) +frames=$(LINEBUF_FRAMES))
+sed -n '/^case  /,/^linebuf_wide_tb /p' $(LINEBUF_DIR)/seed$(1)/sim.log
+
+endef
+
+# $(1) seed
+define linebuf_judge
+@test "$$(cat $(LINEBUF_DIR)/seed$(1)/status)" = 0 && grep -q '^linebuf_wide_tb PASS' $(LINEBUF_DIR)/seed$(1)/sim.log \
+  || { grep -m 20 'rror\|FAIL' $(LINEBUF_DIR)/seed$(1)/sim.log; echo "linebuf-check failed at seed $(1)"; exit 1; }
+
+endef
+
+linebuf-check: $(CELL_COPIES)
+	$(foreach seed,$(LINEBUF_SEEDS),$(call linebuf_run,$(seed)))
+	$(foreach seed,$(LINEBUF_SEEDS),$(call linebuf_judge,$(seed)))
+	@echo "linebuf-check: seeds $(LINEBUF_SEEDS) passed"
+
+# An RTL copy loads the odd words one cycle late, so an odd read right after its even read returns the
+# old contents of odd_word. The check must fail on a read of an odd word.
+LINEBUF_FAULT_DIR = $(CHECK_DIR)/linebuf_fault
+LINEBUF_FAULT_RTL = rtl/wide/cmp_linebuf.sv
+LINEBUF_FAULT_COPY = $(LINEBUF_FAULT_DIR)/$(notdir $(LINEBUF_FAULT_RTL))
+linebuf-check-fault: $(CELL_COPIES)
+	mkdir -p $(LINEBUF_FAULT_DIR)
+	perl -0777 -pe 's/(\n\s*)if \(access_done\) begin/$$1if (access_late) begin/; \
+	  s/(\n\s*)logic(\s+)access_done;/$$1logic$$2access_done;$$1logic$$2access_late;$$1always_ff \@(posedge clk) access_late <= access_done;/' \
+	  $(LINEBUF_FAULT_RTL) > $(LINEBUF_FAULT_COPY)
+	! cmp -s $(LINEBUF_FAULT_RTL) $(LINEBUF_FAULT_COPY)
+	$(call simulate,$(LINEBUF_FAULT_DIR),$(abspath $(patsubst $(LINEBUF_FAULT_RTL),$(LINEBUF_FAULT_COPY),$(LINEBUF_RTL))) $(LINEBUF_BENCH),linebuf_wide_tb,+seed=1 +frames=$(LINEBUF_FRAMES))
+	grep -m 3 'read mismatch' $(LINEBUF_FAULT_DIR)/sim.log || true
+	@test "$$(cat $(LINEBUF_FAULT_DIR)/status)" != 0 && grep -q '^linebuf_wide_tb FAIL' $(LINEBUF_FAULT_DIR)/sim.log \
+	  && grep -q 'read mismatch, .* (parity 1, ' $(LINEBUF_FAULT_DIR)/sim.log \
+	  || { echo "linebuf-check-fault: the late odd word was not found"; exit 1; }
+	@echo "linebuf-check-fault: an odd word failed, as it must"
