@@ -158,3 +158,155 @@ linebuf-check-fault: $(CELL_COPIES)
 	  && grep -q 'read mismatch, .* (parity 1, ' $(LINEBUF_FAULT_DIR)/sim.log \
 	  || { echo "linebuf-check-fault: the late odd word was not found"; exit 1; }
 	@echo "linebuf-check-fault: an odd word failed, as it must"
+
+# UPDATE ACROSS AN APB RESET
+# The unit testbench of the register file gives the core an update point around the edge at which an APB
+# reset takes the request down, and checks that the core copies the whole staged set or none of it.
+REGISTERS_DIR = $(CHECK_DIR)/registers
+REGISTERS_RTL = rtl/cmp_pkg.sv rtl/cmp_clock_gate.sv rtl/cmp_sync.sv rtl/cmp_staged_register.sv rtl/cmp_registers.sv
+REGISTERS_BENCH = $(abspath tests/registers/registers_update_tb.sv)
+REGISTERS_SEEDS ?= 1 2 3 4
+REGISTERS_TRIALS ?= 200
+
+.PHONY: registers-check registers-check-fault
+
+# $(1) run folder, $(2) RTL files, $(3) seed
+define registers_run
+$(call simulate,$(1),$(abspath $(2)) $(REGISTERS_BENCH),registers_update_tb,+seed=$(3) +trials=$(REGISTERS_TRIALS))
+sed -n '/^case  /,/^registers_update_tb /p' $(1)/sim.log
+
+endef
+
+# $(1) seed
+define registers_judge
+@test "$$(cat $(REGISTERS_DIR)/seed$(1)/status)" = 0 && grep -q '^registers_update_tb PASS' $(REGISTERS_DIR)/seed$(1)/sim.log \
+  || { grep -m 20 'rror\|FAIL' $(REGISTERS_DIR)/seed$(1)/sim.log; echo "registers-check failed at seed $(1)"; exit 1; }
+
+endef
+
+registers-check: $(CELL_COPIES)
+	$(foreach seed,$(REGISTERS_SEEDS),$(call registers_run,$(REGISTERS_DIR)/seed$(seed),$(REGISTERS_RTL),$(seed)))
+	$(foreach seed,$(REGISTERS_SEEDS),$(call registers_judge,$(seed)))
+	@echo "registers-check: seeds $(REGISTERS_SEEDS) passed"
+
+# Two RTL copies each clear one staged register of one plane in the first reset cycle, as if the request
+# were not up (WIN_H of v1, STRIDE of v0). An update sampled by the core just after that edge then copies
+# the cleared value beside the new ones, and the check must fail on it.
+REGISTERS_FAULT_DIR = $(CHECK_DIR)/registers_fault
+REGISTERS_FAULT_RTL = rtl/cmp_registers.sv
+REGISTERS_FAULTS = win_h:1 stride:0
+
+# $(1) register, $(2) plane
+define registers_fault_run
+mkdir -p $(REGISTERS_FAULT_DIR)/$(1)
+perl -0777 -pe 's/(u_$(1) \(\n\s*\.clk \(clk_apb\), \.rst \(rst_apb\), \.hold \()update_request\)/$$1update_request & (p != $(2)))/' \
+  $(REGISTERS_FAULT_RTL) > $(REGISTERS_FAULT_DIR)/$(1)/$(notdir $(REGISTERS_FAULT_RTL))
+! cmp -s $(REGISTERS_FAULT_RTL) $(REGISTERS_FAULT_DIR)/$(1)/$(notdir $(REGISTERS_FAULT_RTL))
+$(call registers_run,$(REGISTERS_FAULT_DIR)/$(1),$(patsubst $(REGISTERS_FAULT_RTL),$(REGISTERS_FAULT_DIR)/$(1)/$(notdir $(REGISTERS_FAULT_RTL)),$(REGISTERS_RTL)),1)
+grep -m 3 'neither the old nor the new' $(REGISTERS_FAULT_DIR)/$(1)/sim.log || true
+@test "$$(cat $(REGISTERS_FAULT_DIR)/$(1)/status)" != 0 && grep -q '^registers_update_tb FAIL' $(REGISTERS_FAULT_DIR)/$(1)/sim.log \
+  && grep -q 'neither the old nor the new one, 1 views off the new set: $(shell echo $(1) | tr a-z A-Z) of plane $(2) 0* (wanted' \
+  $(REGISTERS_FAULT_DIR)/$(1)/sim.log \
+  || { echo "registers-check-fault: the early clear of $(1) of plane $(2) was not found"; exit 1; }
+
+endef
+
+registers-check-fault: $(CELL_COPIES)
+	$(foreach fault,$(REGISTERS_FAULTS),$(call registers_fault_run,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
+	@echo "registers-check-fault: both early clears failed, as they must"
+
+# FETCH RESTART
+# The unit testbench of the fetch channel starts frames while up to 128 responses of the old frame are owed,
+# and checks every request and every beat that the consumer takes.
+FETCH_DIR = $(CHECK_DIR)/fetch
+FETCH_RTL = rtl/cmp_pkg.sv rtl/cmp_fifo_ram.sv rtl/cmp_fetch.sv
+FETCH_BENCH = $(abspath tests/fetch/fetch_restart_tb.sv)
+FETCH_SEEDS ?= 1 2 3 4
+FETCH_FRAMES ?= 400
+
+.PHONY: fetch-check fetch-check-fault
+
+# $(1) run folder, $(2) RTL files, $(3) seed
+define fetch_run
+$(call simulate,$(1),$(abspath $(2)) $(FETCH_BENCH),fetch_restart_tb,+seed=$(3) +frames=$(FETCH_FRAMES))
+sed -n '/^case  /,/^fetch_restart_tb /p' $(1)/sim.log
+
+endef
+
+# $(1) seed
+define fetch_judge
+@test "$$(cat $(FETCH_DIR)/seed$(1)/status)" = 0 && grep -q '^fetch_restart_tb PASS' $(FETCH_DIR)/seed$(1)/sim.log \
+  || { grep -m 20 'rror\|FAIL' $(FETCH_DIR)/seed$(1)/sim.log; echo "fetch-check failed at seed $(1)"; exit 1; }
+
+endef
+
+fetch-check: $(CELL_COPIES)
+	$(foreach seed,$(FETCH_SEEDS),$(call fetch_run,$(FETCH_DIR)/seed$(seed),$(FETCH_RTL),$(seed)))
+	$(foreach seed,$(FETCH_SEEDS),$(call fetch_judge,$(seed)))
+	@echo "fetch-check: seeds $(FETCH_SEEDS) passed"
+
+# An RTL copy clears bit 4 of the decremented stale count, so a frame start that owes 17 or more responses
+# lets the last 16 of them through as beats of the new frame. The check must fail on such a beat.
+FETCH_FAULT_DIR = $(CHECK_DIR)/fetch_fault
+FETCH_FAULT_RTL = rtl/cmp_fetch.sv
+FETCH_FAULT_COPY = $(FETCH_FAULT_DIR)/$(notdir $(FETCH_FAULT_RTL))
+fetch-check-fault: $(CELL_COPIES)
+	mkdir -p $(FETCH_FAULT_DIR)
+	perl -0777 -pe "s/stale <= stale - 8'd1;/stale <= (stale - 8'd1) & 8'hEF;/" $(FETCH_FAULT_RTL) > $(FETCH_FAULT_COPY)
+	! cmp -s $(FETCH_FAULT_RTL) $(FETCH_FAULT_COPY)
+	$(call fetch_run,$(FETCH_FAULT_DIR),$(patsubst $(FETCH_FAULT_RTL),$(FETCH_FAULT_COPY),$(FETCH_RTL)),1)
+	grep -m 3 'popped at cycle' $(FETCH_FAULT_DIR)/sim.log || true
+	@test "$$(cat $(FETCH_FAULT_DIR)/status)" != 0 && grep -q '^fetch_restart_tb FAIL' $(FETCH_FAULT_DIR)/sim.log \
+	  && grep -q 'beat frame [0-9]* address [0-9a-f]* (last [01]) popped at cycle [0-9]*, line 0 beat 0 of frame' \
+	  $(FETCH_FAULT_DIR)/sim.log \
+	  || { echo "fetch-check-fault: the stale beat was not found"; exit 1; }
+	@echo "fetch-check-fault: a stale beat failed, as it must"
+
+# HORIZONTAL FILTER
+# The unit testbench of the horizontal scaler feeds it as the vertical scaler does and compares every pixel
+# bundle with the filter of the specification, for steps that leave a phase on both pixels of a pair.
+HSCALE_DIR = $(CHECK_DIR)/hscale
+HSCALE_RTL = rtl/cmp_horizontal_scaler.sv
+HSCALE_BENCH = $(abspath tests/hscale/hscale_filter_tb.sv)
+HSCALE_SEEDS ?= 1 2 3 4
+HSCALE_FRAMES ?= 300
+
+.PHONY: hscale-check hscale-check-fault
+
+# $(1) run folder, $(2) RTL files, $(3) seed, $(4) taps
+define hscale_run
+$(call simulate,$(1),$(abspath $(2)) $(HSCALE_BENCH),hscale_filter_tb,-G HTAPS=$(4) +seed=$(3) +frames=$(HSCALE_FRAMES))
+sed -n '/^case  /,/^hscale_filter_tb /p' $(1)/sim.log
+
+endef
+
+# $(1) run folder, $(2) seed
+define hscale_judge
+@test "$$(cat $(1)/status)" = 0 && grep -q '^hscale_filter_tb PASS' $(1)/sim.log \
+  || { grep -m 20 'rror\|FAIL' $(1)/sim.log; echo "hscale-check failed in $(1)"; exit 1; }
+
+endef
+
+# Seeds run with two taps, the taps of every layout, and the first seed again with four.
+hscale-check: $(CELL_COPIES)
+	$(foreach seed,$(HSCALE_SEEDS),$(call hscale_run,$(HSCALE_DIR)/seed$(seed),$(HSCALE_RTL),$(seed),2))
+	$(call hscale_run,$(HSCALE_DIR)/taps4,$(HSCALE_RTL),$(firstword $(HSCALE_SEEDS)),4)
+	$(foreach seed,$(HSCALE_SEEDS),$(call hscale_judge,$(HSCALE_DIR)/seed$(seed)))
+	$(call hscale_judge,$(HSCALE_DIR)/taps4)
+	@echo "hscale-check: seeds $(HSCALE_SEEDS) passed, and seed $(firstword $(HSCALE_SEEDS)) with four taps"
+
+# An RTL copy inverts bit 1 of the green difference of the even pixel, which changes the result only where
+# that pixel has a phase. The check must fail on the color of such a bundle.
+HSCALE_FAULT_DIR = $(CHECK_DIR)/hscale_fault
+HSCALE_FAULT_COPY = $(HSCALE_FAULT_DIR)/$(notdir $(HSCALE_RTL))
+hscale-check-fault: $(CELL_COPIES)
+	mkdir -p $(HSCALE_FAULT_DIR)
+	perl -0777 -pe 's/(\n(\s*)assign sum = )/\n$$2logic [12:0] diff;\n$$2assign diff = diff_4[j][c] ^ ((j == 0 \&\& c == 1) ? 13'"'"'d2 : 13'"'"'d0);\n$$1/; \
+	  s/\$$signed\(diff_4\[j\]\[c\]\)/\$$signed(diff)/g' $(HSCALE_RTL) > $(HSCALE_FAULT_COPY)
+	! cmp -s $(HSCALE_RTL) $(HSCALE_FAULT_COPY)
+	$(call hscale_run,$(HSCALE_FAULT_DIR),$(HSCALE_FAULT_COPY),1,2)
+	grep -m 3 'bundle at' $(HSCALE_FAULT_DIR)/sim.log || true
+	@test "$$(cat $(HSCALE_FAULT_DIR)/status)" != 0 && grep -q '^hscale_filter_tb FAIL' $(HSCALE_FAULT_DIR)/sim.log \
+	  && grep -q 'bundle at .* cov 11 ' $(HSCALE_FAULT_DIR)/sim.log \
+	  || { echo "hscale-check-fault: the inverted difference bit was not found"; exit 1; }
+	@echo "hscale-check-fault: a bundle failed, as it must"
