@@ -333,7 +333,7 @@ clean-flow:
 # mutants, and for each layout the flow through global placement with its checks and proof and the early
 # sign-off run. The steps run side by side, each into its own log, and the target fails if any of them failed.
 CI_LAYOUTS = std fast compact wide
-CI_STEPS = ci-model ci-bench ci-bench-wide $(addprefix ci-layout-,$(CI_LAYOUTS))
+CI_STEPS = ci-model ci-bench ci-bench-wide ci-units $(addprefix ci-layout-,$(CI_LAYOUTS))
 CI_CORES ?= 3
 
 ci:
@@ -455,6 +455,11 @@ eco-cells-signoff-targets:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# The unit testbenches (the wide derivative's line buffer, and the staged registers, fetch restart and
+# horizontal filter that catch mutants of a review draw), each also on its planted fault.
+ci-units: linebuf-check linebuf-check-fault registers-check registers-check-fault fetch-check fetch-check-fault \
+  hscale-check hscale-check-fault
 
 # The wide derivative has a line buffer of its own, so its bench, coverage and mutants run on its RTL too.
 ci-bench-wide:

@@ -10,7 +10,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_PINS = clk rclk wclk
-export SRAM_CLOCK_LEAD = 12
+# The wide derivative aims its SRAM branches at 20 ps: at 12 ps the branch of u_fetch_v1 came out 7.9 ps
+# ahead once routed, below the plan's window of 8 to 16 ps, and its inputs took 60 hold buffers (w1). The
+# FIFO branches are built on placement estimates that read them up to 15 ps late; at 20 every branch leads
+# by 8.3 ps or more once routed (w2).
+export SRAM_CLOCK_LEAD = $(if $(filter wide,$(GRADE)),20,12)
 export CLOCK_BRANCH_STAGE = 15
 export CLOCK_BRANCH_TOLERANCE = 4
 export CLOCK_BRANCH_REACH = 100

@@ -104,3 +104,35 @@ igloolik_cmp_fast_eco_cells,setup_slack_ns,0.028915
 igloolik_cmp_fast_eco_cells,synth_cells,50931
 igloolik_cmp_fast_eco_cells,timed_endpoints,56976
 igloolik_cmp_fast_eco_cells,wire_length_um,531027
+igloolik_cmp_wide,bench_cycles,6300
+igloolik_cmp_wide,bench_pixels_per_cycle,2
+igloolik_cmp_wide,cell_area_um2,9817.18
+igloolik_cmp_wide,core_area_um2,40408.5
+igloolik_cmp_wide,die_area_um2,42169.8
+igloolik_cmp_wide,excepted_endpoints,2676
+igloolik_cmp_wide,exceptions,16
+igloolik_cmp_wide,hold_slack_ns,0.006106
+igloolik_cmp_wide,max_delays_ns,1
+igloolik_cmp_wide,period_ns,1
+igloolik_cmp_wide,power_mw,85.7595
+igloolik_cmp_wide,power_outside_macros_mw,20.3943
+igloolik_cmp_wide,setup_slack_ns,0.04149
+igloolik_cmp_wide,synth_cells,50365
+igloolik_cmp_wide,timed_endpoints,61256
+igloolik_cmp_wide,wire_length_um,521329
+igloolik_cmp_wide_eco_cells,bench_cycles,6300
+igloolik_cmp_wide_eco_cells,bench_pixels_per_cycle,2
+igloolik_cmp_wide_eco_cells,cell_area_um2,9826.7
+igloolik_cmp_wide_eco_cells,core_area_um2,40408.5
+igloolik_cmp_wide_eco_cells,die_area_um2,42169.8
+igloolik_cmp_wide_eco_cells,excepted_endpoints,2676
+igloolik_cmp_wide_eco_cells,exceptions,16
+igloolik_cmp_wide_eco_cells,hold_slack_ns,0.006092
+igloolik_cmp_wide_eco_cells,max_delays_ns,1
+igloolik_cmp_wide_eco_cells,period_ns,1
+igloolik_cmp_wide_eco_cells,power_mw,85.7419
+igloolik_cmp_wide_eco_cells,power_outside_macros_mw,20.3765
+igloolik_cmp_wide_eco_cells,setup_slack_ns,0.039156
+igloolik_cmp_wide_eco_cells,synth_cells,50687
+igloolik_cmp_wide_eco_cells,timed_endpoints,61256
+igloolik_cmp_wide_eco_cells,wire_length_um,525325

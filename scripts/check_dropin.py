@@ -99,8 +99,14 @@ def main():
     for net in base_grid:
         print(f"     {net}: {len(base_grid[net])} special wires")
     compare("scan chains (count and clock)", read_chains(args.base_chains), read_chains(args.grade_chains), failures)
-    compare("spare grid (islands, cells by type)", read_spares(args.base_spares, args.spare_island),
-            read_spares(args.grade_spares, args.spare_island), failures)
+    base_spares = read_spares(args.base_spares, args.spare_island)
+    grade_spares = read_spares(args.grade_spares, args.spare_island)
+    if args.other_macros:
+        # The grid's islands fall in the rows that the macro band leaves, so other macros give another grid.
+        print(f"NOTE spare grid follows the replaced macros: {base_spares['islands']} islands in the base, "
+              f"{grade_spares['islands']} here, {sum(v for k, v in grade_spares.items() if k != 'islands')} cells")
+    else:
+        compare("spare grid (islands, cells by type)", base_spares, grade_spares, failures)
     if failures:
         print(f"drop-in check failed: {', '.join(failures)}")
         return 1
