@@ -690,6 +690,90 @@ and what covers each:
        that its LEF is not interchangeable with the grades'.
      - *Igloolik-CMP integration notes*, Area-recovery derivative
 
+Release 1.5: the wide-macro derivative
+--------------------------------------
+
+Release 1.5 adds a fourth layout of the 1.0 GHz grade whose line buffers
+stand on two 256 x 256 macros a video plane, with a line buffer of its own
+and a new floorplan of the macro band. The change was reviewed by a
+reviewer new to the design, who read only the requirements, the plan
+(*Igloolik-CMP design plan*, The wide-macro derivative, and the sections
+it rests on), the macros' views and the RTL of the line buffer and its
+reader, as they stood after the first layout w0. The reviewer worked the
+storage schedule through cycle by cycle and found it to hold in every case
+asked: reader and writer on one macro for several cycles, a line of an odd
+number of words, the writer behind the reader, a restart or reset right
+after a read access and in mid-packing, and 2.0 pixels a clock. The
+faults found and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The goal of no hold buffer for a lagging SRAM branch has no step
+       that would meet it. The FIFO branches are built on placement
+       estimates that are 18 to 26 ps off once routed, and the derivative
+       keeps the FIFOs, their places and the branch builder, so the
+       1.0 GHz grade's miss (``u_fetch_v1``, 1.3 ps, 74 buffers) should be
+       expected again.
+     - serious
+     - It came again: in w1 the branch of ``u_fetch_v1`` led by 7.9 ps at
+       FF once routed, with 60 hold buffers. The derivative aims its SRAM
+       branches at 20 ps instead of 12 (w2), and every branch then leads by
+       8.3 ps or more. Tuning the branches on routed figures, which would
+       settle it with margin, was not done.
+     - the layout reports' SRAM table of every run (``6_final_sram.txt``,
+       *Runs of the wide-macro derivative*, Fixes)
+   * - W2
+     - The plan's channel cell area is about 40% low. The flops alone take
+       569 um2, and with the 24 multiply-adds the read registers and
+       interpolators need 1,150 to 1,470 um2, against the 1,330 um2 that a
+       channel offers at its 60% cap, so the room counted on for spares,
+       repair and the ECO is not there.
+     - moderate
+     - Corrected in the plan. The placer put most of this logic under the
+       line buffers: on w0 each channel held about 210 um2 and the rows
+       below it about 690 um2. The repair mended the long interpolator
+       paths (from -226.1 ps at placement to +19.5 ps at global route),
+       and the ECO patch lands with 130 added cells.
+     - cell area by region of w0 (*Runs of the wide-macro derivative*,
+       First placement); sign-off setup of every run
+   * - W3
+     - The plan puts the saving of gating the macro clocks at about half
+       the active cycles. At 1:1 a macro is read once in four cycles and
+       written once in sixteen, so it idles about 80% of the time, and
+       gating would save about 8.6 mW.
+     - minor
+     - Corrected in the plan. The derivative meets its 88 mW goal without
+       gating, so the macros' clocks stay free.
+     - sign-off power of every run (85.2 mW on w0)
+   * - W4
+     - The plan counts 522 signal pins on each wide macro's edge; the LEF
+       has 523. Its count of 148 nets into a 1.0 GHz channel does not use
+       the rule of the wide column, which gives 140.
+     - minor
+     - Corrected in the plan.
+     - reading of the LEF
+   * - W5
+     - The plan does not say how the drop-in die is kept. Sized at 52%
+       from the larger synthesized area, the floorplan script would draw a
+       die of about 253.6 x 169.1 um, and nothing holds the pins, outline
+       and upper grid to the 1.0 GHz layout.
+     - minor
+     - The die is given to the floorplan script (``FP_DIE``), which then
+       starts at 52.99%. Sign-off's ``frozen`` table holds ports, pins, pin
+       order, outline, M8, M9, V7 and V8 against the 1.0 GHz final DEF, and
+       ``make signoff-dropin`` compares the FIFOs, the grid on M8 and M9,
+       the chains and the spare grid.
+     - sign-off's ``frozen`` check and the drop-in check in ``make
+       signoff``; the targets check (52.99%)
+
 Results so far
 --------------
 

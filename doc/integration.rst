@@ -504,6 +504,61 @@ which 19.86 mW (20.48 mW) lies outside the macros, and its static IR drop
 is 2.55% (1.93%) on its own bumps. Its port registers lie within 15.6 ps
 of their clock's mean (13.3 ps).
 
+Wide-macro derivative
+---------------------
+
+Release 1.5 adds a derivative of the 1.0 GHz grade (``igloolik_cmp_wide``)
+whose video line buffers stand on two ``fakeram7_256x256`` macros a plane
+instead of four ``fakeram_256x128``, so the block holds eight macros. It
+draws 85.8 mW at TT on the bench workload against 97.1 mW (sign-off run of
+``make GRADE=wide signoff-grade``, see *Runs of the wide-macro derivative*).
+Its register map, resets, clocks, port timing, function, scan chains and
+ECO revision with new cells (``eco_cells``) are those of the 1.0 GHz grade.
+The metal-only ECO form is not built for it.
+
+It drops into the 1.0 GHz grade's place on the chip. What it keeps:
+
+- The die (251.505 x 167.670 um), every pin's place, layer and order, and
+  the M8 and M9 grid with its vias, which sign-off's ``frozen`` check holds
+  against the 1.0 GHz final DEF, and the same 6 x 4 bump array.
+- The FIFO macros' places, the ten scan chains on their clocks, and the
+  pass-through's two register stages.
+
+What changes for the chip:
+
+- Its own GDS, netlist, Liberty, SDC, SPEF, chain order and spare list, in
+  ``build/handoff-wide/base`` and ``build/handoff-wide/eco_cells``. Its LEF
+  is compared with the grades' by ``make handoff`` (see Hand-off views).
+- The memory layouts to merge at the chip are four ``fakeram7_256x256``
+  and four ``fakeregfile_128x64``.
+- Its clocks arrive later, so the chip's tree must be balanced to these
+  figures (the 1.0 GHz grade's in parentheses). ``clk_fabric`` in
+  particular arrives 52 ps later at SS, and its port registers lie within
+  20.7 ps of their clock's mean (13.3 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` mean arrival (ps)
+     - 235 (236)
+     - 183 (182)
+     - 155 (153)
+   * - ``clk_fabric`` mean arrival (ps)
+     - 267 (215)
+     - 204 (170)
+     - 169 (146)
+   * - ``clk_apb`` mean arrival (ps)
+     - 219 (187)
+     - 168 (146)
+     - 141 (124)
+
+Of its power, 20.39 mW (20.48 mW) lies outside the macros, and its static
+IR drop is 1.94% (1.93%) on the same bumps.
+
 Spares and later metal fixes
 ----------------------------
 

@@ -14,6 +14,11 @@ so an addressing error in the model shows up as wrong pixels. From there the
 model scales or expands each plane, applies the windows, runs the three-stage
 blend and packs the results into port beats.
 
+The model takes each source line whole and keeps no line buffer, so it
+holds no storage order. It serves the wide-macro derivative unchanged,
+whose line buffer keeps the same lines in macros of another word width
+(*Igloolik-CMP design plan*, The wide-macro derivative).
+
 .. list-table::
    :header-rows: 1
 

@@ -2226,11 +2226,14 @@ and one in two of an active line. We estimate their clock and internal
 power at under 1 mW, against the 11.3 mW that the four macros save.
 
 The macros' clocks stay free. Gating a macro clock by ``ce_in`` would
-stop the 2.69 mW a macro for the cycles without an access, about half of
-the active cycles at 1:1. It would also put a clock gate on each SRAM
-branch, whose leads the tree builder already sets on placement estimates
-(the open item of release 1.2), and a gated branch is not balanced with
-the free ones. We did not build it.
+stop its 2.69 mW for the cycles without an access. At 1:1 the reader
+accesses both macros once in four cycles and a macro is written about once
+in sixteen, so a macro is idle in about 80% of the cycles of the reset
+raster, and gating would save about 4 x 2.69 x 0.8 = 8.6 mW (finding W3).
+It would also put a clock gate on each SRAM branch, whose leads the tree
+builder already sets on placement estimates (the open item of release
+1.2), and a gated branch is not balanced with the free ones. The power
+goal is met without it, so we did not build it.
 
 Floorplan
 ~~~~~~~~~
@@ -2256,9 +2259,9 @@ channel.
      - 2 x 33.25 um macros, 1 channel of 30.38 um, 96.88 um
    * - signal pins facing a channel
      - 2 x 267
-     - 2 x 522
+     - 2 x 523
    * - nets into a channel from the north
-     - 148
+     - 140
      - 268
    * - read nets out of the macros into a channel
      - 256
@@ -2273,11 +2276,14 @@ out exactly where they are in the 1.0 GHz grade, and the centre gap keeps
 its 39.6 um for the crossbar and blend tree. The width follows from what
 the channel carries:
 
-- Cells. The channel holds the read registers and the interpolators of
-  both word parities, twice those of a 15 um channel, plus ``odd_word``
-  (256 flops). That is about 1,550 flops and 24 multipliers, some
-  750 um2, against 1,330 um2 that the channel offers inside its halos at
-  the 60% density cap.
+- Cells. The read registers and the interpolators of both word parities,
+  twice those of a 15 um channel, plus ``odd_word`` (256 flops), are about
+  1,560 flops (569 um2 as scan flops) and 24 multiply-adds, some 1,150 to
+  1,470 um2, against 1,330 um2 that the channel offers inside its halos at
+  the 60% density cap (finding W2). They do not all fit, and the placer
+  puts most of them under the line buffers in the south band, as it does
+  in the 1.0 GHz grade. On the first layout w0 the channels held 210 um2
+  of cells each, and the rows below them 690 um2.
 - Vertical tracks. M3, M5 and M7 give 64.2 tracks a micron, of which the
   global route uses 75%, less about 6 tracks in each 2.7 um for the M5
   straps. That is 1,410 tracks in 30.38 um. The 268 write nets (256 of
@@ -2302,6 +2308,28 @@ the derivative is 1.296 um. For IR analysis each wide macro adds 6 mW
 The clock tree has eight SRAM branches instead of twelve. The two macros of
 a plane stand 30.38 um apart across their channel, where the four of the
 1.0 GHz grade spread over 96.88 um.
+
+Clock tree and SRAM branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 12,732 ``clk_core`` sinks, 1,026 more than the 1.0 GHz grade, the
+tree builder at its own slew aim (37.5 ps at 1000 ps) drew nine levels,
+and the registers sat 21 ps later than planned (270.8 ps at SS on the
+first layout w0). The port registers then took 897 hold buffers. The
+derivative takes the 1.2 GHz grade's aim of 45 ps, and the tree has the
+planned eight levels. Its SRAM branches aim at a 20 ps lead instead of
+12 ps, since the FIFO branches, built on placement estimates, came out up
+to 15 ps off once routed and one fell below the 8 ps window.
+
+Results
+~~~~~~~
+
+In the sign-off run of ``make GRADE=wide signoff-grade`` the derivative
+passes every check with setup +41.5 ps worst, SS and hold +6.1 ps worst,
+FF, both modes, 85.8 mW at TT (goal 88 mW) of which 20.39 mW lies outside
+the macros (goal 22.35 mW), and a static IR drop of 1.94%. The runs that
+decided each setting, and its figures beside the 1.0 GHz grade's, are in
+*Runs of the wide-macro derivative*.
 
 Sign-off
 --------

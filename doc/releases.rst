@@ -381,8 +381,9 @@ Open points
   revision on the routed base*, Landing of the patch).
 - The derivative's IR drop was not analysed for a bump grid offset from its
   5 x 3 array.
-- The derivative's power report by unit lies 1.06% over sign-off outside
-  the macros, over that report's 1% bar, for a reason not traced.
+- The derivative's power report by unit lay 1.06% over sign-off outside
+  the macros, over that report's 1% bar. Release 1.5 traced it to the
+  report's parasitics and now reads sign-off's extraction.
 - Three mutants survive the bench. *Igloolik-CMP testbench* argues why no
   allowed input can tell them from the design.
 - DRC ran on a sample of the die's windows, and the rtl check rests some

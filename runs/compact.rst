@@ -415,11 +415,14 @@ tree is evened out to 20 ps instead of 30 ps.
 Not done
 --------
 
-- The power report by unit (``make power-report``) gives 20.07 mW outside
+- The power report by unit (``make power-report``) gave 20.07 mW outside
   the macros on the derivative against sign-off's 19.86 mW, +1.06%, over
-  the report's own 1% bar, so its check fails there (switching +3.0%,
-  clock +1.9%; the 1.0 GHz grade is +0.93%). The gap was not traced, and
-  the by-unit figures above are the report's.
+  the report's own 1% bar (switching +3.0%, clock +1.9%; the 1.0 GHz grade
+  +0.93%). Release 1.5 traced it to the parasitics: the report priced on
+  the flow's extraction, which carries 8.7 to 8.9% more wire capacitance
+  than sign-off's on every layout. Read against sign-off's TT extraction it
+  gives 19.86 mW, +0.02% (*Power by unit*, The layouts of release 1.4). The by-unit
+  figures above are the report's before that fix.
 
 - IR drop with a 6 x 4 bump array or with the chip's bump grid offset by
   half a pitch.

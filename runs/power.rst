@@ -287,8 +287,8 @@ with the same rules gives 24.8482 mW outside the macros (+0.05%), with
 the clock group at +0.09% and switching at -0.24%. The layout tool's
 extraction thus puts about 3% more capacitance on the switching nets than
 the extraction behind the sign-off figure. The make target kept the
-flow's own extraction until release 1.4, which moved it onto sign-off's
-parasitics (*Release 1.4*). ``POWER_SPEF`` takes another file.
+flow's own extraction until release 1.5, which moved it onto sign-off's
+parasitics (*The layouts of release 1.4* below). ``POWER_SPEF`` takes another file.
 
 The route that plays a dump of the ports alone through the netlist
 (``POWER_ACTIVITY=ports``, the layout tool's power profile on an RTL
@@ -345,8 +345,8 @@ their names (``clockgate$_N``) and the logic in front of their enables
 found no unit. A gate now takes the unit of its registers, and so does
 that logic.
 
-Release 1.4
------------
+The layouts of release 1.4
+--------------------------
 
 On the layouts of release 1.4 the report lay over sign-off outside the
 macros, and on the derivative over its 1% bar (run q0). Each run was
