@@ -339,11 +339,12 @@ CI_CORES ?= 3
 ci:
 	@mkdir -p build && rm -f $(foreach step,$(CI_STEPS),build/$(step).log build/$(step).status)
 	@for step in $(CI_STEPS); do \
-	  { $(MAKE) --no-print-directory NUM_CORES=$(CI_CORES) $$step > build/$$step.log 2>&1; echo $$? > build/$$step.status; } & \
+	  { if $(MAKE) --no-print-directory NUM_CORES=$(CI_CORES) $$step > build/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	    > build/$$step.status; } & \
 	done; wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if [ "$$(cat build/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASSED: $$step (build/$$step.log)"; \
+	  if [ "$$(cat build/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "PASSED: $$step (build/$$step.log)"; \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step (build/$$step.log)"; tail -30 build/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

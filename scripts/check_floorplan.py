@@ -390,6 +390,7 @@ def check_chains(checks, design, path):
 
 
 def main():
+    global LINEBUF
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, for the starting utilization")
@@ -399,12 +400,11 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="starting utilization of the layout's outline, percent")
     parser.add_argument("--chains", required=True, help="scan chain order")
-    parser.add_argument("--linebuf", default=LINEBUF, help="master of the line-buffer macros")
+    parser.add_argument("--linebuf", default="fakeram_256x128", help="master of the line-buffer macros")
     parser.add_argument("--legal", action="store_true", help="cells are legalized, so their keep-outs are checked too")
     args = parser.parse_args()
-
-    global LINEBUF
     LINEBUF = args.linebuf
+
     settings = read_config(args.config, args.grade)
     plan = json.load(open(args.plan))
     lefs = read_lef(plan["lefs"])
