@@ -67,6 +67,10 @@ What each release added:
   change to its floorplan.
 - 1.4 adds an area-recovery derivative of the 1.0 GHz grade in a die 16%
   smaller (35,403 um2), with the same RTL, function, clocks and pin order.
+- 1.5 adds a lower-power derivative of the 1.0 GHz grade whose video line
+  buffers stand on two 256 x 256 macros a plane, eight macros in all, in
+  the 1.0 GHz die, pins and upper grid, so that it drops into that grade's
+  place: 85.8 mW against 97.1 mW on the bench workload.
 
 Building a past release
 -----------------------
@@ -204,6 +208,99 @@ pending.
    :width: 100%
 
 The derivative, routed.
+
+The wide-macro derivative
+-------------------------
+
+The derivative has a line buffer of its own (``rtl/wide``), chosen by its
+design file ``design_wide.json``, with the ports of the released one, so
+the scalers, the ECO patch, the testbench and the constraints are shared.
+Each plane is ``[MY] channel [R0]`` on two 33.25 um macros with a
+30.38 um channel, so the planes keep their 96.88 um and the FIFOs, fetch
+pins and centre gap stand where they stand in the 1.0 GHz grade. Against
+the 1.0 GHz settings:
+
+- the die is given (``FP_DIE``), and the M5 straps keep the 1.0 GHz offset
+  (``FP_M5_OFFSET``), so that the via stacks under the frozen M8 stay
+- the clock tree aims at 45 ps of slew, as the 1.2 GHz grade's, so that it
+  keeps eight levels over 12,732 sinks
+- the SRAM branches aim at a 20 ps lead instead of 12 ps
+
+These settings stand under ``GRADE=wide`` beside their reasons in
+``flow/`` and ``tools/``. The storage schedule, the floorplan's
+derivation and the review of both are in *Igloolik-CMP design plan*, The
+wide-macro derivative, and *Igloolik-CMP design review*; the first
+placement and each fix are in *Runs of the wide-macro derivative*.
+
+Sign-off holds its ports, pins, pin order, outline, M8, M9, V7 and V8
+against the 1.0 GHz final DEF without its line buffers, the one intended
+difference, and ``make signoff-dropin`` compares the FIFOs, the grid on
+M8 and M9 and the chains, and reports the spare grid, which follows the
+macros.
+
+.. image:: images/wide_routed.png
+   :width: 100%
+
+The wide derivative, routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Wide base
+     - Wide ECO (new cells)
+   * - clk_core setup
+     - 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz
+     - +41.5 ps worst, SS (goal +15 ps)
+     - +39.2 ps
+   * - Hold
+     - 10 ps uncertainty
+     - +6.1 ps worst, FF, func and shift (goal +5 ps)
+     - +6.1 ps
+   * - Throughput
+     - 2.0 pixels a clock
+     - 2.0 (bench workload)
+     - 2.0
+   * - Power
+     - at most 88 mW at TT, 22.35 mW outside the macros
+     - 85.76 mW, 20.39 mW outside the macros
+     - 85.74 mW, 20.38 mW
+   * - clk_core insertion
+     - mean at most 285 ps at SS, flops within 20 ps of it
+     - 235 ps, flops within 13.8 ps
+     - same tree
+   * - Hold buffers
+     - at most 1,019, none for a lagging SRAM branch
+     - 841; every SRAM branch leads by 8.3 ps or more at FF
+     - same
+   * - SLVT share
+     - at most 32%
+     - 13.4%
+     - 13.4%
+   * - Static IR drop
+     - at most 3% a rail, 6 mW on each wide macro
+     - 1.94% (13.6 mV)
+     - same grid
+   * - Starting utilization, outline
+     - 52%, the 1.0 GHz die (42,170 um2)
+     - 52.99%, 251.505 x 167.670 um
+     - same
+   * - Spares
+     - 1 to 2% of placed cells, at the grid and the tag logic
+     - 1.39% (676 spares, 116 ties, 41 islands)
+     - unused
+   * - ECO cells
+     - at most 150 added, 400 moved
+     -
+     - 136 added (126 of the patch), 33 removed, 8 resized, 1 moved
+   * - Coverage, mutants (own RTL)
+     - 90% lines and branches; 85% and 70%
+     - 99.5% and 98.8%; 27 of 30 and 20 of 20
+     - same
+
+The figures are those of the sign-off runs of ``make GRADE=wide
+signoff-grade SIGNOFF_ARGS=--record`` on commit ``9286356``'s settings.
 
 Targets of the other layouts
 ----------------------------

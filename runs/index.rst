@@ -357,3 +357,33 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - w0
+     - wide derivative, 1.0 GHz settings, sign-off (not recorded; frozen could not read the start DEF)
+     - 56,927
+     - 9,768.0
+     - +29.9 (worst); -226.1 at placement
+     - 0
+     - +7.4
+     - 195 edges over adjusted capacity, none over the tracks
+     - 0
+     - ``wide.rst``
+   * - w1
+     - wide, frozen start without the line buffers, 1.0 GHz M5 offset, tree slew aim 45 ps, sign-off (no record row)
+     - 56,880
+     - 9,774.9
+     - +55.8 (worst)
+     - 0
+     - +7.7
+     - 212 edges, none over the tracks
+     - 0
+     - ``wide.rst``
+   * - w2
+     - wide, SRAM branches aimed at 20 ps, sign-off recorded (``make GRADE=wide signoff-grade``): base, ECO with new cells
+     - 56,865, 56,968
+     - 9,817.2, 9,826.7
+     - +41.5, +39.2
+     - 0, 0
+     - +6.1, +6.1
+     - 195 edges, none over the tracks
+     - 0
+     - ``wide.rst``

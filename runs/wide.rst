@@ -14,9 +14,9 @@ Storage as built
 
 The line buffer (``rtl/wide/cmp_linebuf.sv``) is as specified. Synthesis
 keeps 448 bits of packer a plane (collector and pending word) and the
-256 bits of ``odd_word``, 1,024 flops more than the 1.0 GHz grade
-(13,981 against 12,963 after scan insertion, 12,732 on ``clk_core``), all
-behind enables. The synthesized netlist has 50,365 cells. The locked bench
+256 bits of ``odd_word``, 1,024 flops more than the 1.0 GHz grade, all
+behind enables; the layouts hold 13,981 flops against 12,963. The
+synthesized netlist has 50,365 cells. The locked bench
 passes on the RTL unchanged (17 of 17 runs, 2.0 pixels a clock, 6,300
 cycles of the workload), and sign-off's gate-level runs pass on the
 synthesized and final netlists.
@@ -219,3 +219,138 @@ leads by 8.3 ps or more after routing, and the hold buffers fall to 841
 ``u_fetch_v1`` rests on 0.3 ps of margin, and the FIFO inputs still take
 130 hold buffers at leads of 8.3 and 11.6 ps. The lead window asks for
 less than the FIFOs' own hold time.
+
+Sign-off of the derivative
+--------------------------
+
+``make GRADE=wide signoff-grade SIGNOFF_ARGS=--record`` on the layout of
+w2 (commit 9286356 holds its settings) gave ``SIGNOFF PASS`` for
+``igloolik_cmp_wide`` (29 checks) and ``igloolik_cmp_wide_eco_cells``
+(29), and wrote their rows into ``runs/signoff.csv``. The project's own
+checks passed too (scan shift through all ten chains, four-state reset,
+targets, the supplies against the final DEF, the ECO's proof), but for the
+drop-in check, which compared the spare grid as for the 1.2 GHz grade::
+
+    PASS macros (master, place, orientation): 4 entries the same
+    PASS power grid nets (every special wire on M8 M9): 2 entries the same
+    PASS scan chains (count and clock): 10 entries the same
+    FAIL spare grid (islands, cells by type): 0 missing, 0 added, 18 changed
+
+The grid's islands stand in the rows that the macro band leaves, so other
+macros give another grid (12 islands against 20). The check now reports
+that grid for a layout with replaced macros and compares the rest, and
+passes on w2. The spares are 1.39% of the placed cells (792 spares and
+ties, 676 free).
+
+The ECO with new cells on w2 added 136 cells (126 of the patch, 10 of
+repair), removed 33, resized 8 and moved 1, and its netlist is proved
+equal to the patched RTL. It lands close to its connections: median
+0.15 um, farthest 25.4 um, 17 cells more than 12 rows away, against 105
+to 119 on the other bases, since the channels and the rows under the line
+buffers have room.
+
+Against the 1.0 GHz grade
+-------------------------
+
+The derivative (w2) beside the 1.0 GHz grade (release 1.4, the final DEF
+of run 14). Sign-off figures are from the sign-off runs named above and
+run 14; the others from the flow's reports of the same layouts (``make
+layout-reports``, ``make report-classes CLASS_STAGE=6_final``, ``make
+power-report``). The 1.0 GHz grade's by-unit figures are its report
+before the fix of the report's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - Wide derivative
+   * - die, core
+     - 251.505 x 167.670 um, 247.374 x 163.350 um
+     - the same
+   * - macros, macro area
+     - 8 x ``fakeram_256x128``, 4 FIFOs; 12,359.4 um2
+     - 4 x ``fakeram7_256x256``, 4 FIFOs; 12,295.6 um2
+   * - starting, final utilization (cells and macros)
+     - 52.11%, 53.70%
+     - 52.99%, 54.72%
+   * - overflow after global route (M2, M4, M6, M7 edges)
+     - 0, 2, 241, 0
+     - 0, 1, 194, 0
+   * - signal wire M2 / M3 / M4 / M5 / M6 / M7 (um)
+     - 59,012 / 122,294 / 94,260 / 85,318 / 101,920 / 42,455; 505,259
+     - 61,029 / 127,480 / 101,885 / 93,417 / 95,575 / 41,944; 521,329
+   * - placed cells, cell area (sign-off)
+     - 55,117, 9,338.2 um2
+     - 56,865, 9,817.2 um2
+   * - flops, clock gates, spares and ties
+     - 12,963, 562, 977
+     - 13,981, 690, 792
+   * - hold buffers: port, SRAM, shift, functional
+     - 988: 716, 171, 85, 16
+     - 841: 586, 157, 88, 10
+   * - Vt mix, RVT / LVT / SLVT
+     - 83.2 / 12.0 / 4.8%
+     - 77.9 / 8.6 / 13.4%
+   * - ``clk_core`` insertion, mean and furthest flop, SS (flow)
+     - 236.8 ps, 13.9 ps
+     - 234.6 ps, 13.8 ps
+   * - ``clk_core`` insertion, mean and furthest flop, FF (flow)
+     - 152.5 ps, 12.9 ps
+     - 153.7 ps, 9.3 ps
+   * - mean arrival at SS of ``clk_core``, ``clk_fabric``, ``clk_apb`` (sign-off)
+     - 236, 215, 187 ps
+     - 235, 267, 219 ps
+   * - port registers from their clock's mean (sign-off)
+     - 13.3 ps
+     - 20.7 ps
+   * - setup at SS, hold at FF (sign-off)
+     - +30.6 ps, +8.0 ps
+     - +41.5 ps, +6.1 ps
+   * - setup slack by class at SS: register to register, from ports, into SRAMs, to ports (flow)
+     - +23.7, +44.0, over +200, over +200 ps
+     - +101.2, +99.5, +133.4, over +200 ps
+   * - power at TT, sign-off: total, macros, outside the macros
+     - 97.11, 76.63, 20.48 mW
+     - 85.76, 65.37, 20.39 mW
+   * - power at TT, sign-off: internal, switching, leakage (macros included)
+     - 56.83, 6.68, 1.61 mW
+     - 46.00, 6.60, 1.16 mW
+   * - power at TT, sign-off: clock, sequential, combinational
+     - 6.80, 11.04, 2.63 mW
+     - 6.63, 11.13, 2.63 mW
+   * - power by unit (flow): video planes, of which line buffers, pass-through, blend and crossbar, fetch
+     - 10.28, not split, 2.26, 1.60, 3.24 mW
+     - 10.05, 1.09, 2.24, 1.79, 3.13 mW
+   * - static IR drop (sign-off)
+     - 1.93%
+     - 1.94%
+
+Four macros fewer take 11.3 mW off the macros, and the 1,018 added
+flops cost no more than the layout saves elsewhere: the power outside the
+macros is 0.09 mW lower. The report by unit lies -0.05% from sign-off
+outside the macros (20.38 against 20.39 mW). Setup is 10.9 ps better; its
+worst path was not compared with the 1.0 GHz grade's. Hold keeps only
+1.1 ps over its goal, the least of the four layouts.
+
+Not done
+--------
+
+- The SRAM branches were not tuned on routed figures. The 20 ps aim lifts
+  every branch into or above the window, but ``u_fetch_v1`` leads by
+  8.3 ps, 0.3 ps inside it, and the FIFO inputs still take 130 hold
+  buffers at leads of 8.3 and 11.6 ps.
+- ``clk_fabric`` and ``clk_apb`` arrive 52 and 32 ps later at SS than in
+  the 1.0 GHz grade, and the ``clk_fabric`` port registers lie within
+  20.7 ps of their mean against 13.3 ps. The tree's 45 ps slew aim applies
+  to every clock. It passes sign-off, but the chip must balance its
+  fabric and APB trees to the derivative's figures (*Igloolik-CMP
+  integration notes*, Wide-macro derivative). A slew aim for
+  ``clk_core`` alone was not tried.
+- The SLVT share rose from 7.9% in w1 to 13.4% in w2, within the 32%
+  limit. The cause was not traced.
+- Gating the macro clocks by their enables (about 8.6 mW more) was not
+  built.
+- The spare grid has 12 islands against 20 in the 1.0 GHz grade, so a
+  metal-only change would find fewer spares away from the tag logic. The
+  metal-only ECO is not built for the derivative.
