@@ -528,7 +528,9 @@ What changes for the chip:
 
 - Its own GDS, netlist, Liberty, SDC, SPEF, chain order and spare list, in
   ``build/handoff-wide/base`` and ``build/handoff-wide/eco_cells``. Its LEF
-  is compared with the grades' by ``make handoff`` (see Hand-off views).
+  is the grades' LEF, byte for byte (``make handoff`` compares them), since
+  the abstract holds the pins, the outline and the blockages, which do not
+  depend on the macros inside.
 - The memory layouts to merge at the chip are four ``fakeram7_256x256``
   and four ``fakeregfile_128x64``.
 - Its clocks arrive later, so the chip's tree must be balanced to these
@@ -602,10 +604,12 @@ Hand-off views
 layout, into ``build/handoff/base/``, ``build/handoff/eco_cells/`` (the
 delivered ECO) and ``build/handoff/eco/`` (the metal-only form), and for
 the 1.2 GHz grade into ``build/handoff-fast/base/`` and
-``build/handoff-fast/eco_cells/``, and for the derivative into
-``build/handoff-compact/base/`` and ``build/handoff-compact/eco_cells/``.
-It fails unless the two grades' LEFs are the same; the derivative's LEF is
-its own. Each folder holds the same set of files, and each revision's
+``build/handoff-fast/eco_cells/``, for the area-recovery derivative into
+``build/handoff-compact/base/`` and ``build/handoff-compact/eco_cells/``,
+and for the wide-macro derivative into ``build/handoff-wide/base/`` and
+``build/handoff-wide/eco_cells/``. It fails unless the two grades' LEFs are
+the same, and says whether the wide derivative's LEF is the grades' (it is);
+the area-recovery derivative's LEF is its own. Each folder holds the same set of files, and each revision's
 timing views take its own grade's constraints (release 1.3 wrote the
 1.2 GHz grade's views from the 1.0 GHz constraints):
 

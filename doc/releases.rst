@@ -2,9 +2,10 @@ Igloolik-CMP releases
 =====================
 
 Igloolik-CMP is one flat hardened block in ASAP7 with 12 SRAM macros.
-Release 1.4 delivers three layouts of one RTL: the 1.0 GHz grade, the
-1.2 GHz grade and the area-recovery derivative of the 1.0 GHz grade. Each
-has a base and an ECO revision made with new cells, in which the video
+Release 1.5, once its release check passes, delivers four layouts: the
+1.0 GHz grade, the 1.2 GHz grade, the area-recovery derivative of the
+1.0 GHz grade and its wide-macro derivative, whose line buffer is a unit of
+its own. Each has a base and an ECO revision made with new cells, in which the video
 scalers take the highest tag of every source pixel that they mix with a
 weight that is not zero. The targets of the 1.0 GHz grade and a short
 table of the other layouts are in the README.
@@ -55,6 +56,14 @@ A release is named by its commit, and the repository holds no tags.
      - run 14 on ``e33cc55``, release check run 15 on ``47e4bbf``
        (*Runs of the area-recovery derivative*, *Sign-off from a clean
        checkout*)
+   * - 1.5 (candidate)
+     - ``d1194df``
+     - the three layouts of 1.4 (the same final DEFs), and the wide-macro
+       derivative of the 1.0 GHz grade with its ECO revision made with new
+       cells
+     - the wide derivative's own record on ``9286356``'s settings; the
+       release check of the four layouts not yet passed (Sign-off of
+       release 1.5 below)
 
 What each release added:
 
@@ -86,8 +95,37 @@ therefore fails the lock check on those files alone. This was seen on
 ``82fc1d7`` and ``f9ee2e9`` with ``signoff run signoff/igloolik_cmp.toml
 --only lock``, which passes on ``82fc1d7`` once the derivative's file is
 copied in. To run the whole sign-off of such a checkout, copy
-``signoff/igloolik_cmp_fast.limits.toml`` and
-``signoff/igloolik_cmp_compact.limits.toml`` from a 1.4 commit into it.
+``signoff/igloolik_cmp_fast.limits.toml``,
+``signoff/igloolik_cmp_compact.limits.toml`` and
+``signoff/igloolik_cmp_wide.limits.toml`` from a 1.5 commit into it (the
+wide file for releases 1.3 and 1.4).
+
+Sign-off of release 1.5
+-----------------------
+
+The candidate commit is ``d1194df``. Its flow rebuilds the final DEFs of
+the 1.0 GHz, 1.2 GHz and area-recovery bases byte for byte (each compared
+with run 14's), and ``make GRADE=wide signoff-grade SIGNOFF_ARGS=--record``
+on its settings gave ``SIGNOFF PASS`` for ``igloolik_cmp_wide`` and
+``igloolik_cmp_wide_eco_cells`` and wrote their rows into
+``runs/signoff.csv`` (*Runs of the wide-macro derivative*).
+
+Run 16, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on ``d1194df``, was run beside a first attempt of the release check, run
+17, and the two shared the machine's memory. Run 16 gave ``SIGNOFF PASS``
+for ``igloolik_cmp`` and ``igloolik_cmp_fast`` and ``SIGNOFF OPEN`` for
+``igloolik_cmp_eco`` on its one pending row, and then the kernel killed the
+sign-off runs of ``igloolik_cmp_fast_eco_cells`` and ``igloolik_cmp_compact``
+for want of memory (``Out of memory: Killed process ... (python3)``,
+``make[2]: *** [Makefile:440: eco-cells-signoff-run] Killed``). Both runs
+then ended with the session's shell. Run 16 is therefore no record, and
+``runs/signoff.csv`` keeps the rows of run 14 for the three layouts of
+release 1.4.
+
+Run 17, ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder
+on ``d1194df`` with nothing else running, was started again after that and
+had not ended when this was written. Two sign-off runs at a time, as
+``make signoff`` runs them, fit the machine; four did not.
 
 Sign-off of release 1.4
 -----------------------
@@ -474,7 +512,9 @@ Open points
 - The metal-only ECO misses setup by 153.5 ps at SS (*ECO revision on the
   routed base*).
 - Most ECO patch cells still land more than 12 rows from the mean of their
-  connections on every base, since that mean falls on a line buffer (*ECO
+  connections on the grades' and the area-recovery derivative's bases
+  (17 cells on the wide derivative's), since that mean falls on a line
+  buffer (*ECO
   revision on the routed base*, Landing of the patch).
 - The derivative's IR drop was not analysed for a bump grid offset from its
   5 x 3 array.
@@ -482,7 +522,19 @@ Open points
   the macros, over that report's 1% bar. Release 1.5 traced it to the
   report's parasitics and now reads sign-off's extraction.
 - Three mutants survive the bench. *Igloolik-CMP testbench* argues why no
-  allowed input can tell them from the design.
+  allowed input can tell them from the design. A review draw of mutants on
+  the wide RTL (seed 2) left seven more survivors in shared RTL: four are
+  caught by unit testbenches that CI runs, three are argued equivalent.
+  That the four unit-level differences reach a block port is argued, not
+  simulated.
+- In the wide-macro derivative the SRAM branch of ``u_fetch_v1`` leads by
+  8.3 ps at FF, 0.3 ps inside the 8 to 16 ps window, and the FIFO inputs
+  take 130 hold buffers; hold at FF keeps 1.1 ps over its goal.
+- The wide derivative's ``clk_fabric`` and ``clk_apb`` arrive 52 and 32 ps
+  later at SS than the 1.0 GHz grade's, with the ``clk_fabric`` port
+  registers within 20.7 ps of their mean; the chip must balance to these
+  figures. Its spare grid has 12 islands against 20, and its macro clocks
+  are not gated (about 8.6 mW left).
 - DRC ran on a sample of the die's windows, and the rtl check rests some
   compare points on random cycles.
 - Antennas are unchecked, because the kit has no rules.

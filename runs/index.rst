@@ -387,3 +387,13 @@ decided something is linked.
      - 195 edges, none over the tracks
      - 0
      - ``wide.rst``
+   * - r16
+     - record of 1.5 on d1194df beside a first release check; stopped by memory (two sign-off runs killed)
+     - as r14 for the runs that ended
+     - as r14
+     - +30.6, -153.5 (open); +28.7
+     - 0
+     - +8.0; +7.6
+     - none
+     - 0
+     - ``signoff.rst``

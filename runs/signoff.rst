@@ -1,6 +1,33 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 16: release 1.5, record (stopped)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on the candidate commit
+d1194df in a fresh clone with an empty build folder, beside a first
+attempt of the release check in another clone. The two together ran up to
+three sign-off runs at once with the flows of both clones, and the kernel
+killed two sign-off runs for want of memory::
+
+    Out of memory: Killed process 28071 (python3) total-vm:14993388kB, anon-rss:7909312kB
+    make[2]: *** [Makefile:440: eco-cells-signoff-run] Killed
+    FAILED: eco-cells-signoff-run
+    make[2]: *** [Makefile:403: signoff-run] Killed
+    FAILED: signoff-run
+
+Before that the run had given::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(the killed runs were ``igloolik_cmp_fast_eco_cells`` and
+``igloolik_cmp_compact``). Both clones' runs then ended with the session's
+shell. The run is no record, and its figures were not written into
+``runs/signoff.csv``. Run 17, the release check, was started again alone
+from an empty build folder on d1194df.
+
 Run 15: release check of 1.4
 ----------------------------
 

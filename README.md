@@ -6,8 +6,10 @@ output stream at two pixels per clock, carries a 2-bit security tag with
 every pixel, and writes a capture copy in which every pixel tagged above the
 capture permission is black. It is one flat hardened block in ASAP7 with 12
 SRAM macros, timed at SS, 0.63 V, 100 C. The 1.0 GHz grade gives
-2.0 Gpixel/s, and a 1.2 GHz grade and an area-recovery derivative are built
-from the same RTL.
+2.0 Gpixel/s. A 1.2 GHz grade and an area-recovery derivative are built
+from the same RTL, and a lower-power derivative that drops into the 1.0 GHz
+grade's place keeps its line buffers on four 256 x 256 macros instead of
+eight 256 x 128.
 
 <img src="doc/images/routed.png" width="400" alt="1.0 GHz grade, routed">
 
@@ -15,8 +17,12 @@ from the same RTL.
 
 The figures of the 1.0 GHz grade come from sign-off run 14
 (`make signoff SIGNOFF_ARGS=--record` from an empty build folder on commit
-`e33cc55`). The release check, run 15 on the release 1.4 commit `47e4bbf`,
-matched every figure.
+`e33cc55`). Its final DEF is rebuilt byte for byte by the release 1.5
+candidate `d1194df`, as are the bases of the 1.2 GHz grade and the
+area-recovery derivative. The release check of 1.5 (run 17, `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder on `d1194df`) is
+running; until it passes, release 1.4 (`47e4bbf`) is the last release whose
+clean `make signoff` is on record.
 
 | Target | Limit | Base | ECO (new cells) |
 |---|---|---|---|
@@ -41,34 +47,49 @@ matched every figure.
 
 ## Other layouts
 
-Figures are base / ECO (new cells), from run 14. The power limit binds
-only the 1.0 GHz grade and the derivative, and the derivative's die limit
-is 35,500 um2. The whole target tables are in `doc/releases.rst`.
+Figures are base / ECO (new cells), from run 14, and for the wide-macro
+derivative from `make GRADE=wide signoff-grade SIGNOFF_ARGS=--record` on
+the settings of `d1194df` (commit `9286356`). The power limit of
+22.35 mW outside the macros binds the 1.0 GHz grade and both derivatives,
+the area-recovery derivative's die limit is 35,500 um2, and the wide-macro
+derivative's total power goal is 88 mW. The whole target tables are in
+`doc/releases.rst`.
 
 | Layout | Setup, SS | Hold, FF | Static IR drop | Power outside the macros | Die | Verdict |
 |---|---|---|---|---|---|---|
 | 1.2 GHz grade | +28.7 / +28.9 ps | +7.6 / +7.5 ps | 2.21% (15.5 mV) | 24.85 / 24.84 mW | the 1.0 GHz die, macros, pins and grid | signed off |
 | Area-recovery derivative | +31.5 / +31.5 ps | +7.7 / +7.7 ps | 2.55% (17.9 mV) | 19.86 / 19.85 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
-| wide-macro derivative (release 1.5, in progress) | not measured | not measured | not measured | not measured | not measured | not signed off |
+| Wide-macro derivative | +41.5 / +39.2 ps | +6.1 / +6.1 ps | 1.94% (13.6 mV) | 20.39 / 20.38 mW, 85.76 mW in all (1.0 GHz: 97.11) | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off alone; the four-layout release check is running |
 
 ## Status
 
 - Closed: specification, reference model, RTL (frozen since commit
-  `6243162`), testbench, constraints by mode and grade, floorplan, scan,
-  clock gating, the planned clock distribution, power grid, spare cells,
-  routing and hold with margin.
+  `6243162`; the wide derivative's line buffer in `rtl/wide` is its own
+  unit), testbench, constraints by mode and grade, floorplan, scan, clock
+  gating, the planned clock distribution, power grid, spare cells, routing
+  and hold with margin.
 - Closed: the ECO with new cells on each layout's routed base, the hand-off
-  views of every revision (`make handoff`), and the whole sign-off of the
-  three layouts' bases and delivered ECOs (runs 14 and 15).
-- Open, on `signoff/pending`: the derivative's starting utilization of
-  62.31% against 52%, hold buffers at the lagging SRAM branch of
-  `u_fetch_v1`, and the metal-only ECO, which misses setup at SS by
-  153.5 ps and is not delivered.
-- Open: the landing of the ECO patch cells, the derivative's IR drop for an
-  offset bump grid and its power report by unit, three surviving mutants,
-  and the checks that are sampled or not run (DRC, rtl check, antennas,
-  `scan_en` in shift, synchronizer MTBF, SRAM estimates). Each is given
-  with its reason in `doc/releases.rst`.
+  views of every revision (`make handoff`; the wide derivative's LEF is the
+  grades'), the whole sign-off of the three layouts of release 1.4 (runs 14
+  and 15) and of the wide-macro derivative and its ECO with new cells
+  (`make GRADE=wide signoff-grade`). The power report by unit lies within
+  0.2% of sign-off on every layout.
+- Open: the clean `make signoff` of the four layouts on one commit. Run 16
+  (`--record` on `d1194df`) ran beside a first attempt of the release
+  check and ran out of memory (two sign-off runs killed), so release 1.5
+  is not yet named; run 17 is running alone (see `doc/releases.rst`).
+- Open, on `signoff/pending`: the area-recovery derivative's starting
+  utilization of 62.31% against 52%, hold buffers at the lagging SRAM
+  branch of `u_fetch_v1` in the grades, and the metal-only ECO, which
+  misses setup at SS by 153.5 ps and is not delivered.
+- Open: the wide derivative's `u_fetch_v1` branch leads by 8.3 ps, 0.3 ps
+  inside its window, and its `clk_fabric` and `clk_apb` trees arrive 52 and
+  32 ps later than the 1.0 GHz grade's; the landing of the ECO patch cells
+  on the grades; the area-recovery derivative's IR drop for an offset bump
+  grid; three surviving mutants argued equivalent; and the checks that are
+  sampled or not run (DRC, rtl check, antennas, `scan_en` in shift,
+  synchronizer MTBF, SRAM estimates). Each is given with its reason in
+  `doc/releases.rst`.
 
 ## Using it
 
@@ -79,12 +100,12 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, cases against their generator and the grade files against each other, the bench with coverage and mutants, the flow of each layout through global placement with its checks and equivalence proof, and the early sign-off run of each |
-| `make final` | Synthesis to the routed, streamed layout in `build/flow`, with `spares.tsv`; `GRADE=fast` builds the 1.2 GHz grade in `build/flow-fast`, `GRADE=compact` the derivative in `build/flow-compact` |
-| `make signoff` | The three layouts, their bases and ECO forms to GDS, the whole sign-off of each, and the project's own checks, in two lanes (`build/signoff-std.log`, `build/signoff-fast.log`, `build/signoff-compact.log`) |
+| `make ci` | The test command: model self-test, cases against their generator and the grade files against each other, the bench with coverage and mutants (on the wide derivative's RTL too), the unit testbenches with their planted faults, the flow of each layout through global placement with its checks and equivalence proof, and the early sign-off run of each, side by side (424 s from an empty build folder on `00da64e`, nothing else running) |
+| `make final` | Synthesis to the routed, streamed layout in `build/flow`, with `spares.tsv`; `GRADE=fast` builds the 1.2 GHz grade in `build/flow-fast`, `GRADE=compact` the area-recovery derivative in `build/flow-compact`, `GRADE=wide` the wide-macro derivative in `build/flow-wide` |
+| `make signoff` | The four layouts, their bases and ECO forms to GDS, the whole sign-off of each, and the project's own checks, in two lanes (`build/signoff-std.log`, `build/signoff-fast.log`, `build/signoff-compact.log`, `build/signoff-wide.log`) |
 | `make eco-layout-cells` | The delivered ECO, with new cells, in `build/flow/results/asap7/igloolik_cmp/eco_cells` |
 | `make eco-layout` | The metal-only ECO on spare cells, in `build/flow/results/asap7/igloolik_cmp/eco` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare list in `build/handoff/base`, `eco_cells` and `eco`, the 1.2 GHz grade's in `build/handoff-fast/base` and `eco_cells`, and the derivative's in `build/handoff-compact/base` and `eco_cells` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare list in `build/handoff/base`, `eco_cells` and `eco`, the 1.2 GHz grade's in `build/handoff-fast/base` and `eco_cells`, the area-recovery derivative's in `build/handoff-compact/base` and `eco_cells`, and the wide derivative's in `build/handoff-wide/base` and `eco_cells` |
 | `make report-classes` | Setup slack at SS by path class and unit on one stage (`CLASS_STAGE`) |
 | `make congestion-map` | The congestion map of the whole die on the global routes and the placed cells by unit |
 | `make layout-reports` | Hold buffers by class, SRAM clock leads after global route and routing, the clk_core tree by level, cells by kind at each stage, and signal wire by layer |
