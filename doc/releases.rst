@@ -2,7 +2,7 @@ Igloolik-CMP releases
 =====================
 
 Igloolik-CMP is one flat hardened block in ASAP7 with 12 SRAM macros.
-Release 1.5, once its release check passes, delivers four layouts: the
+Release 1.5 delivers four layouts: the
 1.0 GHz grade, the 1.2 GHz grade, the area-recovery derivative of the
 1.0 GHz grade and its wide-macro derivative, whose line buffer is a unit of
 its own. Each has a base and an ECO revision made with new cells, in which the video
@@ -56,14 +56,13 @@ A release is named by its commit, and the repository holds no tags.
      - run 14 on ``e33cc55``, release check run 15 on ``47e4bbf``
        (*Runs of the area-recovery derivative*, *Sign-off from a clean
        checkout*)
-   * - 1.5 (candidate)
+   * - 1.5
      - ``d1194df``
      - the three layouts of 1.4 (the same final DEFs), and the wide-macro
        derivative of the 1.0 GHz grade with its ECO revision made with new
        cells
-     - the wide derivative's own record on ``9286356``'s settings; the
-       release check of the four layouts not yet passed (Sign-off of
-       release 1.5 below)
+     - the wide derivative's own record on ``9286356``'s settings, release
+       check run 17 on ``d1194df`` (Sign-off of release 1.5 below)
 
 What each release added:
 
@@ -123,9 +122,32 @@ then ended with the session's shell. Run 16 is therefore no record, and
 release 1.4.
 
 Run 17, ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder
-on ``d1194df`` with nothing else running, was started again after that and
-had not ended when this was written. Two sign-off runs at a time, as
-``make signoff`` runs them, fit the machine; four did not.
+on ``d1194df`` with nothing else running, was started again after that. It
+passed every delivered level of the four layouts with the release bars and
+every figure matching the record, with the metal-only ECO open on its one
+row::
+
+    SIGNOFF PASS igloolik_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    10 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS igloolik_cmp_wide_eco_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    10 passed, 0 failed
+    0 of 4 layouts failed
+
+The seven final DEFs of the 1.4 layouts (the 1.0 GHz base and both ECOs,
+the 1.2 GHz base and ECO, the area-recovery base and ECO) are byte for byte
+those of run 14. Run 17 took 8,930 s. Two sign-off runs at a time, as
+``make signoff`` runs them, fit the machine; four did not. A record run of the four layouts on ``d1194df``
+was not made again, so ``runs/signoff.csv`` holds run 14's rows for the
+1.4 layouts and the wide derivative's own record.
 
 Sign-off of release 1.4
 -----------------------

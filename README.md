@@ -20,9 +20,9 @@ The figures of the 1.0 GHz grade come from sign-off run 14
 `e33cc55`). Its final DEF is rebuilt byte for byte by the release 1.5
 candidate `d1194df`, as are the bases of the 1.2 GHz grade and the
 area-recovery derivative. The release check of 1.5 (run 17, `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder on `d1194df`) is
-running; until it passes, release 1.4 (`47e4bbf`) is the last release whose
-clean `make signoff` is on record.
+SIGNOFF_ARGS=--release` from an empty build folder on `d1194df`) passed for
+every delivered level of the four layouts with every figure matching the
+record, so release 1.5 is commit `d1194df`.
 
 | Target | Limit | Base | ECO (new cells) |
 |---|---|---|---|
@@ -59,7 +59,7 @@ derivative's total power goal is 88 mW. The whole target tables are in
 |---|---|---|---|---|---|---|
 | 1.2 GHz grade | +28.7 / +28.9 ps | +7.6 / +7.5 ps | 2.21% (15.5 mV) | 24.85 / 24.84 mW | the 1.0 GHz die, macros, pins and grid | signed off |
 | Area-recovery derivative | +31.5 / +31.5 ps | +7.7 / +7.7 ps | 2.55% (17.9 mV) | 19.86 / 19.85 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
-| Wide-macro derivative | +41.5 / +39.2 ps | +6.1 / +6.1 ps | 1.94% (13.6 mV) | 20.39 / 20.38 mW, 85.76 mW in all (1.0 GHz: 97.11) | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off alone; the four-layout release check is running |
+| Wide-macro derivative | +41.5 / +39.2 ps | +6.1 / +6.1 ps | 1.94% (13.6 mV) | 20.39 / 20.38 mW, 85.76 mW in all (1.0 GHz: 97.11) | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off |
 
 ## Status
 
@@ -74,10 +74,10 @@ derivative's total power goal is 88 mW. The whole target tables are in
   and 15) and of the wide-macro derivative and its ECO with new cells
   (`make GRADE=wide signoff-grade`). The power report by unit lies within
   0.2% of sign-off on every layout.
-- Open: the clean `make signoff` of the four layouts on one commit. Run 16
-  (`--record` on `d1194df`) ran beside a first attempt of the release
-  check and ran out of memory (two sign-off runs killed), so release 1.5
-  is not yet named; run 17 is running alone (see `doc/releases.rst`).
+- Closed: the release check of 1.5, run 17 on `d1194df`. Open: the renewal
+  of `runs/signoff.csv` by a record run of the four layouts on that commit,
+  since run 16 ran out of memory beside a first release check (see
+  `doc/releases.rst`).
 - Open, on `signoff/pending`: the area-recovery derivative's starting
   utilization of 62.31% against 52%, hold buffers at the lagging SRAM
   branch of `u_fetch_v1` in the grades, and the metal-only ECO, which
