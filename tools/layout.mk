@@ -25,4 +25,7 @@ PNR_ROUTE_REPAIR = repair_routed_timing -skip_design -hold_args {$(PNR_HOLD_ARGS
 # 20 ps. flow/route_done.tcl fills in the words in capitals.
 PNR_CLOCK_REPAIR = repair_clock_tree -max_skew SKEW -rounds 2 -extract_args EXTRACT_ARGS
 
-PNR_FLOW_VARS = CLOCK_REPAIR_COMMAND="$(PNR_CLOCK_REPAIR)" CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" ROUTE_REPAIR_COMMAND="$(PNR_ROUTE_REPAIR)"
+# Estimates that follow the extraction rules, for the SRAM clock branches.
+PNR_ESTIMATE_RULES = set_extraction_rules_file
+
+PNR_FLOW_VARS = ESTIMATE_RULES_COMMAND="$(PNR_ESTIMATE_RULES)" CLOCK_REPAIR_COMMAND="$(PNR_CLOCK_REPAIR)" CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" ROUTE_REPAIR_COMMAND="$(PNR_ROUTE_REPAIR)"
