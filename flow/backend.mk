@@ -4,23 +4,36 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The tree and the SRAM branches are built of SLVT buffers, which bring the clk_core insertion at SS from
 # 376 to 244 ps on the placement of release 1.1 (RVT; LVT gave 308).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# In the wide derivative the line buffers reach the end regions, so no channel lies beside the pass-through
+# registers, and the placer put both pass-through gates at the north-west corner beside their enable logic
+# (3.2, 131.0 um), where the tree builder kept the stage 1 gate: its trunk ran 243 um from the centre, its
+# south registers lay 85 um below it, and clk_fabric's registers lay 12.6 ps from their mean at SS after the
+# tree (w2). The 1.0 GHz grade's gates stand in its first channel. Moved to the middle of their registers
+# and held there, the stage 1 gate goes to the derivative's first channel (44.4, 90.5 um) and the registers
+# lie within 4.5 ps of their mean (w3). Both are held: with the stage 1 gate alone, the stage 2 gate was left
+# behind and the registers lay 67.6 ps from their mean once routed (w5).
+export CLOCK_GATES_AT_REGISTERS = $(if $(filter wide,$(GRADE)),u_pass.*_gate.u_icg)
 # The SRAM clock pins leave their nets before the tree is built and join it after, on branches of their own
 # that lead the flops driving the SRAM inputs.
 export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_PINS = clk rclk wclk
-# The wide derivative aims its SRAM branches at 20 ps: at 12 ps the branch of u_fetch_v1 came out 7.9 ps
-# ahead once routed, below the plan's window of 8 to 16 ps, and its inputs took 60 hold buffers (w1). The
-# FIFO branches are built on placement estimates that read them up to 15 ps late; at 20 every branch leads
-# by 8.3 ps or more once routed (w2).
-export SRAM_CLOCK_LEAD = $(if $(filter wide,$(GRADE)),20,12)
+# Lead aimed at for each macro kind at FF, as the hold check sees it, 7 to 9 ps over the least lead that
+# meets the macro's 50 ps hold time at the routed hold margin without a buffer (18 ps for the FIFOs, 5 and
+# 9 ps for the two line-buffer kinds), so that the routed branch lands inside its window (doc/plan.rst,
+# SRAM clock branches).
+export SRAM_CLOCK_LEADS = fakeregfile_128x64 26 fakeram_256x128 12 fakeram7_256x256 18
 export CLOCK_BRANCH_STAGE = 15
 export CLOCK_BRANCH_TOLERANCE = 4
-export CLOCK_BRANCH_REACH = 100
+# The FIFO of u_fetch_v1 stands 300 um from the clock port, and its flops arrive 140 ps after it at FF, so a
+# branch that leads them by its window starts at the port's own net.
+export CLOCK_BRANCH_REACH = 120
 export CLOCK_BRANCH_TRIALS = 40
-# A branch from a tap further than the span gets repeaters on the way (the FIFOs on the north edge).
-export CLOCK_BRANCH_SPAN = 50
+# A branch from a tap further than the span gets repeaters on the way (the FIFOs on the north edge). The
+# router takes these branches to M6 and M7, where a repeater every 50 um made u_fetch_v1's branch 12 ps
+# slower than one every 75 um.
+export CLOCK_BRANCH_SPAN = 100
 export CLOCK_BRANCH_REPEATER = BUFx12f_ASAP7_75t_SL
 export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
@@ -30,6 +43,14 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # 2.5 ps worse than the flow's final report did (runs r3 to h10), so 8 ps covers both.
 export HOLD_SLACK_MARGIN = 8
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_R
+# After the repair of global routes the wide derivative takes its SLVT data cells back to RVT, or else LVT,
+# wherever every path through them and the drivers of their inputs keeps this setup slack (ps). The tree
+# stage's repair sizes all cells together while an end fails (the enable of the stage 2 pass-through gate
+# from rst_fabric_n), and left 6,993 SLVT data cells, all on paths with 55 ps or more at SS once routed (w2).
+# At 60 ps the SLVT share falls from 12.6 to 3.9% and clk_core's setup at SS from +93.2 to +57.6 ps (w7); at
+# 40 ps to 3.6% and +38.0 ps (w6). The layout tool's repair_timing -recover_power rebuilt cones of logic and
+# took back 703 of 7,644 SLVT cells (trial on the global route of w2).
+export VT_RECOVERY_MARGIN = $(if $(filter wide,$(GRADE)),60)
 export SKIP_REPORT_METRICS = 1
 
 # REPAIR AFTER ROUTING
@@ -41,7 +62,11 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
 # The derivative's routed tree, evened out to 30 ps, left a flop of the channels 26.9 ps from the mean at SS
 # (c3); evened out to 20 ps every flop is within 16.1 ps (t1), at +21.8 ps of mean insertion.
-export ROUTE_CLOCK_SKEW = $(if $(filter compact,$(GRADE)),20,30)
+# The wide derivative's routed tree is not evened out: the repair kept rounds on clk_fabric and clk_apb alone,
+# never on clk_core, and made each clock later to take a few ps of skew off it (clk_apb 192.4 to 218.4 ps
+# mean at SS for 26.8 to 24.8 ps of skew, wd1 against w2), while its registers lie within 5.2 and 7.6 ps
+# of their mean without it once the pass-through gates stand at their registers (wd0).
+export ROUTE_CLOCK_SKEW = $(if $(filter compact,$(GRADE)),20,$(if $(filter wide,$(GRADE)),0,30))
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 22
 # In the 1.2 GHz grade the ready inputs of the fetch channels bind setup, and their budgets moved by 9.6 ps

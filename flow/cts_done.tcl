@@ -99,9 +99,26 @@ proc net_arrival {net} {
   return [get_property [get_pins [pin_name $driver]] arrival_min_rise]
 }
 
-proc sink_arrival {pins} {
+proc fast_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 985 "no rising clock arrival at [get_full_name $pin], fast corner"
+  }
+  return [list $early $late]
+}
+
+# The hold check at a macro input takes the macro's clock late and the launching flop's early, less the
+# pessimism of the path that both share up to the tap. The lead is counted the same way: a branch from the
+# clock port shares nothing, and its own path of about 120 ps is 17 ps later at FF than it is early.
+proc sink_arrival {pins tap} {
   estimate_parasitics -placement
-  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
+  set shared 0.0
+  set driver [driver_pin $tap]
+  if {$driver ne "NULL"} {
+    lassign [fast_arrival [get_pins [pin_name $driver]]] early late
+    set shared [expr {$late - $early}]
+  }
+  return [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex [fast_arrival [get_pins $pin]] 1}]] - $shared}]
 }
 
 proc place_at {inst location} {
@@ -110,13 +127,27 @@ proc place_at {inst location} {
   $odb_inst setPlacementStatus PLACED
 }
 
+# A tap is a tree net, or the clock port's own net, whose source is the port.
+proc source_location {net} {
+  set driver [driver_pin $net]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return {}
+}
+
 proc driver_location {net} {
-  lassign [[[driver_pin $net] getInst] getLocation] x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return [lmap value [source_location $net] {ord::dbu_to_microns $value}]
 }
 
 # REPEATERS
-# Evenly spaced between a tap and the sinks, each taking the sinks from the one before.
+# Evenly spaced from the tap to the sinks, each taking the sinks from the one before, and the last beside the
+# sinks. A macro's clock pin loads 25 fF, and the last repeater one span away from it took 36 ps to the pin on
+# the estimate against 13 ps for the stages before it.
 proc repeater_count {net near} {
   lassign [driver_location $net] x y
   set length [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
@@ -127,7 +158,7 @@ proc add_repeaters {pins from to count name} {
   set cell [lindex [get_lib_cells */$::env(CLOCK_BRANCH_REPEATER)] 0]
   set repeaters {}
   for {set step 1} {$step <= $count} {incr step} {
-    set share [expr {double($step) / ($count + 1)}]
+    set share [expr {double($step) / $count}]
     set location [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
       [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
     lappend repeaters [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
@@ -154,6 +185,24 @@ proc remove_repeaters {repeaters} {
   }
 }
 
+# Lateness counts three times, since an early branch can take more stages and a late one cannot be mended.
+proc branch_miss {time target} {
+  return [expr {$time > $target ? 3 * ($time - $target) : $target - $time}]
+}
+
+proc size_last {last cells pins tap target} {
+  set best ""
+  foreach cell $cells {
+    replace_cell $last $cell
+    set miss [branch_miss [sink_arrival $pins $tap] $target]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $cell]
+    }
+  }
+  replace_cell $last [lindex $best 1]
+  return [lindex $best 0]
+}
+
 proc build_branch {iterms parity ungated target name} {
   set block [ord::get_db_block]
   set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
@@ -174,15 +223,15 @@ proc build_branch {iterms parity ungated target name} {
   # Candidate taps, nearest first
   set candidates {}
   dict for {net net_parity} $ungated {
-    set driver [driver_pin $net]
-    if {$net_parity != $parity || $driver eq "NULL"} {
+    set source [source_location $net]
+    if {$net_parity != $parity || ![llength $source]} {
       continue
     }
     set time [net_arrival $net]
     if {$time > $target - $::env(CLOCK_BRANCH_STAGE) || $time < $target - $::env(CLOCK_BRANCH_REACH)} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
+    lassign $source x y
     lappend candidates [list [expr {abs($x - $sink_x) + abs($y - $sink_y)}] $time $net]
   }
   if {![llength $candidates]} {
@@ -216,19 +265,21 @@ proc build_branch {iterms parity ungated target name} {
   set buffers [list $first]
   set first_input [[$block findInst [get_full_name $first]] findITerm A]
 
-  # An early branch can take more buffers, a late one cannot be mended, so lateness counts three times.
-  # A tap further than CLOCK_BRANCH_SPAN from the sinks is also tried with repeaters along the way.
+  # A tap further than CLOCK_BRANCH_SPAN from the sinks gets repeaters along the way, and one more is tried.
+  # Without them a single buffer drove 117 um to a line buffer's clock pin, and the route came out 12 ps
+  # slower than the estimate.
   set best ""
   foreach candidate $trials {
     lassign $candidate distance time net
     $first_input disconnect
     $first_input connect $net
     place_at $first [driver_location $net]
-    foreach count [lsort -unique [list 0 [repeater_count $net $near]]] {
+    set count [repeater_count $net $near]
+    foreach count [list $count [expr {$count + 1}]] {
       set repeaters [add_repeaters $pins [driver_location $net] $near $count $name]
-      set arrival [sink_arrival $pins]
+      set arrival [sink_arrival $pins $net]
       remove_repeaters $repeaters
-      set miss [expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}]
+      set miss [branch_miss $arrival $target]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $candidate $count]
       }
@@ -240,31 +291,31 @@ proc build_branch {iterms parity ungated target name} {
   place_at $first [driver_location $tap]
   set repeaters [add_repeaters $pins [driver_location $tap] $near [lindex $best 2] $name]
 
+  # MORE STAGES AND LAST STAGE SIZE
+  # A stage adds 10 to 15 ps, so one more is kept only if, with its best size, it comes closer to the target
+  # than the branch without it. Added while the branch was early by more than the tolerance, one stage left a
+  # line buffer's branch 5 ps late.
   set buffers [concat $buffers $repeaters]
+  set miss [size_last [lindex $buffers end] $cells $pins $tap $target]
   for {set step 0} {$step < 8} {incr step} {
-    set time [sink_arrival $pins]
-    if {$time >= $target - $tolerance} {
+    if {[sink_arrival $pins $tap] >= $target - $tolerance} {
       break
     }
-    lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $near \
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $near \
       -buffer_name ${name} -net_name ${name}]
-  }
-
-  # LAST STAGE SIZE
-  set last [lindex $buffers end]
-  set best ""
-  foreach cell $cells {
-    replace_cell $last $cell
-    set error [expr {abs([sink_arrival $pins] - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $cell]
+    set more_miss [size_last $buffer $cells $pins $tap $target]
+    if {$more_miss >= $miss} {
+      remove_repeaters [list $buffer]
+      size_last [lindex $buffers end] $cells $pins $tap $target
+      break
     }
+    lappend buffers $buffer
+    set miss $more_miss
   }
-  replace_cell $last [lindex $best 1]
   foreach buffer $buffers {
     set_dont_touch $buffer
   }
-  return [list [$tap getName] [llength $buffers] [sink_arrival $pins]]
+  return [list $tap [llength $buffers] [lindex $buffers end]]
 }
 
 proc mean_arrival {pins kind} {
@@ -272,9 +323,14 @@ proc mean_arrival {pins kind} {
 }
 
 # SRAM CLOCK PINS BACK ON
-# Each SRAM leads the flops that drive its inputs by SRAM_CLOCK_LEAD at the fast corner, on a branch of its
-# own, so that its input hold times are met by the lead rather than by buffers, and the register tree
-# keeps its balance.
+# Each SRAM leads the flops that drive its inputs at the fast corner, on a branch of its own, so that its
+# input hold times are met by the lead rather than by buffers, and the register tree keeps its balance. The
+# lead aimed at depends on the macro's kind (SRAM_CLOCK_LEADS, master and lead in ps).
+# The branches are priced by the extraction rules. The tree's own estimate (the platform's wire values, clock
+# wire on M5) read the long FIFO branches 13 to 26 ps later than they were routed; priced by the rules, the
+# same netlist read every lead within 3 ps of the extracted route. ESTIMATE_RULES_COMMAND is the layout
+# tool's own command for that.
+$::env(ESTIMATE_RULES_COMMAND) $::env(RCX_RULES)
 estimate_parasitics -placement
 set trees [dict create]
 set hookups [dict create]
@@ -287,25 +343,62 @@ foreach entry $::sram_clock_pins {
   dict set roots $inst_name $root_name
 }
 
+set branches [dict create]
 set report [open $::env(REPORTS_DIR)/4_sram_clocks.txt w]
-puts $report "instance  tap net  buffers  flops  flop_mean_ps  sram_arrival_ps  lead_ps  fast: flop_mean_ps  target_ps  sram_arrival_ps  lead_ps"
+puts $report "instance  master  tap net  buffers  flops  flop_mean_ps  sram_arrival_ps  lead_ps  fast: flop_mean_ps  aim_ps  target_ps  sram_arrival_ps  lead_ps"
 dict for {inst_name pins} $hookups {
   set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::env(SRAM_CLOCK_LEADS) $master]} {
+    utl::error FLW 973 "$inst_name: no lead for $master in SRAM_CLOCK_LEADS"
+  }
+  set lead [dict get $::env(SRAM_CLOCK_LEADS) $master]
   set flops [launching_flops $inst]
   if {![llength $flops]} {
     utl::error FLW 972 "$inst_name: no register drives its inputs"
   }
   set mean [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_max_rise]
   set mean_fast [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_min_rise]
-  set target [expr {$mean_fast - $::env(SRAM_CLOCK_LEAD)}]
+  set target [expr {$mean_fast - $lead}]
   lassign [build_branch [lmap pin $pins {$inst findITerm $pin}] 0 [dict get $trees [dict get $roots $inst_name]] $target \
-    sram_clock] tap stages time_fast
-  estimate_parasitics -placement
-  set time [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $inst_name/$pin] arrival_max_rise}]]
-  puts $report [format "%s  %s  %d  %d  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $inst_name $tap $stages [llength $flops] \
-    $mean $time [expr {$mean - $time}] $mean_fast $target $time_fast [expr {$mean_fast - $time_fast}]]
+    sram_clock] tap stages last
+  dict set branches $inst_name [list $master $lead $target $tap $stages $last $flops]
+}
+
+# LAST STAGES AGAIN
+# Once placed legally, with every branch's stub on the tree, each branch's last stage is sized again. The last
+# repeater stands at the macro's clock pin until it is placed legally, and that move and the later branches had
+# made a line buffer's branch 3 ps later at the end of the stage than when it was built.
+set cells [lmap cell $::env(CLOCK_BRANCH_BUFFERS) {lindex [get_lib_cells */$cell] 0}]
+detailed_placement
+estimate_parasitics -placement
+dict for {inst_name branch} $branches {
+  lassign $branch master lead target tap stages last flops
+  set target [expr {[mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_min_rise] - $lead}]
+  unset_dont_touch $last
+  size_last $last $cells [lmap pin [dict get $hookups $inst_name] {string cat $inst_name / $pin}] $tap $target
+  set_dont_touch $last
+  dict set branches $inst_name [list $master $lead $target $tap $stages $last $flops]
+}
+detailed_placement
+
+dict for {inst_name branch} $branches {
+  lassign $branch master lead target tap stages last flops
+  set pins [lmap pin [dict get $hookups $inst_name] {string cat $inst_name / $pin}]
+  set time_fast [sink_arrival $pins $tap]
+  set mean [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_max_rise]
+  set mean_fast [mean_arrival [lmap pin $flops {get_pins [pin_name $pin]}] arrival_min_rise]
+  set time [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  puts $report [format "%s  %s  %s  %d  %d  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $inst_name $master \
+    [$tap getName] $stages [llength $flops] $mean $time [expr {$mean - $time}] $mean_fast $lead $target $time_fast \
+    [expr {$mean_fast - $time_fast}]]
 }
 close $report
+
+# The rest of the stage keeps the tree's own estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 utl::info FLW 974 "[dict size $hookups] SRAMs on clock branches of their own, see 4_sram_clocks.txt"
 
 # SCAN ORDER BY CLOCK LEAF
@@ -398,6 +491,7 @@ close $report
 # on placement estimates the SRAM branches lag the routed ones by up to 17 ps and their inputs took hold
 # buffers that the routed design did not need (release 1.1, 315 at the FIFO inputs).
 source $::env(FLOW_SCRIPT_DIR)/hold_repair.tcl
+set ::sram_hold_after_route 1
 set ::setup_repair_only 1
 repair_timing_helper
 set ::setup_repair_only 0

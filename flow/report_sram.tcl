@@ -15,7 +15,67 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK LEAD AND PATHS
 # The lead is the mean clock arrival of the flops that launch into the macro's inputs less the arrival at
-# its clock pin, at each corner. Write paths end at the macro's inputs, read paths start at its clock.
+# its clock pin, at each corner. The leads that the checks see take the macro's clock late and the flops
+# early at FF (hold), the flops late and the macro early at SS (setup), less the pessimism of the path that
+# both share up to the branch's tap. Write paths end at the macro's inputs, read paths start at its clock.
+proc split_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 986 "no rising clock arrival at [get_full_name $pin], $corner corner"
+  }
+  return [list $early $late]
+}
+
+proc tap_pin {iterm} {
+  while 1 {
+    set driver NULL
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL" || ![string match sram_clock* [[$driver getInst] getName]]} {
+      return $driver
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+# The flops that drive an input directly or through buffers and inverters, as the tree stage counts them.
+proc launching_flops {inst} {
+  set flops [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $::env(SRAM_CLOCK_PINS)} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        dict set flops [$driver getName] [get_pins "[$driver getName]/CLK"]
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {![dict size $flops]} {
+    utl::error FLW 987 "[$inst getName]: no register drives its inputs"
+  }
+  return [dict values $flops]
+}
+
 proc hold_buffers_before {iterm} {
   set count 0
   set net [$iterm getNet]
@@ -36,7 +96,8 @@ proc hold_buffers_before {iterm} {
 }
 
 set report [open $::env(REPORTS_DIR)/${stage}_sram.txt w]
-puts $report [format "%-38s %9s %9s %6s %11s %11s" instance lead_ss lead_ff hold write_ss_ps read_ss_ps]
+puts $report [format "%-38s %-20s %9s %9s %6s %11s %11s %12s %12s %11s" instance master lead_ss lead_ff hold write_ss_ps \
+  read_ss_ps hold_lead_ff setup_lead_ss hold_ff_ps]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -52,29 +113,38 @@ foreach inst [$block getInsts] {
     }
     if {$pin_name in $::env(SRAM_CLOCK_PINS)} {
       lappend clock_pins [get_pins $name/$pin_name]
+      set clock_iterm $iterm
     } elseif {[$iterm isInputSignal]} {
       lappend inputs [get_pins $name/$pin_name]
       incr hold [hold_buffers_before $iterm]
     }
   }
-  set launch [dict create]
-  foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port]} {
-      set cell [get_full_name [get_cells -of_objects $start]]
-      dict set launch $cell [get_pins $cell/CLK]
-    }
-  }
-  set launch [dict values $launch]
+  set launch [launching_flops $inst]
   set leads {}
   foreach {kind pick} {arrival_max_rise max arrival_min_rise min} {
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $launch {get_property $pin $kind}]] / [llength $launch]}]
     set sram [tcl::mathfunc::$pick {*}[lmap pin $clock_pins {get_property $pin $kind}]]
     lappend leads [expr {$mean - $sram}]
   }
+  set tap [tap_pin $clock_iterm]
+  foreach corner {fast slow} {
+    set shared($corner) 0.0
+    if {$tap ne "NULL"} {
+      lassign [split_arrival [get_pins "[[$tap getInst] getName]/[[$tap getMTerm] getName]"] $corner] early late
+      set shared($corner) [expr {$late - $early}]
+    }
+  }
+  set flops_early [expr {[tcl::mathop::+ {*}[lmap pin $launch {lindex [split_arrival $pin fast] 0}]] / [llength $launch]}]
+  set flops_late [expr {[tcl::mathop::+ {*}[lmap pin $launch {lindex [split_arrival $pin slow] 1}]] / [llength $launch]}]
+  set sram_late [tcl::mathfunc::max {*}[lmap pin $clock_pins {lindex [split_arrival $pin fast] 1}]]
+  set sram_early [tcl::mathfunc::min {*}[lmap pin $clock_pins {lindex [split_arrival $pin slow] 0}]]
+  set hold_lead [expr {$flops_early - $sram_late + $shared(fast)}]
+  set setup_lead [expr {$flops_late - $sram_early - $shared(slow)}]
+
   set write [get_property [lindex [find_timing_paths -to $inputs -path_delay max -corner slow] 0] slack]
   set read [get_property [lindex [find_timing_paths -from $clock_pins -path_delay max -corner slow] 0] slack]
-  puts $report [format "%-38s %9.1f %9.1f %6d %11.1f %11.1f" $name {*}$leads $hold $write $read]
+  set input_hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min -corner fast] 0] slack]
+  puts $report [format "%-38s %-20s %9.1f %9.1f %6d %11.1f %11.1f %12.1f %12.1f %11.1f" $name [[$inst getMaster] getName] \
+    {*}$leads $hold $write $read $hold_lead $setup_lead $input_hold]
 }
 close $report
