@@ -61,7 +61,7 @@ GROUTE_SCRIPTS = flow/backend.mk flow/groute_prepare.tcl flow/hold_repair.tcl fl
 ROUTE_SCRIPTS = flow/backend.mk flow/route_done.tcl tools/layout.mk
 FINAL_SCRIPTS = flow/backend.mk flow/final_rc.tcl flow/write_def.tcl flow/report_stage.tcl scripts/spare_report.py
 
-.PHONY: congestion-map synth floorplan place-global place cts groute route final layout-reports pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
+.PHONY: congestion-map synth floorplan place-global place cts groute route final layout-reports integration-report pictures doc-pictures handoff signoff ci-flow equivalence picture report check-floorplan clean-flow ci ci-model ci-bench ci-early FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -183,6 +183,26 @@ layout-reports: final
 	done
 	python3 scripts/wire_layers.py $(RESULTS)/6_final.def > $(RUN_DIR)/reports/asap7/igloolik_cmp/base/wire_layers.txt
 	cat $(RUN_DIR)/reports/asap7/igloolik_cmp/base/{6_final_hold,5_1_grt_sram,6_final_sram,6_final_tree_clk_core,cell_kinds,wire_layers}.txt
+
+# INTEGRATION FIGURES
+# The latest scan_en arrival at a scan-enable pin at SS against the shift period, and each synchronizer of the
+# RTL from its first to its second stage at SS: slack, the two flops' distance and the resolution time left
+# (doc/integration.rst). It reads the final layout as it stands and builds nothing. Like the power report it
+# takes sign-off's own extraction (SS and FF) where a sign-off run of the layout is there, and the layout
+# tool's 6_final.spef otherwise; INTEGRATION_SPEF takes other files, and the report stops on a missing one.
+INTEGRATION_SIGNOFF ?= $(wildcard build/signoff/$(TOP)$(GRADE_SUFFIX)/report.json)
+INTEGRATION_SIGNOFF_DIR = $(abspath $(dir $(INTEGRATION_SIGNOFF)))
+INTEGRATION_SPEF ?= $(if $(INTEGRATION_SIGNOFF),slow $(INTEGRATION_SIGNOFF_DIR)/parasitics/SS.spef \
+  fast $(INTEGRATION_SIGNOFF_DIR)/parasitics/FF.spef,$(FINAL_SPEF))
+INTEGRATION_FUNC_SDC ?= $(CURDIR)/constraints/func$(PERIOD_SUFFIX).sdc
+INTEGRATION_SHIFT_SDC ?= $(CURDIR)/constraints/shift$(PERIOD_SUFFIX).sdc
+integration-report:
+	@test -f $(RESULTS)/6_final.odb || { echo "integration: no final layout in $(RESULTS)"; exit 1; }
+	rm -f $(RUN_DIR)/reports/asap7/igloolik_cmp/base/6_final_integration.txt
+	$(REPORT_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_integration.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	  STAGE_SPEF="$(INTEGRATION_SPEF)" INTEGRATION_FUNC_SDC=$(abspath $(INTEGRATION_FUNC_SDC)) \
+	  INTEGRATION_SHIFT_SDC=$(abspath $(INTEGRATION_SHIFT_SDC)) INTEGRATION_RTL="$(abspath $(RTL_FILES))" \
+	  INTEGRATION_TOP=$(TOP) RUN_LOG_NAME_STEM=6_final_integration
 
 # SETUP BY CLASS
 # clk_core endpoints under CLASS_SLACK ps of setup slack at SS on the database of CLASS_STAGE, by path class
