@@ -741,7 +741,7 @@ faults found and what covers each:
        line buffers: on w0 each channel held about 210 um2 and the rows
        below it about 690 um2. The repair mended the long interpolator
        paths (from -226.1 ps at placement to +19.5 ps at global route),
-       and the ECO patch lands with 130 added cells.
+       and the ECO lands with 136 added cells (run w2).
      - cell area by region of w0 (*Runs of the wide-macro derivative*,
        First placement); sign-off setup of every run
    * - W3
