@@ -420,139 +420,148 @@ insertion is 236.8 ps at SS and 152.5 ps at FF, within 2% of the planned
 1.6 ps later than the mean at SS and 1.0 ps earlier at FF, so the RVT
 gates and the SLVT buffers track each other over the corners to a few ps.
 
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
 The SRAM clock pins are taken off the clock nets before the tree is built,
 so that the macros do not get a tree balanced apart from the registers.
-After the tree each SRAM gets a clock branch of its own from a tree net,
-which leads the flops that launch into its inputs by 12 ps at FF, where
-hold is decided. The SRAM model asks for 50 ps of hold (an estimate, from
-the typical-only view), and the lead takes the place of hold buffers at the
-macro inputs. The branch starts at a tree net 15 to 100 ps ahead of the
-target, through an SLVT buffer beside that net's driver, so that the tree
-net carries only a stub and the registers keep their balance. Of the 40
-nearest such nets, the one that brings the macro nearest its target is
-taken, a late arrival counting three times an early one. A tap further than
-50 um from the macro is also tried with ``BUFx12f`` repeaters every 50 um,
-which is how the four FIFOs on the north edge are reached. Only nets that
-the clock port reaches through buffers and inverters are taps, never a
-net behind a clock gate. More buffers in
-series near the macro and the size of the last one bring it closer.
+After the tree each SRAM gets a clock branch of its own, which leads the
+flops that launch into its inputs, so that the macro's input hold time is
+met by the lead rather than by delay cells, and the register tree keeps its
+balance. Only nets that the clock port reaches through buffers and
+inverters are taps, never a net behind a clock gate. The clock port's own
+net is a tap too, since ``u_fetch_v1``'s FIFO stands about 300 um from the
+pin and its flops arrive 140 ps after it at FF.
 
-The branches are built on placement estimates, which do not hold for the
-long branches: the four FIFO branches, which the tree stage builds from
-16.3 ps late to 13.0 ps early, lead by 1.3 to 37.7 ps once routed, 18 to
-26 ps more than estimated (g13 and g15). Hold into the SRAMs is therefore
-repaired only on the extracted route (Hold repair), and the leads are
-listed, not held to the window. These are the leads of 1.1 and of the
-release layout at FF after the tree, on global routes and after routing,
-with the hold buffers in front of each macro after routing. All are
-estimates.
+The lead is counted as the hold check at a macro input sees it, at FF: the
+launching flops' mean early arrival less the macro clock pin's late
+arrival, plus the pessimism that the shared path up to the tap gives back.
+A branch from the port shares nothing, and its own path of about 120 ps is
+17 ps later than it is early, so a lead counted from early arrivals alone
+read 8 ps more than the check did. At SS, where the write paths are timed,
+the lead is the flops' late mean less the macro's early arrival, less the
+shared pessimism. The launching flops are those that drive an input
+directly or through buffers and inverters, 78 for a FIFO and 128 for a
+line buffer.
+
+The window
+^^^^^^^^^^
+
+Every macro model has one Liberty view, typical only, which the
+constraints derate by 10% early and late. All three kinds have the same
+figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro
-     - 1.1, routed (ps)
-     - 1.1 hold buffers
-     - Tree (ps)
-     - Global route (ps)
-     - Routed (ps)
-     - Hold buffers
-   * - ``u_fetch_g0``
-     - 14.0
-     - 78
-     - 3.2
-     - 24.7
-     - 25.1
-     - 2
-   * - ``u_fetch_g1``
-     - 11.0
-     - 84
-     - -11.4
-     - 19.6
-     - 14.5
-     - 35
-   * - ``u_fetch_v0``
-     - 12.1
-     - 79
-     - 13.0
-     - 43.7
-     - 37.7
-     - 0
-   * - ``u_fetch_v1``
-     - 13.5
-     - 74
-     - -16.3
-     - -12.2
-     - 1.3
-     - 74
-   * - ``u_video_v0`` ram0
-     - 11.6
-     - 0
-     - 11.5
-     - 15.3
-     - 10.6
-     - 0
-   * - ``u_video_v0`` ram1
-     - 43.0
-     - 0
-     - 13.6
-     - 17.7
-     - 17.0
-     - 0
-   * - ``u_video_v0`` ram2
-     - 18.1
-     - 0
-     - 11.7
-     - 33.3
-     - 28.2
-     - 0
-   * - ``u_video_v0`` ram3
-     - 21.2
-     - 0
-     - 12.3
-     - 15.7
-     - 10.9
-     - 0
-   * - ``u_video_v1`` ram0
-     - 25.5
-     - 0
-     - 10.6
-     - 24.2
-     - 19.8
-     - 0
-   * - ``u_video_v1`` ram1
-     - 9.6
-     - 0
-     - 11.5
-     - 28.7
-     - 21.2
-     - 0
-   * - ``u_video_v1`` ram2
-     - 7.6
-     - 0
-     - 5.0
-     - 20.8
-     - 17.3
-     - 0
-   * - ``u_video_v1`` ram3
-     - 13.0
-     - 0
-     - 1.4
-     - 15.0
-     - 12.6
-     - 0
+   * - Arc
+     - ``fakeregfile_128x64``, ``fakeram_256x128``, ``fakeram7_256x256``
+   * - setup of every input to the clock
+     - 50 ps
+   * - hold of every input to the clock
+     - 50 ps
+   * - clock to read data
+     - 218 ps (196 to 240 ps derated)
 
-After routing every lead is positive. Four lie in the 8 to 16 ps window
-(``u_fetch_g1``, ``u_video_v0`` ram0 and ram3, ``u_video_v1`` ram3), one
-below it (``u_fetch_v1`` at 1.3 ps) and seven above it, up to 37.7 ps at
-``u_fetch_v0``. A lead above the window takes setup time from the paths
-into the macro, and the worst of them still has 225.8 ps to spare at SS
-(``u_video_v0`` ram3). The branch of ``u_fetch_v1`` lags the window, and
-its inputs take 74 hold buffers on the extracted route, against the goal
-of none for a lagging branch. That goal stays open (``signoff/pending``,
-``sram_branch_hold_buffers``) after three attempts (``runs/clocks12.rst``).
-Tuning the branches on routed figures, which would bring the leads into
-the window, was not done.
+An input meets hold without a delay cell if the lead plus the shortest data
+delay reaches the 50 ps hold time and the 10 ps margin that the repair of
+the routed design holds. The shortest data delay is the launching flop's
+clock-to-output and wire, counted from the flops' mean arrival, and it
+depends on the kind: the FIFO's write data come straight from the response
+registers' outputs, while a line buffer's write data pass an inverter that
+drives the four macros of the plane. So the lower bound of each kind's
+window is 60 ps less its shortest data delay. The upper bound comes from
+the write paths at SS, which lose what the lead gains. The read paths gain
+by the lead, and their hold at the capturing flops keeps over 120 ps, so
+they set no bound.
+
+We measured the shortest data delay on every macro that had no hold buffer
+after routing, in four layouts of each of four builds of this flow (171
+macros, builds b2 to b5 of *Runs of the SRAM clock branches*), and the
+write slack on all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro kind
+     - Shortest data delay at FF
+     - Lead at FF at least
+     - Lead at SS at most
+     - Aim at FF
+   * - ``fakeregfile_128x64`` (FIFOs)
+     - 42.3 ps
+     - 18 ps
+     - 290 ps (1.2 GHz grade)
+     - 26 ps
+   * - ``fakeram_256x128`` (line buffers)
+     - 55.1 ps
+     - 5 ps
+     - 112 ps (1.2 GHz grade)
+     - 12 ps
+   * - ``fakeram7_256x256`` (wide line buffers)
+     - 51.5 ps
+     - 9 ps
+     - 186 ps
+     - 18 ps
+
+The upper bound keeps every write path at +15 ps at SS. It is far from the
+aim, so the window is in practice a lower bound with room above. The old
+window of 8 to 16 ps counted from early arrivals at both ends and asked the
+FIFOs for less lead than their hold time needs; the FIFO inputs took 157
+to 171 hold buffers at its leads.
+
+Building the branches
+^^^^^^^^^^^^^^^^^^^^^
+
+A branch leaves the tree at a net 15 to 120 ps ahead of its target,
+through a buffer beside that net's driver, so that the tree net carries
+only a stub. A tap further than 100 um from the macro gets ``BUFx12f``
+repeaters along the way, the last beside the macro's clock pin, which loads
+25 fF. Of the nearest candidate nets in each 10 ps of arrival, the one that
+brings the lead nearest the aim is taken, a late arrival counting three
+times an early one. Another buffer in series is kept only if, with its best
+size, it comes closer to the aim, and the last stage is sized. Once every
+branch is built and placed legally, each last stage is sized again.
+
+The branches are priced by the extraction rules, which the tree stage reads
+for this step alone. On the tree's own estimate (the platform's wire
+values, with clock wire priced as M5) the long FIFO branches read 13 to
+26 ps later than they were routed. The router takes the branches to M6 and
+M7, where a repeater every 50 um was slower than one every 100 um.
+
+Routed leads at FF of the release 1.6 layouts (build b7 of *Runs of the
+SRAM clock branches*), as the hold check sees them. Every branch lies
+inside its window and no delay cell stands in front of any macro input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - FIFOs (window from 18 ps)
+     - Line buffers (from 5 ps, wide from 9 ps)
+     - Hold buffers at macro inputs
+   * - 1.0 GHz grade
+     - 25.3 to 28.5 ps
+     - 6.9 to 13.7 ps
+     - 0 (111 in release 1.5)
+   * - 1.2 GHz grade
+     - 23.4 to 29.5 ps
+     - 7.0 to 13.4 ps
+     - 0 (41)
+   * - area-recovery derivative
+     - 29.4 to 32.4 ps
+     - 8.5 to 14.0 ps
+     - 0 (0)
+   * - wide derivative
+     - 23.8 to 28.3 ps
+     - 15.3 to 21.2 ps
+     - 0 (133)
+
+The tree stage's figure lies within 3 ps of the routed one on 41 of the 44
+branches and within 4 ps on all of them. The flow's estimate after the
+tree reads the routes that the global router has not drawn yet, so a
+branch that lands outside its window would need tuning after detailed
+routing. None did, and no such stage is built.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -2320,6 +2329,17 @@ derivative takes the 1.2 GHz grade's aim of 45 ps, and the tree has the
 planned eight levels. Its SRAM branches aim at a 20 ps lead instead of
 12 ps, since the FIFO branches, built on placement estimates, came out up
 to 15 ps off once routed and one fell below the 8 ps window.
+From release 1.6 its branches take the windows of SRAM clock branches
+above, with 18 ps aimed at for the wide line buffers.
+
+The pass-through clock gates stand at the middle of their registers before
+the tree is built. No channel lies beside the end regions in the
+derivative, so the placer put both gates at the north-west corner beside
+their enable logic, and ``clk_fabric`` arrived 50 ps later than in the
+1.0 GHz grade once routed. The routed tree is not evened out, since the
+repair made ``clk_fabric`` and ``clk_apb`` later to take a few ps of skew
+off them. With both, the derivative's fabric and APB clocks arrive within
+7 ps of the 1.0 GHz grade's (*Runs of the wide-macro derivative*).
 
 Results
 ~~~~~~~

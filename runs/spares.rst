@@ -35,11 +35,9 @@ ended at +6.3 ps at FF, since the repair after global route loses 4 to
 7 ps by the final extraction. From s2 on the margin is 8 ps again, and the
 layout tool's repair of a routed design runs after the detailed route, on
 the extracted wires, to a hold margin of 10 ps and a setup margin of 22 ps.
-It adds delay cells only where hold falls short::
-
-    [INFO RCX-0910] Routed: setup slack 33.124, total 0.000, hold slack -0.867, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 33.122, total 0.000, hold slack 9.739, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack 33.122, total 0.000, hold slack 10.054, pins at or over limits 0.
+It adds delay cells only where hold falls short. On s14 it took hold from
+-0.9 to +9.7 ps in its first round and to +10.1 ps in its second, with
+setup at +33.1 ps throughout.
 
 The setup margin gained only 0.4 ps in s12, where one clock-gate enable of
 the pass-through (``u_pass.u_stage2_gate``) bounds ``clk_fabric``, and

@@ -354,3 +354,282 @@ Not done
 - The spare grid has 12 islands against 20 in the 1.0 GHz grade, so a
   metal-only change would find fewer spares away from the tag logic. The
   metal-only ECO is not built for the derivative.
+
+Fabric and APB clocks, and the SLVT share
+-----------------------------------------
+
+These runs (release 1.6) were built with ``make layout-reports`` in folders of
+their own, each from synthesis; the figures are the flow's (SS unless FF is
+named).
+
+The record named the tree's 45 ps slew aim as the cause of the later
+``clk_fabric`` and ``clk_apb``. It is not. Built on the placement of w2
+with the tree stage alone, the derivative's trees without the aim came
+out later, not earlier (``clk_fabric`` 246.7 against 242.3 ps mean,
+``clk_apb`` 206.5 against 200.0 ps, trial tq1 against tq0, table below).
+The arrivals part in two places: at the tree stage for ``clk_fabric``
+(242.3 against 235.5 ps, registers up to 12.6 ps from their mean against
+10.0), and after the detailed route for both (262.6 and 218.4 ps against
+212.2 and 186.4 ps, where the global route read 250.7 and 212.2 against
+227.1 and 207.2).
+
+Trials of the tree stage alone, each on w2's placement (``3_place.odb``)
+with the flow's pre-tree hook, mean arrival at SS and the furthest
+register from it (``clk_core`` furthest; ``clk_fabric`` at FF too):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, settings
+     - ``clk_core``
+     - ``clk_fabric``, at FF
+     - ``clk_apb``
+   * - tq0, w2's (``-max_slew 45``)
+     - 244.2, 12.7
+     - 242.3, 12.0; 168.5
+     - 200.0
+   * - tq1, no ``-max_slew`` (the builder's 37.5 ps)
+     - 247.8, 11.9
+     - 246.7, 10.7; 172.3
+     - 206.5
+   * - tq2, ``set_max_transition -clock_path 45`` on ``clk_core``, no ``-max_slew``
+     - 241.3, 21.3
+     - 255.1, 11.3; 174.8
+     - 214.9
+   * - tq3, tq0 with the gates moved to their registers
+     - as tq0 (gates put back)
+     - as tq0
+     - as tq0
+   * - tq5, tq3 with the gates ``FIRM``
+     - 244.2, 12.8
+     - 310.4, 55.8; 196.6
+     - 200.0
+   * - tq6, tq3 with the gates ``dont_touch``
+     - 244.2, 12.8
+     - 230.0, 5.0; 155.5
+     - 200.0
+   * - tq7, tq0 with the gates ``dont_touch`` where placed
+     - 244.2, 12.8
+     - 258.5, 15.2; 174.5
+     - 200.0
+   * - tq8, tq0 with ``-no_gate_clones``
+     - as tq0
+     - as tq0
+     - as tq0
+   * - tq9, ``clk_core`` first with ``-clk_nets``, then the others
+     - 386.0, 159.8
+     - 1,140.7
+     - 198.8
+
+The 1.0 GHz grade's tree on its own placement (tqg) gave 235.5 ps for
+``clk_fabric`` and 197.3 ps for ``clk_apb``.
+
+The first is the placement of the pass-through gates. The registers of
+``clk_fabric`` stand where they stand in the 1.0 GHz grade (both end
+regions, y 45 to 132 um), but the gates do not. In the 1.0 GHz grade the
+placer put both gates in the first west channel at mid height, where the
+tree builder keeps the stage 1 gate; in the derivative the first macro
+reaches from x 9.07 to 42.3 um, there is no channel beside the end
+region, and the placer put both gates at the north-west corner beside
+their enable logic (``3_place``)::
+
+    1.0 GHz (g0)  u_pass.u_stage1_gate.u_icg ICGx1 28.08 88.29   ENA <- _055075_ AND2x2 4.698 83.43
+    w2 (wb0)      u_pass.u_stage1_gate.u_icg ICGx1 3.186 130.95  ENA <- _057304_ AND2x2 2.7 125.01
+
+The builder keeps the stage 1 gate there (4.0, 131.5 um). Its trunk
+nets from the centre run 490 um (``clknet_leaf_0_clk_fabric`` 243.5 um
+and ``clknet_2_0_0_clk_fabric`` 246.4 um routed, against 200.2 um for the
+first alone in the 1.0 GHz grade), and its south registers lie 85 um
+below it: the stage 1 leaves in the south arrive 15 ps after those in the
+north (272 against 257 ps once routed). The tree stage built a tree of 1,591 um of wire
+and 26.0 ps of skew for ``clk_fabric``, against 1,227 um and 16.2 ps in
+the 1.0 GHz grade at the same depth.
+
+The second is the evening out of the routed tree. The router lengthens no
+clock trunk (routed over half-perimeter 0.99 to 1.07 on every
+``clk_fabric`` trunk, 1.4 to 2.6 on the leaf nets in both layouts alike),
+and without the evening out w2's routed arrivals lie 22 ps (``clk_fabric``)
+and 8 ps (``clk_apb``) before its tree-stage figures (wd1). The repair
+kept rounds on ``clk_fabric`` and ``clk_apb`` alone, never on
+``clk_core``, and evened them out by making every register later: it cut
+the root buffers of both clocks down (``clkbuf_0_clk_apb`` BUFx12f to
+BUFx4, ``clkbuf_leaf_0_clk_fabric`` BUFx24 to BUFx8; 16 clock cells
+smaller and one larger than in wd1) for a few ps of skew (``clk_fabric`` 47.4 to 37.8 ps, ``clk_apb`` 26.8 to
+24.8 ps by the repair's own measure).
+
+That took ``clk_fabric`` from 220.6 to 262.6 ps and ``clk_apb`` from
+192.4 to 218.4 ps (wd1 against wb0).
+
+Fixes: the pass-through gates go to the middle of their registers before
+the tree is built and are held there (``CLOCK_GATES_AT_REGISTERS``,
+``flow/cts_prepare.tcl``); the builder puts the stage 1 gate at the
+nearest free site, in the first channel (44.4, 90.5 um), and the stage 2
+gate at 206.0 um as before. The routed tree of the derivative is not
+evened out (``ROUTE_CLOCK_SKEW`` 0). Both are needed: without the evening
+out alone ``clk_fabric``'s registers lay 23.6 ps from their mean (wd1),
+with the gates alone the evening out still took ``clk_apb`` to 202.2 ps
+(w3), and with the stage 1 gate alone held the builder left the stage 2
+gate behind and ``clk_fabric``'s registers lay 67.6 ps from their mean
+(w5). The gates stay ``ICGx1`` (the builder sized them ``ICGx2`` and
+``ICGx3`` in w2), since ``dont_touch`` also holds their size.
+
+The SLVT share is all data path. The clock tree and branches hold 630 SLVT
+buffers in the w1 settings and 651 in w2's; the data cells went from 3,849
+to 6,993 SLVT (``6_final``). They come from the tree stage's setup repair.
+The enable of the stage 2 pass-through gate (``rst_fabric_n`` to
+``u_pass.u_stage2_gate.u_icg/ENA``, 50% of the period as port budget, the
+gate at the east end) cannot be met there, and while an end fails the
+repair sizes all cells together; in w2 two ends failed after its first
+pass, and its second and third passes swapped 6,955 and 2,247 cells to
+another Vt (the repair's log lines are in ``tools/README.rst``).
+
+In the w1 settings (wb1) one end failed and those passes changed nothing,
+so the SRAM lead of w2 only tipped the repair's course. Once routed, every
+one of w2's 6,993 SLVT data cells lies on paths with 55 ps or more of
+setup slack at SS, and the 4,563 that w1 does not have all on ``clk_core``
+paths with 100 ps or more (ends in ``u_blend`` 1,693, the vertical
+scalers 1,498, the graphics planes and fetch channels most of the rest).
+The layout tool's own power recovery does not take them back
+(``tools/README.rst``), so the flow swaps them itself after the repair of global routes
+(``VT_RECOVERY_MARGIN``, ``flow/hold_repair.tcl``): each SLVT data cell
+goes to RVT, or else LVT, where the worst slack through it and through
+the drivers of its inputs stays at 60 ps or more, most slack first, and
+the paths that fall under the margin all the same get their cells
+back::
+
+    [INFO FLW-0982] 6498 SLVT data cells with 60 ps of setup slack or more: 4333 to RVT, 636 to LVT, 1529 kept; 45 back to SLVT afterwards
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, settings
+     - ``clk_fabric`` mean SS / FF, furthest from mean SS (ps)
+     - ``clk_apb`` mean SS / FF (ps)
+     - ``clk_core`` mean, furthest SS; mean, furthest FF (ps)
+     - hold buffers
+     - setup SS, hold FF (ps)
+     - SLVT
+   * - g0, 1.0 GHz grade (release settings)
+     - 212.2 / 143.0, 15.5
+     - 186.4 / 123.0
+     - 236.8, 13.9; 152.5, 12.9
+     - 988
+     - +23.7, +10.0
+     - 4.8%
+   * - wb0, w2 again
+     - 262.6 / 165.4, 19.7
+     - 218.4 / 140.0
+     - 234.6, 13.8; 153.7, 9.3
+     - 841
+     - +55.1 (``clk_fabric``), +7.3 (``clk_fabric``)
+     - 13.4%
+   * - wb1, w2 with ``SRAM_CLOCK_LEAD=12`` (w1)
+     - 239.7 / 159.4, 18.9
+     - 192.4 / 126.3
+     - 232.3, 15.2; 152.6, 9.4
+     - 901
+     - +66.6 (``clk_fabric``), +10.1
+     - 7.9%
+   * - wd1, w2 with ``ROUTE_CLOCK_SKEW=0``
+     - 220.6 / 151.1, 23.6
+     - 192.4 / 126.4
+     - 234.6, 13.8; 153.7, 9.3
+     - 839
+     - +67.9 (``clk_fabric``), +8.4
+     - 13.4%
+   * - w3, pass-through gates at their registers
+     - 215.0 / 143.0, 5.2
+     - 202.2 / 133.9
+     - 235.2, 15.1; 154.1, 8.9
+     - 930
+     - +60.4 (``clk_fabric``), +10.1
+     - 12.6%
+   * - w4, w2 with the 45 ps aim on ``clk_core`` alone (``set_max_transition -clock_path``)
+     - 251.8 / 168.5, 9.6
+     - 207.1 / 136.0
+     - 233.0, 22.1; 153.1, 12.7
+     - 785
+     - +38.4, +10.1
+     - 6.1%
+   * - w5, stage 1 gate alone held, ``ROUTE_CLOCK_SKEW=0``
+     - 270.5 / 168.5, 67.6
+     - 192.8 / 126.6
+     - 234.7, 14.9; 153.7, 8.9
+     - 1,041
+     - -7.7 (``clk_fabric``), +8.4
+     - 11.8%
+   * - wd0, gates at their registers, ``ROUTE_CLOCK_SKEW=0``
+     - 211.7 / 141.1, 5.2
+     - 192.3 / 126.1
+     - 235.2, 15.2; 154.1, 8.9
+     - 907
+     - +59.4 (``clk_fabric``), +10.1
+     - 12.6%
+   * - w6, wd0 with ``VT_RECOVERY_MARGIN=40``
+     - 211.1 / 140.7, 5.2
+     - 192.2 / 126.1
+     - 234.9, 14.9; 153.9, 9.1
+     - 866
+     - +38.0, +7.3
+     - 3.6%
+   * - w7, wd0 with ``VT_RECOVERY_MARGIN=60``
+     - 212.2 / 141.4, 4.7
+     - 192.3 / 126.1
+     - 235.2, 14.7; 154.1, 8.8
+     - 868
+     - +57.6, +7.4
+     - 3.9%
+   * - w8, the settings of this change (those of w7)
+     - 212.2 / 141.4, 4.7
+     - 192.3 / 126.1
+     - 235.2, 14.7; 154.1, 8.8
+     - 868
+     - +57.6, +7.4
+     - 3.9%
+
+Setup and hold are the worst of all clocks in the final report; the
+clock named is the one that holds it. w4's aim was not honoured as an aim:
+the builder read ``set_max_transition`` as a limit and aimed at 34.6 ps,
+and the routed repair counted 17 pins over it. Building the
+trees one clock at a time (``clock_tree_synthesis -clk_nets``, tree stage
+only, tq9) left the gated nets unbuilt, ``clk_core`` 386 ps late with
+1,280 ps edges.
+
+With the gates held, the tree not evened out and the SLVT cells taken
+back (w8), ``clk_fabric`` arrives 0.0 ps and 1.6 ps from the 1.0 GHz
+grade's figures at SS and FF (212.2 and 141.4 ps), and its port registers
+(all 514 of its registers) lie within 4.7 ps (SS) and 4.6 ps (FF) of its
+mean; ``clk_apb`` arrives 5.9 and 3.1 ps later (192.3 and 126.1 ps).
+``clk_core`` keeps its figures (235.2 ps, every flop within 14.7 ps at SS;
+154.1 ps and 8.8 ps at FF). The hold buffers rise by 27 over w2 to 868
+(port 602, SRAM 157, shift 98, functional 11), within the 1,019 of release
+1.2. The Vt recovery costs setup: ``clk_core`` keeps +57.6 ps at SS in
+place of +93.2 ps (wd0), 35 ps over the routed repair's margin;
+``clk_fabric`` keeps +58.3 ps. The Vt mix is RVT 85.7 / LVT 10.4 /
+SLVT 3.9%.
+
+Not done, or unchecked:
+
+- Sign-off was not run on any of these builds. The derivative with these
+  settings and the branch work is signed off by run 19 (*Sign-off from a
+  clean checkout*), which gives the figures of record. The flow read hold
+  at FF at +7.4 ps in w8 (on the fetch channels' input ports) against
+  +7.3 ps in w2, where sign-off read +6.1 ps.
+- In w8 the SRAM branch of ``u_fetch_v1`` led its flops by 7.6 ps at FF
+  once routed and its inputs took 66 hold buffers. The branch work of
+  release 1.6 (*Runs of the SRAM clock branches*, b7, with these settings)
+  brings every branch of the derivative inside its window with no hold
+  buffer at any macro input.
+- The enable of the stage 2 pass-through gate still fails at the tree
+  stage (-4.3 ps after the repair, +58.3 ps once routed), and the tree
+  stage's repair still sizes all cells together for it; the recovery
+  undoes that after global route instead of preventing it. A later clock
+  at that gate, or a budget for ``rst_fabric_n`` that the tree stage can
+  meet, was not tried.
+- ``GRADE=`` builds before and after the change gave the same
+  ``6_final.def`` (g0 and g2), and so did ``GRADE=fast`` builds of the
+  commit before the change and of the change (f0 and f1) and
+  ``GRADE=compact`` builds (c0 and c1). The new settings are empty for
+  those grades, and the hooks then do nothing.
+- Power was not reported (``make power-report``); the Vt mix at the end is
+  RVT 85.7 / LVT 10.4 / SLVT 3.9%.
