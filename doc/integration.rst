@@ -42,8 +42,9 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 10 measured these mean arrivals on the base of release
-1.2, from the clock pin (release 1.1, run 8, in parentheses):
+delay. Sign-off run 19 measured these mean arrivals on the base of the
+release 1.6 candidate, from the clock pin (releases 1.2 to 1.5, run 10, in
+parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -53,26 +54,27 @@ delay. Sign-off run 10 measured these mean arrivals on the base of release
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 236 (352)
-     - 182 (255)
-     - 153 (199)
+     - 230 (236)
+     - 177 (182)
+     - 149 (153)
    * - ``clk_fabric``
-     - 215 (385)
-     - 170 (281)
-     - 146 (220)
+     - 214 (215)
+     - 169 (170)
+     - 145 (146)
    * - ``clk_apb``
-     - 187 (338)
-     - 146 (238)
-     - 124 (181)
+     - 188 (187)
+     - 147 (146)
+     - 126 (124)
 
-The insertion is 115 to 170 ps shorter than in release 1.1, so a chip
-tree balanced to the 1.1 figures must be tuned again. The block's tree is
+``clk_core`` arrives 6 ps earlier at SS than in release 1.5, and the other
+two clocks within 2 ps. The insertion is 115 to 170 ps shorter than in
+release 1.1, so a chip tree balanced to the 1.1 figures must be tuned
+again. The block's tree is
 built of SLVT buffers, and its arrival scales from SS to FF by 0.65 rather
 than the 0.56 of the 1.1 RVT tree, which the chip's own tree need not
-follow. The port registers of every clock are within 14 ps of its mean
-arrival at every corner (13.3 ps on ``clk_fabric`` at SS,
-``u_pass.stage2_valid``, against 45.5 ps allowed, sign-off run 10). In
-release 1.1 they were within 36 ps, and in 1.0 within 15 ps.
+follow. The port registers of every clock are within 19.5 ps of its mean
+arrival (sign-off run 19; 13.3 ps in releases 1.2 to 1.5, against 45.5 ps
+allowed). In release 1.1 they were within 36 ps, and in 1.0 within 15 ps.
 
 The block gates the clocks of 5,824 of its 12,939 registers: 562 gates
 (``ICG``, RVT, x1 to x5), of which 51 are written in the RTL and 511 are
@@ -81,6 +83,111 @@ on ``scan_en``, so with ``scan_en`` high every gate is open and scan shift
 and capture see ungated clocks. The chip's test controller must hold
 ``scan_en`` high through every shift, as before, and low in functional
 use.
+
+The two figures below come from the layouts of sign-off run 19 (the
+release 1.6 candidate), by ``make integration-report GRADE=`` (and
+``GRADE=fast``, ``compact``, ``wide``), which writes
+``6_final_integration.txt`` in each layout's reports folder with the full
+tables. It reads sign-off's own SS and FF extraction of each layout, and
+the layout tool's ``6_final.spef`` only where no sign-off run is there.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the SE pin of every scan flop and the test enable of
+every clock gate through a buffer tree, 13,501 pins (14,655 in the wide
+derivative), none inverted. The constraints give ``scan_en`` an input delay
+only in the flow's mode: 0 ps after the mean arrival of each domain's clock,
+each pin timed on its own clock (the functional and shift modes hold it
+constant). The shift period is ``clk_core``'s in the shift constraints,
+10 ns in both grades. Latest arrival of the rising or falling ``scan_en`` at
+SS, and what it leaves of the shift period; the earliest arrival at FF is
+for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Latest at SS (ps)
+     - Pin
+     - Shift period (ps)
+     - Left (ps)
+     - Earliest at FF (ps)
+   * - 1.0 GHz grade
+     - 978.4
+     - ``u_registers.apb_pready`` SE (``clk_apb``)
+     - 10000
+     - 9021.6
+     - 172.2
+   * - 1.2 GHz grade
+     - 927.9
+     - ``u_registers.g_plane[0].u_base_lo.q[21]`` SE (``clk_apb``)
+     - 10000
+     - 9072.1
+     - 236.0
+   * - Area-recovery derivative
+     - 776.4
+     - ``u_video_v0.u_vertical.cap[76]`` SE (``clk_core``)
+     - 10000
+     - 9223.6
+     - 255.9
+   * - Wide derivative
+     - 1137.9
+     - ``u_registers.g_plane[0].g_video.u_step_x.q[16]`` SE (``clk_apb``)
+     - 10000
+     - 8862.1
+     - 179.9
+
+With the pin's setup time and its clock's insertion counted as well, the
+setup slack at the shift period is at least 8,945 ps (1.0 GHz grade,
+``clk_apb``), so the chip's ``scan_en`` may settle that long after the mean
+clock arrival at the block's registers.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The RTL holds five synchronizers, eleven two-flop chains of 22 flops, and
+each layout holds the same 22 flops under their RTL names (the report fails
+otherwise): the reset synchronizers ``u_reset_core`` on ``clk_core`` and
+``u_reset_apb`` on ``clk_apb``; in ``u_registers`` the update request
+``u_request_sync`` into ``clk_core``, and the acknowledge ``u_ack_sync`` and
+the seven status bits of ``u_status_sync`` into ``clk_apb``. ``clk_fabric``
+has none, as ``rst_fabric_n`` is synchronous.
+
+Each chain is timed from the first stage's clock pin to the second stage's
+D at SS in the functional mode. The resolution time is what the first stage
+has to settle: the capture period less the first stage's clock-to-output,
+the wire and gate to D and the second stage's setup, plus the
+skew, which is the second stage's clock arrival less the first's as the
+setup check takes them, with the reconvergence pessimism given back. It is
+the setup slack with the 30 ps uncertainty added back. The distance is
+Manhattan between the two flops' DEF origins. In every layout the worst
+chain of each domain in all three figures is its reset synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core``, ``u_reset_core``: slack (ps), distance (um), resolution (ps)
+     - ``clk_apb``, ``u_reset_apb``: slack (ps), distance (um), resolution (ps)
+   * - 1.0 GHz grade
+     - 798.4, 4.70, 828.4
+     - 9679.3, 146.77, 9709.3
+   * - 1.2 GHz grade
+     - 537.5, 125.44, 567.5
+     - 9796.6, 14.42, 9826.6
+   * - Area-recovery derivative
+     - 787.8, 14.63, 817.8
+     - 9558.5, 109.89, 9588.5
+   * - Wide derivative
+     - 807.5, 7.24, 837.5
+     - 9772.3, 120.42, 9802.3
+
+In each layout one reset synchronizer has its first stage near the reset
+pins at the south of the west edge and its second stage 111 to 119 um
+further north, 110 to 147 um away, and the wire between them takes up to
+225 ps. The other chains lie within 16 um. The least resolution time is
+568 ps, in the 1.2 GHz grade at 833 ps.
 
 Resets
 ------
@@ -392,10 +499,10 @@ What the chip must give the 1.2 GHz grade:
   outside the block on the fetch and capture ports and 333.2 ps on the
   display port.
 
-Clock arrivals and power of the 1.2 GHz grade (sign-off run 12), with
+Clock arrivals and power of the 1.2 GHz grade (sign-off run 19), with
 the 1.0 GHz grade's in parentheses. The chip's trees must be balanced to
-the figures of the grade that it takes, and the port registers of either
-grade lie within 14 ps of their clock's mean:
+the figures of the grade that it takes. The port registers lie within
+15.1 ps of their clock's mean (19.5 ps):
 
 .. list-table::
    :header-rows: 1
@@ -405,21 +512,21 @@ grade lie within 14 ps of their clock's mean:
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 225 (236)
-     - 174 (182)
-     - 147 (153)
+     - 232 (230)
+     - 178 (177)
+     - 150 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 219 (215)
-     - 175 (170)
-     - 152 (146)
+     - 217 (214)
+     - 173 (169)
+     - 150 (145)
    * - ``clk_apb`` mean arrival (ps)
-     - 187 (187)
-     - 147 (146)
-     - 125 (124)
+     - 187 (188)
+     - 146 (147)
+     - 125 (126)
 
-On the bench workload at TT the grade draws 110.1 mW (97.1 mW), of
-which 24.8 mW outside the macros (20.5 mW), and its static IR drop is
-2.21% (1.93%). The chip's grid and bumps must carry the higher current.
+On the bench workload at TT the grade draws 110.2 mW (97.6 mW), of
+which 25.03 mW outside the macros (21.00 mW), and its static IR drop is
+2.22% (1.93%). The chip's grid and bumps must carry the higher current.
 
 
 Area-recovery derivative
@@ -474,7 +581,7 @@ It is not a drop-in for the released grades. What changes for the chip:
 The exact places are in the derivative's LEF. The pass-through keeps its two
 register stages, so the neighbours' flow control sees the same latency.
 
-Clock arrivals and power of the derivative (sign-off run 14), with the
+Clock arrivals and power of the derivative (sign-off run 19), with the
 1.0 GHz grade's in parentheses. Its routed ``clk_core`` tree is evened out
 more tightly, so it arrives later, and the chip's tree must be balanced to
 these figures:
@@ -487,22 +594,22 @@ these figures:
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 264 (236)
-     - 204 (182)
-     - 173 (153)
+     - 257 (230)
+     - 199 (177)
+     - 169 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 220 (215)
-     - 174 (170)
-     - 149 (146)
+     - 214 (214)
+     - 170 (169)
+     - 145 (145)
    * - ``clk_apb`` mean arrival (ps)
-     - 197 (187)
-     - 153 (146)
-     - 129 (124)
+     - 220 (188)
+     - 168 (147)
+     - 140 (126)
 
-On the bench workload at TT the derivative draws 96.5 mW (97.1 mW), of
-which 19.86 mW (20.48 mW) lies outside the macros, and its static IR drop
-is 2.55% (1.93%) on its own bumps. Its port registers lie within 15.6 ps
-of their clock's mean (13.3 ps).
+On the bench workload at TT the derivative draws 96.6 mW (97.6 mW), of
+which 19.92 mW (21.00 mW) lies outside the macros, and its static IR drop
+is 2.63% (1.93%) on its own bumps. Its port registers lie within 12.9 ps
+of their clock's mean (19.5 ps).
 
 Wide-macro derivative
 ---------------------
@@ -533,10 +640,13 @@ What changes for the chip:
   depend on the macros inside.
 - The memory layouts to merge at the chip are four ``fakeram7_256x256``
   and four ``fakeregfile_128x64``.
-- Its clocks arrive later, so the chip's tree must be balanced to these
-  figures (the 1.0 GHz grade's in parentheses). ``clk_fabric`` in
-  particular arrives 52 ps later at SS, and its port registers lie within
-  20.7 ps of their clock's mean (13.3 ps):
+- Nothing for its clocks. Its ``clk_fabric`` and ``clk_apb`` arrive within
+  6 ps of the 1.0 GHz grade's at SS and FF, and its port registers lie
+  within 10.3 ps of their clock's mean (19.5 ps), so a chip tree
+  balanced for the 1.0 GHz grade serves it for all three clocks (sign-off
+  run 19, the 1.0 GHz grade's in parentheses). Release 1.5's derivative
+  arrived 52 ps later on ``clk_fabric``; its pass-through clock gates now
+  stand at their registers (*Runs of the wide-macro derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +656,20 @@ What changes for the chip:
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 235 (236)
-     - 183 (182)
-     - 155 (153)
+     - 233 (230)
+     - 181 (177)
+     - 154 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 267 (215)
-     - 204 (170)
-     - 169 (146)
+     - 212 (214)
+     - 166 (169)
+     - 142 (145)
    * - ``clk_apb`` mean arrival (ps)
-     - 219 (187)
-     - 168 (146)
-     - 141 (124)
+     - 194 (188)
+     - 151 (147)
+     - 128 (126)
 
-Of its power, 20.39 mW (20.48 mW) lies outside the macros, and its static
-IR drop is 1.94% (1.93%) on the same bumps.
+Of its power, 19.88 mW (21.00 mW) lies outside the macros, 85.25 mW in
+all, and its static IR drop is 1.94% (1.93%) on the same bumps.
 
 Spares and later metal fixes
 ----------------------------

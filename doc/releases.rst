@@ -99,6 +99,100 @@ copied in. To run the whole sign-off of such a checkout, copy
 ``signoff/igloolik_cmp_wide.limits.toml`` from a 1.5 commit into it (the
 wide file for releases 1.3 and 1.4).
 
+Release 1.6 candidate
+---------------------
+
+Release 1.6 keeps the RTL, the netlists' logic, the testbench and the
+constraints of 1.5 and changes the layout flow in two places, so every
+layout is rebuilt.
+
+- The SRAM clock branches are built into a lead window derived for each
+  macro kind (*Igloolik-CMP implementation plan*, SRAM clock branches),
+  priced by the extraction rules at the tree stage, and counted as the hold
+  check sees them. Every branch of the four layouts lands inside its window
+  after routing, and no delay cell stands in front of any macro input
+  (111, 41, 0 and 133 at the macros in 1.5). The pending row
+  ``sram_branch_hold_buffers`` is closed (*Runs of the SRAM clock
+  branches*).
+- In the wide-macro derivative the pass-through clock gates are held at
+  their registers, its routed tree is not evened out, and its SLVT data
+  cells with 60 ps of slack go back to RVT or LVT. Its fabric and APB
+  clocks now arrive within 6 ps of the 1.0 GHz grade's at SS and FF, its port registers within 10.3 ps of their clock's mean, so it drops into the 1.0 GHz grade's
+  place for all three clocks (*Runs of the wide-macro derivative*).
+- ``make integration-report`` gives the latest ``scan_en`` arrival against
+  the shift period and each synchronizer's slack, distance and resolution
+  time (*Igloolik-CMP integration notes*).
+
+Run 19 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on ``96f1ffa``, nothing else running) renewed ``runs/signoff.csv`` for
+every layout. Run 18 before it filled the disk (*Sign-off from a clean
+checkout*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, base)
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - area-recovery derivative
+     - wide derivative
+   * - setup at SS, hold at FF (base; ECO with new cells)
+     - +50.0, +8.4 ps; +49.9, +8.1 ps
+     - +53.8, +7.0 ps; +26.3, +7.1 ps
+     - +37.5, +6.5 ps; +37.4, +6.6 ps
+     - +28.8, +6.7 ps; +27.5, +7.2 ps
+   * - power at TT, outside the macros
+     - 97.63 mW, 21.00 mW
+     - 110.25 mW, 25.03 mW
+     - 96.56 mW, 19.92 mW
+     - 85.25 mW, 19.88 mW
+   * - static IR drop
+     - 1.93%
+     - 2.22%
+     - 2.63%
+     - 1.94%
+   * - mean arrival at SS of clk_core, clk_fabric, clk_apb
+     - 230, 214, 188 ps
+     - 232, 217, 187 ps
+     - 257, 214, 220 ps
+     - 233, 212, 194 ps
+   * - port registers from their clock's mean
+     - 19.5 ps
+     - 15.1 ps
+     - 12.9 ps
+     - 10.3 ps
+   * - clk_core flops from their mean at SS (flow)
+     - 19.2 ps
+     - 17.1 ps
+     - 15.7 ps
+     - 14.5 ps
+   * - hold buffers, of which at SRAM inputs (flow)
+     - 766, 0
+     - 767, 0
+     - 782, 0
+     - 670, 0
+   * - SLVT share (flow)
+     - 8.0%
+     - 12.3%
+     - 7.4%
+     - 3.8%
+
+The changed repair at the tree stage moved more than the SRAM branches.
+Setup gained on the three layouts that keep their settings (the wide
+derivative gave slack back to its Vt recovery), and their SLVT share rose
+within the 32% limit (4.8 to 8.0%, 5.9 to
+12.3%, 6.5 to 7.4%). The wide derivative's Vt recovery brought them to 3.7,
+5.2 and 3.1% in build b9 but put a 1.0 GHz ``clk_core`` flop 19.6 ps from
+the mean, and was not taken. In the 1.0 GHz grade the ``clk_core`` flops
+lie within 19.2 ps of their mean at SS (13.9 ps in 1.5), since the routed
+tree's evening out kept no round for ``clk_core``, and the clock network
+draws 0.41 mW more, largely on the FIFO branches from the clock port. The
+power outside the macros is 21.00 mW against 20.48 mW, within 22.35 mW.
+
+The release check (``make signoff SIGNOFF_ARGS=--release`` from an empty
+build folder) has not been run on the candidate, so release 1.6 is not yet
+named and release 1.5 stays ``d1194df``.
+
 Sign-off of release 1.5
 -----------------------
 
@@ -527,12 +621,12 @@ Open points
 - The derivative's starting utilization (62.31%) is above the
   requirements' 52%, which its locked outline cannot meet (pending row
   ``compact_starting_utilization``).
-- The SRAM branch of ``u_fetch_v1`` lags after routing in both grades, and
-  its inputs take 74 (1.0 GHz) and 34 (1.2 GHz) hold buffers against the
-  release 1.2 goal of none (pending row ``sram_branch_hold_buffers``, three
-  attempts). In the derivative no branch lags.
-- The metal-only ECO misses setup by 153.5 ps at SS (*ECO revision on the
-  routed base*).
+- Release 1.5 only: the SRAM branch of ``u_fetch_v1`` lagged after routing
+  in both grades, and its inputs took 74 (1.0 GHz) and 34 (1.2 GHz) hold
+  buffers. The 1.6 candidate closes this (Release 1.6 candidate above).
+- The metal-only ECO misses setup by 153.5 ps at SS in release 1.5, and by
+  175.2 ps on the base of the 1.6 candidate (*ECO revision on the routed
+  base*).
 - Most ECO patch cells still land more than 12 rows from the mean of their
   connections on the grades' and the area-recovery derivative's bases
   (17 cells on the wide derivative's), since that mean falls on a line
@@ -549,17 +643,33 @@ Open points
   caught by unit testbenches that CI runs, three are argued equivalent.
   That the four unit-level differences reach a block port is argued, not
   simulated.
-- In the wide-macro derivative the SRAM branch of ``u_fetch_v1`` leads by
-  8.3 ps at FF, 0.3 ps inside the 8 to 16 ps window, and the FIFO inputs
-  take 130 hold buffers; hold at FF keeps 1.1 ps over its goal.
-- The wide derivative's ``clk_fabric`` and ``clk_apb`` arrive 52 and 32 ps
-  later at SS than the 1.0 GHz grade's, with the ``clk_fabric`` port
-  registers within 20.7 ps of their mean; the chip must balance to these
-  figures. Its spare grid has 12 islands against 20, and its macro clocks
-  are not gated (about 8.6 mW left).
+- Release 1.5 only: in the wide-macro derivative the SRAM branch of
+  ``u_fetch_v1`` led by 8.3 ps at FF and the FIFO inputs took 130 hold
+  buffers, and its ``clk_fabric`` and ``clk_apb`` arrived 52 and 32 ps
+  later at SS than the 1.0 GHz grade's. The 1.6 candidate closes both.
+- The wide derivative's spare grid has 12 islands against 20, and its macro
+  clocks are not gated (about 8.6 mW left).
+- In the 1.6 candidate the tree stage's estimate of three FIFO branches
+  misses the routed lead by 3.1 to 4.0 ps, and no stage after detailed
+  routing tunes the branches, since every branch lands inside its window
+  without one. The windows' lower bounds rest on the shortest data delays
+  of 171 routed macros, with typical-only macro views.
+- In the 1.6 candidate the SLVT share of the 1.0 GHz grade, the 1.2 GHz
+  grade and the area-recovery derivative rose within the 32% limit, and
+  the 1.0 GHz grade's ``clk_core`` flops lie within 19.2 ps of their mean
+  at SS, against 20 ps (Release 1.6 candidate above).
+- In every layout one reset synchronizer's two stages lie 110 to 147 um
+  apart, and the wire between them takes up to 225 ps at SS, within a
+  resolution time of 568 ps or more (*Igloolik-CMP integration notes*,
+  Synchronizers). No placement constraint holds them together.
+- The 1.2 GHz grade has no power goal in its sign-off configuration. It
+  draws about 25 mW outside the macros, above the 22.35 mW that binds the
+  1.0 GHz grade.
 - DRC ran on a sample of the die's windows, and the rtl check rests some
   compare points on random cycles.
 - Antennas are unchecked, because the kit has no rules.
-- ``scan_en`` is not timed as a signal in shift, and the synchronizer MTBF
-  is not computed.
+- ``scan_en`` is timed in the flow's constraints and set against the shift
+  period by ``make integration-report``, not in sign-off's shift mode,
+  which holds it constant. The synchronizer MTBF is not computed, though
+  the report gives each chain's resolution time.
 - The SRAM figures are estimates (*Igloolik-CMP design plan*, Sign-off).

@@ -397,3 +397,43 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``
+   * - r17
+     - release check of 1.5 (d1194df), all eight delivered revisions and the metal-only ECO
+     - as r14 and w2
+     - as r14 and w2
+     - as r14 and w2
+     - as r14 and w2
+     - as r14 and w2
+     - none
+     - 0
+     - ``signoff.rst``
+   * - b7
+     - SRAM branches in their windows, wide fabric and APB clocks (flow figures; b0 to b9 in ``sram_branches.rst``): 1.0 GHz, 1.2 GHz, area-recovery, wide bases
+     - 54,929; 58,216; 54,997; 56,580
+     - as r19
+     - +43.3; +45.8; +32.5; +23.2 (clk_core, flow)
+     - 0
+     - +10.1; +10.1; +10.0; +7.4 (clk_core, flow)
+     - not recorded
+     - not run
+     - ``sram_branches.rst``, ``wide.rst``
+   * - r18
+     - record of the 1.6 candidate (96f1ffa); disk full in the derivatives' sign-off, no record
+     - as b7
+     - as r19 for the grades
+     - +50.0, -175.2 (open), +49.9; +53.8, +26.3
+     - 0
+     - +8.4, +7.7, +8.1; +7.0, +7.1
+     - none
+     - 0
+     - ``signoff.rst``
+   * - r19
+     - record of the 1.6 candidate (96f1ffa) from clean, alone: the four layouts' bases and ECOs with new cells, the metal-only ECO
+     - 54,929; 58,216; 54,997; 56,580 (bases)
+     - as ``signoff.csv``
+     - +50.0, -175.2 (open), +49.9; +53.8, +26.3; +37.5, +37.4; +28.8, +27.5
+     - 0, open, 0; 0, 0; 0, 0; 0, 0
+     - +8.4, +7.7, +8.1; +7.0, +7.1; +6.5, +6.6; +6.7, +7.2
+     - none
+     - 0
+     - ``signoff.rst``, ``sram_branches.rst``

@@ -1,6 +1,58 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 19: release 1.6 candidate, record
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the candidate commit 96f1ffa,
+from an empty build folder, with no other job and the experiment folders'
+layouts deleted. It took 142 minutes and renewed ``runs/signoff.csv`` for
+every revision. The four final DEFs are byte for byte those of build b7
+(*Runs of the SRAM clock branches*). Verdicts and steps::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    std: 13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    fast: 10 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    compact: 9 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_wide: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_wide_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    wide: 10 passed, 0 failed
+
+The metal-only revision stays open on its one pending row, now at
+-175.2 ps.
+
+Run 18: release 1.6 candidate, record (disk full)
+-------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on the candidate commit
+96f1ffa with an empty build folder and no other job. The experiment
+folders of the branch work (*Runs of the SRAM clock branches*) lay on the
+same disk, and it filled during the derivatives' sign-off runs::
+
+    OSError: [Errno 28] No space left on device
+    FAILED: signoff-run
+    FAILED: signoff-scan
+    FAILED: signoff-reset
+
+The grades' lane had finished before that::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run is no record. Its rows were taken out of ``runs/signoff.csv``, the
+experiment folders' layouts were deleted, and run 19 started again from an
+empty build folder on the same commit. The four final DEFs of run 18 are
+byte for byte those of build b7 of the branch work.
+
 Run 16: release 1.5, record (stopped)
 -------------------------------------
 

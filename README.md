@@ -15,41 +15,36 @@ eight 256 x 128.
 
 ## Targets and results
 
-The figures of the 1.0 GHz grade come from sign-off run 14
-(`make signoff SIGNOFF_ARGS=--record` from an empty build folder on commit
-`e33cc55`). Its final DEF is rebuilt byte for byte by the release 1.5
-candidate `d1194df`, as are the bases of the 1.2 GHz grade and the
-area-recovery derivative. The release check of 1.5 (run 17, `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder on `d1194df`) passed for
-every delivered level of the four layouts with every figure matching the
-record, so release 1.5 is commit `d1194df`.
+The figures come from sign-off run 19 (`make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on commit `96f1ffa`, nothing else running), the
+candidate of release 1.6. Its release check has not been run yet, so the
+named release is still 1.5, commit `d1194df`, whose figures are in
+`doc/releases.rst`.
 
 | Target | Limit | Base | ECO (new cells) |
 |---|---|---|---|
-| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +30.6 ps worst, SS (goal +15 ps) | +30.6 ps |
-| Hold | 10 ps uncertainty | +8.0 ps worst, FF, func and shift (goal +5 ps) | +8.1 ps |
+| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +50.0 ps worst, SS (goal +15 ps) | +49.9 ps |
+| Hold | 10 ps uncertainty | +8.4 ps worst, FF, func and shift (goal +5 ps) | +8.1 ps |
 | Modes | func and scan shift | both signed off at SS, TT and FF | same |
 | Throughput | 2.0 pixels a clock | 2.0 (bench workload), 2.0 Gpixel/s | 2.0 |
-| Power outside the macros | at most 22.35 mW | 20.48 mW (TT, bench workload) | 20.47 mW |
-| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 236 ps (planned 240), flops within 13.9 ps | 237 ps |
-| Port budgets | 40 to 50% of the period | met, port registers within 13.3 ps | 13.3 ps |
-| Hold buffers | at most 1,019, none for a lagging SRAM branch | 988, of which 74 at `u_fetch_v1`, whose branch lags (open) | same |
-| SLVT share | at most 32% | 4.8% | 4.8% |
-| Static IR drop | at most 3% a rail | 1.93% (13.5 mV), supplies at bumps on a 40 um pitch | 1.93% |
+| Power outside the macros | at most 22.35 mW | 21.00 mW (TT, bench workload) | 20.99 mW |
+| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 230 ps (planned 240), flops within 19.2 ps | same tree |
+| Port budgets | 40 to 50% of the period | met, port registers within 19.5 ps | same |
+| Hold buffers | at most 1,019, none for a lagging SRAM branch | 766, none at an SRAM input; every SRAM branch inside its window | same |
+| SLVT share | at most 32% | 8.0% | same |
+| Static IR drop | at most 3% a rail | 1.93% (13.5 mV), supplies at bumps on a 40 um pitch | same |
 | Starting utilization | 52% | 52.11% | same floorplan |
 | Outline | 1.5:1, die at most 43,126 um2 | 251.505 x 167.67 um | same |
-| Placed cells | about 50,000 | 55,117, 562 clock gates, 977 spares and ties | 55,220 |
-| Spares | 1 to 2% of placed cells, islands at the tag logic | 1.77% (836 spares, 141 tie cells) | unused |
-| ECO cells | at most 150 added, 400 moved | | 137 added (129 of the patch, 8 of repair), 34 removed, 9 resized, 3 moved |
+| Placed cells | about 50,000 | 54,929, 562 clock gates, 977 spares and ties | |
+| Spares | 1 to 2% of placed cells, islands at the tag logic | 836 spares and 141 tie cells in 53 islands | unused |
+| ECO cells | at most 150 added, 400 moved | | 138 added (129 of the patch, 9 of repair), 34 removed, 16 resized, 7 moved |
 | ECO frozen | macros, pins, clock tree, M8, M9, V7, V8 | | unchanged |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations | same |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 20 of 20 | same |
 
 ## Other layouts
 
-Figures are base / ECO (new cells), from run 14, and for the wide-macro
-derivative from `make GRADE=wide signoff-grade SIGNOFF_ARGS=--record` on
-the settings of `d1194df` (commit `9286356`). The power limit of
+Figures are base / ECO (new cells), from run 19. The power limit of
 22.35 mW outside the macros binds the 1.0 GHz grade and both derivatives,
 the area-recovery derivative's die limit is 35,500 um2, and the wide-macro
 derivative's total power goal is 88 mW. The whole target tables are in
@@ -57,9 +52,15 @@ derivative's total power goal is 88 mW. The whole target tables are in
 
 | Layout | Setup, SS | Hold, FF | Static IR drop | Power outside the macros | Die | Verdict |
 |---|---|---|---|---|---|---|
-| 1.2 GHz grade | +28.7 / +28.9 ps | +7.6 / +7.5 ps | 2.21% (15.5 mV) | 24.85 / 24.84 mW | the 1.0 GHz die, macros, pins and grid | signed off |
-| Area-recovery derivative | +31.5 / +31.5 ps | +7.7 / +7.7 ps | 2.55% (17.9 mV) | 19.86 / 19.85 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
-| Wide-macro derivative | +41.5 / +39.2 ps | +6.1 / +6.1 ps | 1.94% (13.6 mV) | 20.39 / 20.38 mW, 85.76 mW in all (1.0 GHz: 97.11) | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off |
+| 1.2 GHz grade | +53.8 / +26.3 ps | +7.0 / +7.1 ps | 2.22% (15.5 mV) | 25.03 / 25.03 mW | the 1.0 GHz die, macros, pins and grid | signed off |
+| Area-recovery derivative | +37.5 / +37.4 ps | +6.5 / +6.6 ps | 2.63% (18.4 mV) | 19.92 / 19.91 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
+| Wide-macro derivative | +28.8 / +27.5 ps | +6.7 / +7.2 ps | 1.94% (13.6 mV) | 19.88 / 19.87 mW, 85.25 mW in all | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off |
+
+In every layout each SRAM clock branch leads its launching flops inside the
+window of its macro kind, and no hold buffer stands in front of any macro
+input. The wide derivative's `clk_fabric` and `clk_apb` arrive within
+6 ps of the 1.0 GHz grade's at SS and FF, with its port
+registers within 10.3 ps of their clock's mean.
 
 ## Status
 
@@ -68,28 +69,28 @@ derivative's total power goal is 88 mW. The whole target tables are in
   unit), testbench, constraints by mode and grade, floorplan, scan, clock
   gating, the planned clock distribution, power grid, spare cells, routing
   and hold with margin.
+- Closed: the SRAM clock branches, built into a lead window derived for
+  each macro kind, and the wide derivative's fabric and APB clocks, which
+  now match the 1.0 GHz grade's (`runs/sram_branches.rst`,
+  `runs/wide.rst`).
 - Closed: the ECO with new cells on each layout's routed base, the hand-off
   views of every revision (`make handoff`; the wide derivative's LEF is the
-  grades'), the whole sign-off of the three layouts of release 1.4 (runs 14
-  and 15) and of the wide-macro derivative and its ECO with new cells
-  (`make GRADE=wide signoff-grade`). The power report by unit lies within
-  0.2% of sign-off on every layout.
-- Closed: the release check of 1.5, run 17 on `d1194df`. Open: the renewal
-  of `runs/signoff.csv` by a record run of the four layouts on that commit,
-  since run 16 ran out of memory beside a first release check (see
-  `doc/releases.rst`).
+  grades'), and the whole sign-off of the four layouts by record run 19,
+  which renewed `runs/signoff.csv`.
+- Open: the release check of the 1.6 candidate (`make signoff
+  SIGNOFF_ARGS=--release` from an empty build folder) was not run.
 - Open, on `signoff/pending`: the area-recovery derivative's starting
-  utilization of 62.31% against 52%, hold buffers at the lagging SRAM
-  branch of `u_fetch_v1` in the grades, and the metal-only ECO, which
-  misses setup at SS by 153.5 ps and is not delivered.
-- Open: the wide derivative's `u_fetch_v1` branch leads by 8.3 ps, 0.3 ps
-  inside its window, and its `clk_fabric` and `clk_apb` trees arrive 52 and
-  32 ps later than the 1.0 GHz grade's; the landing of the ECO patch cells
-  on the grades; the area-recovery derivative's IR drop for an offset bump
-  grid; three surviving mutants argued equivalent; and the checks that are
-  sampled or not run (DRC, rtl check, antennas, `scan_en` in shift,
-  synchronizer MTBF, SRAM estimates). Each is given with its reason in
-  `doc/releases.rst`.
+  utilization of 62.31% against 52%, and the metal-only ECO, which misses
+  setup at SS by 175.2 ps on the new base and is not delivered.
+- Open: the tree stage's estimate of three FIFO branches misses the routed
+  figure by 3.1 to 4.0 ps (every other branch by 3 ps or less); the SLVT
+  share of the 1.0 GHz grade, the 1.2 GHz grade and the area-recovery
+  derivative rose to 8.0, 12.3 and 7.4%; the 1.0 GHz
+  grade's `clk_core` flops lie within 19.2 ps of their mean; in every
+  layout one reset synchronizer's two stages lie 110 to 147 um apart; the landing of the ECO patch cells on the grades; three
+  surviving mutants argued equivalent; and the checks that are sampled or
+  not run (DRC, rtl check, antennas, synchronizer MTBF, SRAM estimates).
+  Each is given with its reason in `doc/releases.rst`.
 
 ## Using it
 
@@ -109,6 +110,7 @@ in `tools/`.
 | `make report-classes` | Setup slack at SS by path class and unit on one stage (`CLASS_STAGE`) |
 | `make congestion-map` | The congestion map of the whole die on the global routes and the placed cells by unit |
 | `make layout-reports` | Hold buffers by class, SRAM clock leads after global route and routing, the clk_core tree by level, cells by kind at each stage, and signal wire by layer |
+| `make integration-report` | The latest `scan_en` arrival against the shift period, and each synchronizer's slack, distance and resolution time at SS |
 | `make power-report` | Power at TT on the bench workload by unit, with the clock gates' off shares, from a simulation of the routed netlist |
 | `make doc-pictures` | The pictures in `doc/images` |
 
