@@ -144,8 +144,10 @@ module cmp_display_timing
       pos_eol <= 1'b0;
       vblank <= 1'b1;
     end else if (stop_frame | ~running) begin
+      // Stopping a running display is a frame start with every plane off, so that each unit drops the
+      // old frame's state and no channel fetches.
       update_point <= ~stop_frame & (idle_count == 2'd2);
-      frame_start <= 1'b0;
+      frame_start <= stop_frame & running;
       line_start <= 1'b0;
       pos_active <= 1'b0;
       pos_sof <= 1'b0;
