@@ -262,6 +262,57 @@ fetch-check-fault: $(CELL_COPIES)
 	  || { echo "fetch-check-fault: the stale beat was not found"; exit 1; }
 	@echo "fetch-check-fault: a stale beat failed, as it must"
 
+# DISPLAY STOP
+# A testbench of the whole block stops a running display while a video plane still owes requests of its
+# frame, alone and with a new source and raster staged, and checks at the ports that no request follows the
+# frame start that disables the display and that none leaves the configured source image. It runs on the
+# RTL of the base, of the ECO revision and of the wide derivative.
+STOP_DIR = $(CHECK_DIR)/display_stop
+STOP_BENCH = $(abspath tests/display_stop/display_stop_tb.sv)
+stop_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+.PHONY: display-stop-check display-stop-check-fault
+
+# $(1) run folder, $(2) RTL files
+define stop_run
+$(call simulate,$(1),$(abspath $(2)) $(STOP_BENCH),display_stop_tb,)
+grep '^case [0-9]:\|^requests after\|^display_stop_tb ' $(1)/sim.log || true
+
+endef
+
+# $(1) run folder
+define stop_judge
+@test "$$(cat $(1)/status)" = 0 && grep -q '^display_stop_tb PASS' $(1)/sim.log \
+  || { grep -m 20 'rror\|FAIL' $(1)/sim.log; echo "display-stop-check failed in $(1)"; exit 1; }
+
+endef
+
+display-stop-check: $(CELL_COPIES) eco-rtl
+	$(call stop_run,$(STOP_DIR)/base,$(call stop_files,design.json))
+	$(call stop_run,$(STOP_DIR)/eco,$(call stop_files,$(ECO_DESIGN)))
+	$(call stop_run,$(STOP_DIR)/wide,$(call stop_files,design_wide.json))
+	$(call stop_judge,$(STOP_DIR)/base)
+	$(call stop_judge,$(STOP_DIR)/eco)
+	$(call stop_judge,$(STOP_DIR)/wide)
+	@echo "display-stop-check: the base, the ECO revision and the wide derivative passed"
+
+# An RTL copy of the timing generator raises no frame start when a running display stops, as the RTL did
+# before the mend. The check must fail on a request after the stop and on one outside the image.
+STOP_FAULT_DIR = $(CHECK_DIR)/display_stop_fault
+STOP_FAULT_RTL = rtl/cmp_display_timing.sv
+STOP_FAULT_COPY = $(STOP_FAULT_DIR)/$(notdir $(STOP_FAULT_RTL))
+display-stop-check-fault: $(CELL_COPIES)
+	mkdir -p $(STOP_FAULT_DIR)
+	perl -0777 -pe "s/frame_start <= stop_frame & running;/frame_start <= 1'b0;/" $(STOP_FAULT_RTL) > $(STOP_FAULT_COPY)
+	! cmp -s $(STOP_FAULT_RTL) $(STOP_FAULT_COPY)
+	$(call stop_run,$(STOP_FAULT_DIR),$(patsubst $(STOP_FAULT_RTL),$(STOP_FAULT_COPY),$(call stop_files,design.json)))
+	@test "$$(cat $(STOP_FAULT_DIR)/status)" != 0 && grep -q '^display_stop_tb FAIL' $(STOP_FAULT_DIR)/sim.log \
+	  && grep -q 'case 1: channel 0 presents a request at [0-9a-f]* in cycle [0-9]*, [0-9]* cycles after the frame start that disabled the display' \
+	  $(STOP_FAULT_DIR)/sim.log \
+	  && grep -q 'v0 request at [0-9a-f]* lies outside the source image' $(STOP_FAULT_DIR)/sim.log \
+	  || { echo "display-stop-check-fault: the requests after the stop were not found"; exit 1; }
+	@echo "display-stop-check-fault: requests after the stop and outside the image failed, as they must"
+
 # HORIZONTAL FILTER
 # The unit testbench of the horizontal scaler feeds it as the vertical scaler does and compares every pixel
 # bundle with the filter of the specification, for steps that leave a phase on both pixels of a pair.
