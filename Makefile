@@ -478,8 +478,10 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # The unit testbenches (the wide derivative's line buffer, and the staged registers, fetch restart and
-# horizontal filter that catch mutants of a review draw), each also on its planted fault.
+# horizontal filter that catch mutants of a review draw) and the display stop at the block's ports, each
+# also on its planted fault.
 ci-units: linebuf-check linebuf-check-fault registers-check registers-check-fault fetch-check fetch-check-fault \
+  display-stop-check display-stop-check-fault \
   hscale-check hscale-check-fault
 
 # The wide derivative has a line buffer of its own, so its bench, coverage and mutants run on its RTL too.
