@@ -95,8 +95,9 @@ First review
      - the trial ECO synthesis recorded in ``runs/``; the ECO run's
        ``cells_added``
    * - R10
-     - A full-width graphics plane has about 24 beats of lead; one longer
-       stall blanked the rest of the frame.
+     - A full-width graphics plane rides out a request stall of only 22
+       cycles at a round trip of 100; one longer stall blanked the rest of
+       the frame.
      - moderate
      - Underflow is local to the line: no coverage to the end of the line,
        the rest of the line discarded, resume at the next line.

@@ -214,8 +214,12 @@ released in any order. ``rst_fabric_n`` must come from a flop on
 in the first cycle after its release leaves two cycles later. The
 ``rst_core_n`` length covers the fetch drain, during which the block still
 accepts responses (see Memory fabric). ``test_mode`` and ``scan_en`` must
-be held at 0 in functional use, because ``test_mode`` bypasses the reset
-synchronizers.
+be held at 0 in functional use, because with ``test_mode`` at 1 the
+``rst_core_n`` and ``rst_apb_n`` synchronizers hold their resets inactive
+(*Igloolik-CMP interface*, Test ports). These two reset inputs then do
+nothing, so a test setup cannot bring the block to a known state by pulsing
+them, and the reset terms of the resettable registers cannot be tested in
+capture.
 
 After ``rst_core_n`` the display is disabled and nothing is fetched.
 Software writes the staged registers, sets ``UPDATE.REQ`` and waits for
@@ -243,18 +247,20 @@ response. The fabric must meet these obligations:
        response, stalls included
      - 250 ``clk_core`` cycles
    * - round trip for one beat a cycle
-     - up to about 100 cycles (the channel holds 128 beats)
+     - up to 122 cycles (the channel holds 128 beats)
    * - responses during ``rst_core_n``
-     - delivered as usual, and a presented request is still accepted
+     - delivered as usual, and a presented request is still accepted,
+       including one presented from power-up, at an arbitrary address
 
-Each channel keeps at most 128 beats requested and not yet used. Beyond a
-round trip of R = 128 cycles a channel sustains 128 / R beats a cycle. At
-the maximum of 250 cycles that is 0.51 beats a cycle, enough for a
-2048-pixel video plane at the reset raster (0.47) but not for a full-width
-graphics plane (one beat a cycle through the active part of a line). At a round
-trip of 100 cycles a full-width graphics plane has a lead of about 24 beats.
-A stall longer than that in mid-line blanks the rest of that line of the
-plane and sets its ``UNDERFLOW`` status. Addresses are byte addresses of
+Each channel keeps at most 128 beats requested and not yet used. A channel
+sustains one beat a cycle up to a round trip of R = 122 cycles and
+128 / (R + 6) beats a cycle beyond, 0.50 at the maximum of 250 cycles
+(*Igloolik-CMP interface*, Fetch channels): enough for a 2048-pixel video
+plane at the reset raster (0.47) but not for a full-width graphics plane
+(one beat a cycle through the active part of a line). A full-width graphics
+plane rides out a request stall of up to 122 - R cycles (22 at R = 100); a
+longer stall in mid-line blanks the rest of that line of the plane and sets
+its ``UNDERFLOW`` status. Addresses are byte addresses of
 64-bit beats, modulo 2^40.
 
 Decoder write bus
@@ -265,9 +271,10 @@ Decoder write bus
 leaves exactly two ``clk_fabric`` cycles after it enters, and the
 neighbours' flow control relies on this latency. There is no flow control
 inside the block. The data registers are not reset, and while valid is low
-``pt_out_data`` holds the last beat. The stage 1 registers sit at the west
-end of the block and the stage 2 registers at the east end, and the wires
-between them cross the block on M6.
+``pt_out_data`` holds the last beat that left with ``pt_out_valid``. The
+stage 1 registers sit at the west end of the block and the stage 2
+registers at the east end, and the wires between them cross the block on
+M6.
 
 Display and capture
 -------------------
@@ -277,9 +284,10 @@ the active region, and its sink must take every beat.
 
 The capture port delivers 128-bit beats of four pixels under valid/ready.
 In the active region one beat becomes due every two cycles, into an 8-beat
-buffer. The receiver must accept at least one beat every two cycles on
-average over each line. If it falls further behind, capture stops to the end
-of the frame and sets ``CAP_OVERFLOW``, and the display is not affected.
+buffer. The receiver must never have more than eight beats due and not yet
+accepted (*Igloolik-CMP interface*, Capture port). If it falls further
+behind, capture stops to the end of the frame and sets ``CAP_OVERFLOW``,
+and the display is not affected.
 
 Timing budgets
 --------------
@@ -486,7 +494,7 @@ What the chip must give the 1.2 GHz grade:
   memory fabric's fetch side, the display sink and the capture receiver).
   ``clk_fabric`` and ``clk_apb`` are as for the 1.0 GHz grade.
 - A fetch round trip of at most 250 ``clk_core`` cycles, which is 208 ns
-  at 1.2 GHz, and about 100 cycles (83 ns) for one beat a cycle on a
+  at 1.2 GHz, and at most 122 cycles (102 ns) for one beat a cycle on a
   full-width plane. A fabric whose latency is fixed in nanoseconds must
   meet these figures at the faster clock.
 - ``rst_core_n`` low for at least 600 ``clk_core`` cycles, 500 ns. A reset

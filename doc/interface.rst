@@ -88,7 +88,11 @@ What each reset does
   accepted and no response arrived. This bound does not depend on any
   count held in the channel, so it also works from an arbitrary power-up
   state. From then until release, ``fetch_P_req_valid`` and
-  ``fetch_P_rsp_ready`` are low.
+  ``fetch_P_rsp_ready`` are low. At power-up a channel may present requests
+  at arbitrary addresses until the reset acts, and holds the last until it
+  is accepted; ``fetch_P_rsp_ready`` may be low while no request is
+  outstanding. The fabric accepts and answers these requests as in any
+  drain, and their data are discarded.
 - ``disp_valid``, ``disp_sof``, ``disp_eol`` and ``cap_valid`` are low from
   the fourth ``clk_core`` edge after the reset is asserted until after
   release. The synchronized reset follows ``rst_core_n`` on the third edge,
@@ -96,7 +100,8 @@ What each reset does
   A capture beat that was presented and not yet accepted is withdrawn; this
   is the only case where a valid falls without a transfer.
 - The active configuration returns to its reset values (display disabled,
-  every plane disabled). Status levels of the core side clear.
+  every plane disabled). Status levels of the core side clear, and
+  ``VBLANK`` is set, as the display is disabled.
 - The APB side is not affected. An update that was requested and not yet
   taken stays requested and is taken at once after release (the display is
   disabled after reset, so the timing generator is idle at a frame
@@ -127,8 +132,8 @@ What each reset does
 
 A register access, a fetch response or a pass-through beat presented in the
 first cycle after a reset's release is handled normally (an APB access
-whose setup phase fell inside the reset completes with one wait state, as
-the Registers section says).
+whose setup phase fell inside the reset completes with wait states, as the
+Registers section says).
 
 Fetch channels
 --------------
@@ -177,15 +182,18 @@ credit count guarantees room), so responses are never stalled.
 
 The fabric must deliver the response of a request at most 250 ``clk_core``
 cycles after the request was first presented, stalls included (the maximum
-round trip). The channel keeps at most 128 beats requested and not yet used;
-with a round trip of up to about 100 cycles this sustains one beat per cycle.
+round trip). The channel keeps at most 128 beats requested and not yet used.
+A channel sustains one beat a cycle up to a round trip of R = 122 cycles and
+128 / (R + 6) beats a cycle beyond, 0.50 at the maximum of 250 cycles.
 
 Requests for a plane follow its source image in raster order: the beat
 ``b`` of line ``l`` is at ``BASE + l * STRIDE + 8 * b`` (modulo 2^40), for
 ``l`` from 0 to the plane's source height minus 1 and ``b`` from 0 to the
 source width / 2 minus 1. A graphics plane that underflows (see Underflow
 and overflow) skips the requests of the rest of that line that it had not
-yet issued. No other request is skipped or repeated within a frame. At each
+yet issued. A video plane may leave out the source lines below the two that
+its window's last line uses; the frame start drops them. No other request is
+skipped or repeated within a frame. At each
 frame start the channel restarts at line 0 of the new configuration;
 requests of the old frame that were not issued are dropped, and responses of
 the old frame that are still due are accepted and discarded.
@@ -239,7 +247,8 @@ Display port
 
 The display port has no backpressure. In the active region of a frame it
 carries one beat every ``clk_core`` cycle, ``H_ACTIVE / 2`` beats a line. The
-display is never masked.
+display is never masked. ``disp_sof`` and ``disp_eol`` are high only with
+``disp_valid``; ``cap_sof`` and ``cap_eol`` count only with ``cap_valid``.
 
 Capture port
 ------------
@@ -280,10 +289,11 @@ stays presented and unchanged until accepted. Capture beats wait in an
 due while the buffer is full, that beat and every later beat of the frame
 are dropped and the sticky ``CAP_OVERFLOW`` status
 is set; beats already in the buffer are still delivered, and capture resumes
-with the first beat of the next frame (with ``cap_sof``). A receiver that
-accepts at least one beat every two cycles on average over each line never
-loses data. ``CAP_EN`` takes effect at a frame start, like every other
-setting.
+with the first beat of the next frame (with ``cap_sof``). A beat falls due
+in the cycle before the display port carries its last two pixels, and a
+beat accepted in that cycle frees its place. A receiver that never has more
+than eight beats due and not yet accepted never loses data. ``CAP_EN``
+takes effect at a frame start, like every other setting.
 
 Pass-through
 ------------
@@ -307,7 +317,7 @@ Pass-through
 ``pt_out_valid`` and ``pt_out_data`` at edge ``n + 2`` equal ``pt_in_valid``
 and ``pt_in_data`` at edge ``n``. There is no flow control. Data bits are
 meaningful only with valid; while valid is low ``pt_out_data`` holds the
-last beat.
+last beat that left with ``pt_out_valid``.
 
 Test ports
 ----------
@@ -318,7 +328,11 @@ are 0. With ``scan_en`` at 1 every register shifts along its chain and
 every clock gate is open. With ``test_mode`` at 1 the outputs of the
 ``rst_core_n`` and ``rst_apb_n`` synchronizers are held inactive, so that
 scan shift and capture are not disturbed by those inputs; ``rst_fabric_n``
-still acts.
+still acts. ``test_mode`` may fall only once ``rst_core_n`` and
+``rst_apb_n`` have each kept their level for three cycles of their clock,
+and a reset that is low then counts its minimum length from the fall of
+``test_mode``. Scan leaves every register at an arbitrary value, so
+functional use after scan begins with both resets.
 
 There are ten chains: chains 0 to 7 on ``clk_core``, chain 8 on
 ``clk_fabric`` (the pass-through registers) and chain 9 on ``clk_apb``, from
@@ -333,14 +347,19 @@ The timing generator counts pixel pairs along a line and lines down a frame.
 A frame is ``V_TOTAL`` lines of ``H_TOTAL`` pixels. It begins with the
 vertical blanking lines (``V_TOTAL - V_ACTIVE`` of them) and ends with the
 ``V_ACTIVE`` active lines. Each line begins with its ``H_ACTIVE`` active
-pixels, followed by its horizontal blanking. The frame boundary is the end of
-the last active line; the next frame starts there. Active pixel ``x`` of
-active line ``y`` is output at pixel pair ``x / 2`` of that line.
+pixels, followed by its horizontal blanking. A line lasts ``H_TOTAL`` / 2
+cycles, rounded down. The frame boundary is the end of the last active
+line; the next frame starts there. Active pixel ``x`` of active line ``y``
+is output at pixel pair ``x / 2`` of that line.
 
 At each frame start the configuration requested by the last update is
-loaded, every fetch channel restarts, and the line buffers are emptied. All
-pixels of the previous frame have left the pipeline by then, so no frame
-mixes two settings.
+loaded, every fetch channel restarts, and the line buffers are emptied.
+All pixels of the previous frame have left the pipeline by then, so no
+frame mixes two settings. The frame start falls 12 cycles before the display
+port reaches the end of the frame, that is ``H_TOTAL`` / 2 - 12 cycles after
+the first beat of its last line. From the next cycle on, a channel presents
+no new request of the old frame, and its first request of the new frame
+follows three cycles after the frame start at the earliest.
 
 While ``CTRL.DISP_EN`` is 0 in the active configuration, the generator
 stays at a frame boundary: nothing is fetched or output, and an update is
@@ -470,7 +489,8 @@ ignored). There are no wait states: ``apb_pready`` is high in every access
 phase out of reset, and ``apb_prdata`` and ``apb_pslverr`` are valid with it.
 The one exception is an access whose setup phase fell while the APB side was
 in reset (including the three ``clk_apb`` edges of its synchronizer after
-``rst_apb_n`` rises): it completes with one wait state. A write takes effect
+``rst_apb_n`` rises): it completes, with wait states, on the fifth
+``clk_apb`` edge after ``rst_apb_n`` rises. A write takes effect
 at the end of its access phase.
 
 ``apb_pslverr`` is raised, and nothing changes, for a write or read of an
@@ -628,8 +648,9 @@ Status
 
 The underflow bits and ``CAP_OVERFLOW`` are set in the APB domain while the
 core reports the event. The core holds its report from the event until the
-second frame boundary after it (or for 64 cycles while the display is
-disabled), so every event is seen. While the report is held, a write of 1
+second frame boundary after it, where, while the display is disabled, every
+64th cycle after the frame start that disabled it counts as one, so every
+event is seen. While the report is held, a write of 1
 does not clear the bit. ``VBLANK`` is set at the start of every
 vertical blanking, and while the display is disabled. ``UPDATE_DONE`` is set
 when an update handshake returns to idle. A status bit stays set until

@@ -92,8 +92,9 @@ happens, which requests a graphics plane skips after one, or how many capture
 beats are lost to an overflow. The status and interrupt bits, the update
 handshake, the resets, the pass-through and APB read data are not modeled and
 are left to the testbench. The expected capture streams assume that no capture
-beat is dropped, so the receiver in a bench run must accept at least one beat
-every two cycles on average. The underflow cases leave capture off.
+beat is dropped, so the receiver in a bench run must never have more than
+eight beats due and not yet accepted (*Igloolik-CMP interface*, Capture
+port). The underflow cases leave capture off.
 
 Readings of the specification
 -----------------------------
@@ -104,8 +105,6 @@ The model takes these readings where *Igloolik-CMP interface* leaves room.
 - A video plane covers its whole window. Window pixels beyond the scaled
   source take clamped source positions, so "has data" only fails through
   underflow.
-- A video plane fetches all ``SRC_H`` source lines each frame, even where its
-  window uses fewer.
 - With ``HTAPS`` 4 at phase 0 the weights are 64, 128, 64 and 0, so a 1:1
   plane is filtered (a 1-2-1 kernel) and the ECO tag takes the neighbors on
   both sides. The model keeps the formula as written.

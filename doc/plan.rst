@@ -169,8 +169,9 @@ plane (``FETCH_CREDITS``). The count covers the presented request, the
 beats in flight, the response capture register, the FIFO and the skid, so
 the 128-entry FIFO never overflows and ``fetch_P_rsp_ready`` can stay high.
 
-With a round trip of R cycles the channel sustains min(1, 128 / R) beats a
-cycle:
+The channel's request, capture, FIFO and skid registers add six cycles to
+its credit loop, so with a round trip of R cycles it sustains
+min(1, 128 / (R + 6)) beats a cycle:
 
 .. list-table::
    :header-rows: 1
@@ -178,26 +179,22 @@ cycle:
    * - Round trip R
      - Sustained rate
      - Note
-   * - up to about 100 cycles
+   * - up to 122 cycles
      - 1 beat a cycle
-     - the planned operating range
-   * - 128 cycles
-     - 1 beat a cycle
-     - no credit left as lead
+     - the planned operating range; at 122 no credit is left as lead
    * - 250 cycles
-     - 0.51 beats a cycle
+     - 0.50 beats a cycle
      - the maximum round trip that the fabric must meet
 
 A video plane needs at most one source line per output line, that is
 1024 beats in a 2200-cycle line at the reset raster (0.47 beats a cycle),
 so it keeps up even at the maximum round trip. A full-width
 graphics plane (3840 pixels) needs 1920 beats in the 1920 active cycles of
-a line, one beat a cycle. In steady state R beats are in flight and the
-rest of the credits are stored beats, which are the plane's lead. At
-R = 100 that is 128 - 100 = 28 beats, less about four in the capture, read
-and skid registers, so about 24 beats. A fabric stall longer than the lead
-in mid-line underflows the rest of that line only. The plane resumes at its
-next line. A refill of the whole FIFO takes about R + 128 = 228 cycles,
+a line, one beat a cycle. In steady state R + 6 credits are in the loop
+and the rest are stored beats, which are the plane's lead: the plane rides
+out a request stall of up to 128 - (R + 6) = 122 - R cycles, 22 at
+R = 100. A longer stall in mid-line underflows the rest of that line only.
+The plane resumes at its next line. A refill of the whole FIFO takes about R + 128 = 228 cycles,
 which fits in the 280 cycles of horizontal blanking at the reset raster.
 
 On ``rst_core_n`` the channel drains before it enters reset (see Resets).
@@ -712,9 +709,9 @@ constraints to one ``clk_core`` period (1000 ps) from its launching
 register to the first synchronizer flop, or for the staged set to the active
 set, with clock latency ignored. Its hold is not checked, because the clocks
 have no fixed phase. The reset inputs take the same bound to the first flop
-of their synchronizer. In scan shift, where ``test_mode`` sends the raw
-resets straight to their registers, they are bounded to 5000 ps, half a
-shift period. Every other path is one cycle of its own clock, and no
+of their synchronizer, in every mode; with ``test_mode`` at 1 the
+synchronizers hold their resets inactive, so the inputs reach no other
+register. Every other path is one cycle of its own clock, and no
 multicycle path is used.
 
 Power
@@ -911,7 +908,8 @@ pins join the scan enable tree.
      - every clock at 10 ns
      - 1, 1 by case analysis
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed.
+With ``test_mode`` at 1 the ``rst_core_n`` and ``rst_apb_n`` synchronizers
+hold their resets inactive (*Igloolik-CMP interface*, Test ports).
 
 Floorplan
 ---------
