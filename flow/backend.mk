@@ -13,6 +13,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # lie within 4.5 ps of their mean (w3). Both are held: with the stage 1 gate alone, the stage 2 gate was left
 # behind and the registers lay 67.6 ps from their mean once routed (w5).
 export CLOCK_GATES_AT_REGISTERS = $(if $(filter wide,$(GRADE)),u_pass.*_gate.u_icg)
+# In the 1.2 GHz grade the tree builder kept gates of u_graphics_g0's raw registers beside their enable
+# logic and drove the registers through buffers of their own, a stage below the rest, and they lay 32.0 ps
+# after the clk_core mean at SS once routed (run 20; the goal is 20). Held at their registers, the gates of up
+# to 16 registers that stand more than 15 um from them leave every register within 16.2 ps (trial t1). In
+# the 1.0 GHz grade the same rule gave another tree, whose vertical scaler leaves lay 28.5 ps late (t1).
+export CLOCK_GATE_REACH = $(if $(filter fast,$(GRADE)),15)
+export CLOCK_GATE_SINKS = 16
 # The SRAM clock pins leave their nets before the tree is built and join it after, on branches of their own
 # that lead the flops driving the SRAM inputs.
 export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_prepare.tcl
@@ -37,6 +44,15 @@ export CLOCK_BRANCH_SPAN = 100
 export CLOCK_BRANCH_REPEATER = BUFx12f_ASAP7_75t_SL
 export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
+# In the 1.0 GHz grade two gates of u_graphics_g0 drove their registers through a buffer of their own, 23.5
+# and 19.7 ps after the clk_core mean at SS once routed (run 20). The tree stage mends its leaves further than
+# the bound (ps, late arrival at SS on the extraction rules) from the mean, which left every register within
+# 21.8 ps (trial t3, against 23.8 in run 20); the goal of 20 ps is not met (runs/clock_leaves.rst).
+export CLOCK_LEAF_CLOCKS = $(if $(GRADE),,clk_core)
+export CLOCK_LEAF_BOUND = 17
+export CLOCK_LEAF_ROUNDS = 3
+export CLOCK_LEAF_GATE_ALONE = ICGx4_ASAP7_75t_R
+export CLOCK_LEAF_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 
 # TIMING REPAIR
 # Hold lost up to 3 ps from global route to the final extraction, and sign-off found an input's hold

@@ -332,6 +332,124 @@ proc mean_arrival {pins kind} {
 # tool's own command for that.
 $::env(ESTIMATE_RULES_COMMAND) $::env(RCX_RULES)
 estimate_parasitics -placement
+# REGISTER LEAVES
+# The tree builder leaves some leaves of a clock late against the rest: a gate kept beside its enable logic
+# drives its registers through a buffer of its own, a stage below the others, or a small buffer drives a
+# long leaf. Timed on the extraction rules at SS, a leaf whose latest register lies more than
+# CLOCK_LEAF_BOUND ps after the mean of its clock's registers loses such a buffer, the gate then driving
+# the registers itself at CLOCK_LEAF_GATE_ALONE or more, or else is sized up one step; one whose earliest
+# register lies that far before the mean is sized down. Held cells are left alone.
+proc leaf_step {master steps} {
+  foreach list $steps {
+    set at [lsearch -exact $list $master]
+    if {$at >= 0} {
+      return [list $list $at]
+    }
+  }
+  return {}
+}
+
+proc leaf_collapse {buffer} {
+  set block [ord::get_db_block]
+  set in_net [[$buffer findITerm A] getNet]
+  set gate [driver_pin $in_net]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]] ||
+      [llength [$in_net getITerms]] != 2 || [$buffer isDoNotTouch] || [[$gate getInst] isDoNotTouch]} {
+    return NULL
+  }
+  set out_net [[$buffer findITerm Y] getNet]
+  set sinks [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  return [$gate getInst]
+}
+
+if {[info exists ::env(CLOCK_LEAF_CLOCKS)] && [llength $::env(CLOCK_LEAF_CLOCKS)]} {
+  set leaf_steps [list $::env(CTS_BUF_LIST) $::env(CLOCK_LEAF_GATES)]
+  set leaf_report [open $::env(REPORTS_DIR)/4_clock_leaves.txt w]
+  puts $leaf_report "round  clock  leaf  change  registers  latest_ps  earliest_ps  mean_ps"
+  foreach clock_name $::env(CLOCK_LEAF_CLOCKS) {
+    for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
+      estimate_parasitics -placement
+      set groups [dict create]
+      set total 0.0
+      set count 0
+      foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+          continue
+        }
+        set time [get_property $pin arrival_max_rise]
+        set driver [driver_pin [[$inst findITerm CLK] getNet]]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        dict lappend groups [[$driver getInst] getName] $time
+        set total [expr {$total + $time}]
+        incr count
+      }
+      set mean [expr {$total / $count}]
+      set changes 0
+      set furthest 0.0
+      dict for {leaf times} $groups {
+        set latest [tcl::mathfunc::max {*}$times]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set furthest [expr {max($furthest, $latest - $mean, $mean - $earliest)}]
+        set late [expr {$latest - $mean > $::env(CLOCK_LEAF_BOUND)}]
+        set early [expr {$mean - $earliest > $::env(CLOCK_LEAF_BOUND)}]
+        if {$late == $early} {
+          continue
+        }
+        set inst [$block findInst $leaf]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set change ""
+        if {$late && [string match BUF* $master]} {
+          set gate [leaf_collapse $inst]
+          if {$gate ne "NULL"} {
+            set gate_master [[$gate getMaster] getName]
+            set gates $::env(CLOCK_LEAF_GATES)
+            if {[lsearch -exact $gates $gate_master] < [lsearch -exact $gates $::env(CLOCK_LEAF_GATE_ALONE)]} {
+              replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells */$::env(CLOCK_LEAF_GATE_ALONE)] 0]
+            }
+            set change "buffer $master taken out under [$gate getName], now [[$gate getMaster] getName]"
+          }
+        }
+        if {$change eq ""} {
+          set step [leaf_step $master $leaf_steps]
+          if {![llength $step]} {
+            continue
+          }
+          lassign $step list at
+          set to [lindex $list [expr {$late ? $at + 1 : $at - 1}]]
+          if {$to eq "" || $at == 0 && $early} {
+            continue
+          }
+          replace_cell [get_cells $leaf] [lindex [get_lib_cells */$to] 0]
+          set change "$master to $to"
+        }
+        incr changes
+        puts $leaf_report [format "%d  %s  %s  %s  %d  %.1f  %.1f  %.1f" $round $clock_name $leaf $change \
+          [llength $times] $latest $earliest $mean]
+      }
+      utl::info FLW 986 [format "%s leaves, round %d: registers within %.1f ps of their mean at SS, %d leaves changed" \
+        $clock_name $round $furthest $changes]
+      if {!$changes} {
+        break
+      }
+    }
+  }
+  close $leaf_report
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set trees [dict create]
 set hookups [dict create]
 foreach entry $::sram_clock_pins {

@@ -45,33 +45,45 @@ utl::info FLW 975 "$added ports given a buffer"
 set_cts_config -buf_list $::env(CTS_BUF_LIST)
 
 # CLOCK GATES AT THEIR REGISTERS
-# Each gate that CLOCK_GATES_AT_REGISTERS names (instance patterns) goes to the middle of the registers that
-# it clocks, from where the tree builder takes it to the nearest free site, and stays there under
-# dont_touch, since the builder otherwise puts a gate back beside its enable logic.
-if {[info exists ::env(CLOCK_GATES_AT_REGISTERS)] && $::env(CLOCK_GATES_AT_REGISTERS) ne ""} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match ICG* [[$inst getMaster] getName]] ||
-        ![llength [lmap pattern $::env(CLOCK_GATES_AT_REGISTERS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        set box [$iterm getBBox]
-        incr sum_x [$box xCenter]
-        incr sum_y [$box yCenter]
-        incr count
-      }
-    }
-    lassign [$inst getLocation] x y
-    set to_x [expr {$sum_x / $count}]
-    set to_y [expr {$sum_y / $count}]
-    $inst setLocation $to_x $to_y
-    set_dont_touch [get_cells $name]
-    utl::info FLW 980 [format "%s moved from (%.1f, %.1f) to the middle of its %d registers (%.1f, %.1f)" $name \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count [ord::dbu_to_microns $to_x] [ord::dbu_to_microns $to_y]]
+# Each gate that CLOCK_GATES_AT_REGISTERS names (instance patterns), and each gate of at most
+# CLOCK_GATE_SINKS registers whose registers' middle lies more than CLOCK_GATE_REACH um from it, goes to
+# the middle of its registers, from where the tree builder takes it to the nearest free site, and stays
+# there under dont_touch. Left alone, the builder puts a gate back beside its enable logic, or keeps it
+# there and drives its far registers through a buffer of their own, a stage below every other register.
+set gate_patterns [expr {[info exists ::env(CLOCK_GATES_AT_REGISTERS)] ? $::env(CLOCK_GATES_AT_REGISTERS) : ""}]
+set gate_reach [expr {[info exists ::env(CLOCK_GATE_REACH)] && $::env(CLOCK_GATE_REACH) ne "" ?
+  [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)] : -1}]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set named [llength [lmap pattern $gate_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]
+  if {!$named && $gate_reach < 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set box [$iterm getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      incr count
+    }
+  }
+  lassign [$inst getLocation] x y
+  set to_x [expr {$sum_x / $count}]
+  set to_y [expr {$sum_y / $count}]
+  if {!$named && ($count > $::env(CLOCK_GATE_SINKS) || hypot($to_x - $x, $to_y - $y) <= $gate_reach)} {
+    continue
+  }
+  $inst setLocation $to_x $to_y
+  set_dont_touch [get_cells $name]
+  incr moved
+  utl::info FLW 980 [format "%s moved from (%.1f, %.1f) to the middle of its %d registers (%.1f, %.1f)" $name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count [ord::dbu_to_microns $to_x] [ord::dbu_to_microns $to_y]]
 }
+utl::info FLW 981 "$moved clock gates held at their registers"
