@@ -437,3 +437,33 @@ decided something is linked.
      - none
      - 0
      - ``signoff.rst``, ``sram_branches.rst``
+   * - r20
+     - record of the display-stop RTL (e088e83); stopped in the derivatives' sign-off after the grades failed the clk_core spread goal (23.8, 32.0 ps)
+     - 55,055 (1.0 GHz base)
+     - 9,336.8; 9,563.8 (bases)
+     - +33.9, -212.4 (metal-only, open), +31.9; +29.5, +32.3
+     - 0
+     - +8.0, +7.5, +8.0; +8.4, +8.4
+     - none
+     - 0, 4 router violations in the metal-only ECO
+     - ``signoff.rst``
+   * - t1 to t6
+     - clock leaves of the grades, each from r20's placement to the final layout (flow figures)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - ``clock_leaves.rst``
+   * - r21
+     - record of the 1.6 candidate with the display-stop RTL (4eb9ae7) from clean: the four layouts' bases and ECOs with new cells, the metal-only ECO
+     - 55,128; 58,230; 55,476; 56,920 (bases)
+     - as ``signoff.csv``
+     - +31.2, -259.7 (open), +29.0; +32.8, +31.2; +27.7, +27.6; +42.2, +38.8
+     - 0, open, 0; 0, 0; 0, 0; 0, 0
+     - +8.2, +8.1, +8.2; +7.8, +7.8; +7.4, +7.1; +7.1, +7.1
+     - none
+     - 0, 17 router violations in the metal-only ECO
+     - ``signoff.rst``, ``clock_leaves.rst``

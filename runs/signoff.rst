@@ -1,6 +1,85 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 21: release 1.6 candidate with the display-stop RTL, record
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on 4eb9ae7 (the display-stop RTL and
+the grades' tree settings of *Clock leaves of the grades after the
+display-stop RTL*), from an empty build folder in a fresh clone, with no
+other sign-off run; trial flows ran beside it during its first minutes and
+``make layout-reports`` and ``make integration-report`` during its last
+hour. It took 155 minutes and renewed ``runs/signoff.csv`` for every
+revision. Verdicts and steps::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL igloolik_cmp_eco (not signed off): 27 passed; failed: routing; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    std: 9 passed, 4 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    fast: 10 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    compact: 9 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_wide: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_wide_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    wide: 8 passed, 2 failed
+    2 of 4 layouts failed
+
+Every delivered revision is signed off. The steps that failed are the
+project's own target check and the metal-only ECO:
+
+- The 1.0 GHz grade's target check fails on one row for each of its
+  revisions, since they share the tree::
+
+      clk_core flops from their mean  <= 20 ps at SS and FF  slow mean 225.0 ps, furthest 21.8 ps of 11706 flops; fast mean 147.3 ps, furthest 15.4 ps of 11706 flops  FAIL
+
+- The wide derivative's target check fails on its starting utilization::
+
+      starting utilization  52% +- 1 point  53.04% (cells 9138.5, macros 12295.6, core 40408.5 um2)  FAIL
+
+- The metal-only ECO misses setup by 259.7 ps at SS (21 endpoints, open
+  on its pending row) and leaves router violations on M2 at one spot of
+  its patch::
+
+      fail rules/Lef58EolKeepOut/M2: 12 in .../signoff-eco/routing/violations.txt: _005273_ and eco_buffer3 at 79.002 38.790 um, ...
+      fail rules/Lef58SpacingEndOfLine/M2: 4 in .../signoff-eco/routing/violations.txt: _005273_ and eco_buffer3 at 79.002 38.799 um, ...
+      fail rules/Metal_Spacing/M2: 1 in .../signoff-eco/routing/violations.txt: eco_83_y and eco_buffer3 at 79.061 38.799 um
+
+The 1.0 GHz and 1.2 GHz grades' final layouts came out as in trials t3 and
+t1 from run 20's placement, leaf for leaf and figure for figure in the
+flow's summaries.
+
+Run 20: display-stop RTL, record (stopped)
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on e088e83 (the display-stop fix,
+*Fetch after a display stop*), from an empty build folder in a fresh clone,
+alone. The grades' lane and the area-recovery derivative's sign-off ran::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL igloolik_cmp_eco (not signed off): 27 passed; failed: routing; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    std: 9 passed, 4 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    fast: 8 passed, 2 failed
+    SIGNOFF PASS igloolik_cmp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's target check failed on every grade revision for the spread
+of the ``clk_core`` registers (23.8 ps at SS in the 1.0 GHz grade, 32.0 ps
+in the 1.2 GHz grade, against 20), which *Clock leaves of the grades after
+the display-stop RTL* traces and mends. The metal-only ECO, rebuilt on the
+new base, also left four router violations at one patch cell::
+
+    fail rules/Lef58EolKeepOut/M2: 3 in .../signoff-eco/routing/violations.txt: eco_40_y and spare_v0_0_lo_1 at 79.002 39.060 um, ...
+    fail rules/Lef58SpacingEndOfLine/M2: 1 in .../signoff-eco/routing/violations.txt: eco_40_y and spare_v0_0_lo_1 at 79.002 39.069 um
+
+The run was stopped during the derivatives' sign-off, once the tree change
+was taken, and is no record. The figures that it wrote into its clone's
+``runs/signoff.csv`` were not committed.
+
 Run 19: release 1.6 candidate, record
 -------------------------------------
 
