@@ -42,7 +42,7 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 19 measured these mean arrivals on the base of the
+delay. Sign-off run 21 measured these mean arrivals on the base of the
 release 1.6 candidate, from the clock pin (releases 1.2 to 1.5, run 10, in
 parentheses):
 
@@ -54,26 +54,26 @@ parentheses):
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 230 (236)
-     - 177 (182)
+     - 227 (236)
+     - 176 (182)
      - 149 (153)
    * - ``clk_fabric``
-     - 214 (215)
-     - 169 (170)
-     - 145 (146)
+     - 217 (215)
+     - 172 (170)
+     - 148 (146)
    * - ``clk_apb``
-     - 188 (187)
-     - 147 (146)
-     - 126 (124)
+     - 186 (187)
+     - 144 (146)
+     - 122 (124)
 
-``clk_core`` arrives 6 ps earlier at SS than in release 1.5, and the other
+``clk_core`` arrives 9 ps earlier at SS than in release 1.5, and the other
 two clocks within 2 ps. The insertion is 115 to 170 ps shorter than in
 release 1.1, so a chip tree balanced to the 1.1 figures must be tuned
 again. The block's tree is
 built of SLVT buffers, and its arrival scales from SS to FF by 0.65 rather
 than the 0.56 of the 1.1 RVT tree, which the chip's own tree need not
-follow. The port registers of every clock are within 19.5 ps of its mean
-arrival (sign-off run 19; 13.3 ps in releases 1.2 to 1.5, against 45.5 ps
+follow. The port registers of every clock are within 14.7 ps of its mean
+arrival (sign-off run 21; 13.3 ps in releases 1.2 to 1.5, against 45.5 ps
 allowed). In release 1.1 they were within 36 ps, and in 1.0 within 15 ps.
 
 The block gates the clocks of 5,824 of its 12,939 registers: 562 gates
@@ -84,7 +84,7 @@ and capture see ungated clocks. The chip's test controller must hold
 ``scan_en`` high through every shift, as before, and low in functional
 use.
 
-The two figures below come from the layouts of sign-off run 19 (the
+The two figures below come from the layouts of sign-off run 21 (the
 release 1.6 candidate), by ``make integration-report GRADE=`` (and
 ``GRADE=fast``, ``compact``, ``wide``), which writes
 ``6_final_integration.txt`` in each layout's reports folder with the full
@@ -114,32 +114,32 @@ for hold:
      - Left (ps)
      - Earliest at FF (ps)
    * - 1.0 GHz grade
-     - 978.4
-     - ``u_registers.apb_pready`` SE (``clk_apb``)
+     - 937.9
+     - ``u_registers.u_status_sync.sync_out[3]`` SE (``clk_apb``)
      - 10000
-     - 9021.6
-     - 172.2
+     - 9062.1
+     - 225.6
    * - 1.2 GHz grade
-     - 927.9
-     - ``u_registers.g_plane[0].u_base_lo.q[21]`` SE (``clk_apb``)
+     - 797.4
+     - ``u_reset_apb.sync_out_n`` SE (``clk_apb``)
      - 10000
-     - 9072.1
-     - 236.0
+     - 9202.6
+     - 207.3
    * - Area-recovery derivative
-     - 776.4
-     - ``u_video_v0.u_vertical.cap[76]`` SE (``clk_core``)
+     - 858.6
+     - ``u_registers.g_plane[1].u_stride.q[14]`` SE (``clk_apb``)
      - 10000
-     - 9223.6
-     - 255.9
+     - 9141.4
+     - 202.1
    * - Wide derivative
-     - 1137.9
-     - ``u_registers.g_plane[0].g_video.u_step_x.q[16]`` SE (``clk_apb``)
+     - 957.2
+     - ``u_registers.g_plane[0].u_base_lo.q[28]`` SE (``clk_apb``)
      - 10000
-     - 8862.1
-     - 179.9
+     - 9042.8
+     - 243.4
 
 With the pin's setup time and its clock's insertion counted as well, the
-setup slack at the shift period is at least 8,945 ps (1.0 GHz grade,
+setup slack at the shift period is at least 9,131 ps (wide derivative,
 ``clk_apb``), so the chip's ``scan_en`` may settle that long after the mean
 clock arrival at the block's registers.
 
@@ -171,23 +171,24 @@ chain of each domain in all three figures is its reset synchronizer:
      - ``clk_core``, ``u_reset_core``: slack (ps), distance (um), resolution (ps)
      - ``clk_apb``, ``u_reset_apb``: slack (ps), distance (um), resolution (ps)
    * - 1.0 GHz grade
-     - 798.4, 4.70, 828.4
-     - 9679.3, 146.77, 9709.3
+     - 682.3, 84.19, 712.3
+     - 9653.0, 145.04, 9683.0
    * - 1.2 GHz grade
-     - 537.5, 125.44, 567.5
-     - 9796.6, 14.42, 9826.6
+     - 615.5, 14.47, 645.5
+     - 9688.1, 150.23, 9718.1
    * - Area-recovery derivative
-     - 787.8, 14.63, 817.8
-     - 9558.5, 109.89, 9588.5
+     - 776.9, 16.74, 806.9
+     - 9557.2, 109.67, 9587.2
    * - Wide derivative
-     - 807.5, 7.24, 837.5
-     - 9772.3, 120.42, 9802.3
+     - 809.3, 7.07, 839.3
+     - 9735.9, 119.61, 9765.9
 
-In each layout one reset synchronizer has its first stage near the reset
-pins at the south of the west edge and its second stage 111 to 119 um
-further north, 110 to 147 um away, and the wire between them takes up to
-225 ps. The other chains lie within 16 um. The least resolution time is
-568 ps, in the 1.2 GHz grade at 833 ps.
+In each layout the two stages of the APB reset synchronizer lie 110 to
+150 um apart, and the wire between them takes up to 231 ps (area-recovery
+derivative). In the 1.0 GHz grade the core reset synchronizer's stages lie
+84 um apart as well, with 87 ps of wire. The other chains lie within
+17 um. The least resolution time is 645.5 ps, in the 1.2 GHz grade at
+833 ps.
 
 Resets
 ------
@@ -326,13 +327,15 @@ block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
        ``clk_apb``)
      - 50%
 
-With these budgets the base has at least +26.6 ps of setup slack at SS and
-+1.4 ps of hold slack at FF (sign-off run 5), and the ECO revision +26.4 ps
-and +1.3 ps. All four worst paths start at ``clk_fabric`` inputs
-(``rst_fabric_n`` and ``pt_in_data``). The hold slack at ``pt_in_data`` is
-small because the hold buffers there are sized to the block's own 8 ps
-repair margin, so the chip's clock at the ``clk_fabric`` pin must not be
-later than its data by more than the uncertainty already in the budget.
+With these budgets the base of the 1.0 GHz grade has at least +31.2 ps of
+setup slack at SS, on a path inside the block, +208.9 ps at the outputs,
+and +8.2 ps of hold slack at FF (sign-off run 21). The ECO revision has
++29.0 ps and +8.2 ps. The worst hold path in both starts at a
+``clk_fabric`` input (``pt_in_data``), and the 1.2 GHz grade's and the
+wide derivative's do too. That hold slack is small because the hold
+buffers there are sized to the block's own repair margin, so the chip's
+clock at the ``clk_fabric`` pin must not be later than its data by more
+than the uncertainty already in the budget.
 
 Pins
 ----
@@ -376,9 +379,9 @@ Power
    * - static IR drop, limit
      - 3% per rail
    * - static IR drop, measured
-     - 1.95% (13.7 mV) on VDD, 1.80% (12.6 mV) on VSS
+     - 1.94% (13.6 mV) on VDD, 1.76% (12.3 mV) on VSS
    * - total power, bench workload, TT
-     - 101.8 mW
+     - 97.5 mW
    * - macros, in that total
      - 76.6 mW (estimate)
    * - leakage, TT
@@ -386,8 +389,9 @@ Power
    * - power and leakage, slow corner
      - not measured
 
-The measured figures are from sign-off run 5 and hold for both revisions
-(the ECO's run gave the same power and drop). The drop assumes bumps on a
+The measured figures are the 1.0 GHz grade's from sign-off run 21 and hold
+for both revisions (the ECO's gave the same power within 0.02 mW and the
+same drop). The drop assumes bumps on a
 40 um pitch, a 6 x 4 array centred on the block with VDD and VSS in turn,
 each a 16 um pad joined to the M9 straps of its net under it. The chip must
 feed the block at least that densely. Fed at one point a bump the drop was
@@ -430,8 +434,20 @@ new cells placed among the locked base cells (``make eco-layout-cells``),
 so it changes every mask and needs a full mask set. A metal-only form of
 the same change (``igloolik_cmp_eco``), built from the base's spare cells
 in the signal metals alone, is routed and proved but misses setup at SS
-by 153 ps, so it is not delivered (*Igloolik-CMP design plan*,
-ECO).
+by 259.7 ps and leaves router violations on the base of the 1.6 candidate,
+so it is not delivered (*Igloolik-CMP design plan*, ECO).
+
+What changes from release 1.5 for integration (1.6 candidate):
+
+- A frame start that disables the display now stops every fetch channel.
+  No request follows it, and the responses still due are accepted and
+  discarded. In releases 1.0 to 1.5 a channel went on issuing the old
+  frame's requests after the display stopped, and with a new source staged
+  read outside both source images, so a fabric or memory firewall set up
+  for those releases sees fewer requests now, never more.
+- Every layout is new, with the clock arrivals and port-register figures
+  above and in the grades' and derivatives' sections below. A chip tree
+  balanced for release 1.5 must be checked against them.
 
 What changed from release 1.2 for integration:
 
@@ -507,10 +523,14 @@ What the chip must give the 1.2 GHz grade:
   outside the block on the fetch and capture ports and 333.2 ps on the
   display port.
 
-Clock arrivals and power of the 1.2 GHz grade (sign-off run 19), with
+Clock arrivals and power of the 1.2 GHz grade (sign-off run 21), with
 the 1.0 GHz grade's in parentheses. The chip's trees must be balanced to
-the figures of the grade that it takes. The port registers lie within
-15.1 ps of their clock's mean (19.5 ps):
+the figures of the grade that it takes. Its ``clk_apb`` arrives 25 ps
+later than the 1.0 GHz grade's (187 ps at SS in run 19), in the tree that
+the builder drew once this grade's far ``clk_core`` gates were held at
+their registers; no APB gate moved, and the cause in that tree was not
+traced. The port registers lie within 12.5 ps of their clock's mean
+(14.7 ps):
 
 .. list-table::
    :header-rows: 1
@@ -520,21 +540,21 @@ the figures of the grade that it takes. The port registers lie within
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 232 (230)
-     - 178 (177)
-     - 150 (149)
+     - 237 (227)
+     - 184 (176)
+     - 156 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 217 (214)
-     - 173 (169)
-     - 150 (145)
+     - 213 (217)
+     - 168 (172)
+     - 144 (148)
    * - ``clk_apb`` mean arrival (ps)
-     - 187 (188)
-     - 146 (147)
-     - 125 (126)
+     - 211 (186)
+     - 164 (144)
+     - 139 (122)
 
-On the bench workload at TT the grade draws 110.2 mW (97.6 mW), of
-which 25.03 mW outside the macros (21.00 mW), and its static IR drop is
-2.22% (1.93%). The chip's grid and bumps must carry the higher current.
+On the bench workload at TT the grade draws 109.9 mW (97.5 mW), of
+which 24.72 mW outside the macros (20.90 mW), and its static IR drop is
+2.21% (1.94%). The chip's grid and bumps must carry the higher current.
 
 
 Area-recovery derivative
@@ -589,7 +609,7 @@ It is not a drop-in for the released grades. What changes for the chip:
 The exact places are in the derivative's LEF. The pass-through keeps its two
 register stages, so the neighbours' flow control sees the same latency.
 
-Clock arrivals and power of the derivative (sign-off run 19), with the
+Clock arrivals and power of the derivative (sign-off run 21), with the
 1.0 GHz grade's in parentheses. Its routed ``clk_core`` tree is evened out
 more tightly, so it arrives later, and the chip's tree must be balanced to
 these figures:
@@ -602,22 +622,22 @@ these figures:
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 257 (230)
-     - 199 (177)
-     - 169 (149)
+     - 242 (227)
+     - 187 (176)
+     - 158 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 214 (214)
-     - 170 (169)
-     - 145 (145)
+     - 204 (217)
+     - 162 (172)
+     - 139 (148)
    * - ``clk_apb`` mean arrival (ps)
-     - 220 (188)
-     - 168 (147)
-     - 140 (126)
+     - 212 (186)
+     - 161 (144)
+     - 134 (122)
 
-On the bench workload at TT the derivative draws 96.6 mW (97.6 mW), of
-which 19.92 mW (21.00 mW) lies outside the macros, and its static IR drop
-is 2.63% (1.93%) on its own bumps. Its port registers lie within 12.9 ps
-of their clock's mean (19.5 ps).
+On the bench workload at TT the derivative draws 96.9 mW (97.5 mW), of
+which 20.29 mW (20.90 mW) lies outside the macros, and its static IR drop
+is 2.57% (1.94%) on its own bumps. Its port registers lie within 15.9 ps
+of their clock's mean (14.7 ps).
 
 Wide-macro derivative
 ---------------------
@@ -648,11 +668,11 @@ What changes for the chip:
   depend on the macros inside.
 - The memory layouts to merge at the chip are four ``fakeram7_256x256``
   and four ``fakeregfile_128x64``.
-- Nothing for its clocks. Its ``clk_fabric`` and ``clk_apb`` arrive within
-  6 ps of the 1.0 GHz grade's at SS and FF, and its port registers lie
-  within 10.3 ps of their clock's mean (19.5 ps), so a chip tree
-  balanced for the 1.0 GHz grade serves it for all three clocks (sign-off
-  run 19, the 1.0 GHz grade's in parentheses). Release 1.5's derivative
+- Little for its clocks. Its ``clk_fabric`` arrives within 6 ps and its
+  ``clk_apb`` within 10 ps of the 1.0 GHz grade's at SS, TT and FF, and its
+  port registers lie within 15.1 ps of their clock's mean (14.7 ps), so a
+  chip tree balanced for the 1.0 GHz grade serves it if it allows 10 ps
+  on ``clk_apb`` (sign-off run 21, the 1.0 GHz grade's in parentheses). Release 1.5's derivative
   arrived 52 ps later on ``clk_fabric``; its pass-through clock gates now
   stand at their registers (*Runs of the wide-macro derivative*).
 
@@ -664,25 +684,25 @@ What changes for the chip:
      - TT
      - FF
    * - ``clk_core`` mean arrival (ps)
-     - 233 (230)
-     - 181 (177)
-     - 154 (149)
+     - 239 (227)
+     - 185 (176)
+     - 157 (149)
    * - ``clk_fabric`` mean arrival (ps)
-     - 212 (214)
-     - 166 (169)
-     - 142 (145)
+     - 212 (217)
+     - 166 (172)
+     - 143 (148)
    * - ``clk_apb`` mean arrival (ps)
-     - 194 (188)
-     - 151 (147)
-     - 128 (126)
+     - 195 (186)
+     - 153 (144)
+     - 130 (122)
 
-Of its power, 19.88 mW (21.00 mW) lies outside the macros, 85.25 mW in
-all, and its static IR drop is 1.94% (1.93%) on the same bumps.
+Of its power, 19.75 mW (20.90 mW) lies outside the macros, 85.12 mW in
+all, and its static IR drop is 1.95% (1.94%) on the same bumps.
 
 Spares and later metal fixes
 ----------------------------
 
-The base holds 836 spare cells in 53 islands, with 141 ``TIELOx1`` cells
+The base holds 836 spare cells in 48 islands, with 138 ``TIELOx1`` cells
 that tie their inputs, 16 inputs at most on a tie cell. The outputs are
 free. ``igloolik_cmp_spares.tsv`` in each revision's hand-off lists every
 spare with its master, place (um), island and state (free, used or tie),

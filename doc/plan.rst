@@ -30,11 +30,13 @@ The block is flat, with no hardened sub-block, so it is timed in one piece.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 6243162, which added the testbench fixes.
-Later commits changed test cases and the flow, not the RTL. After the
-freeze an RTL change needs a written reason from a report, a review or a
-failing test. The ECO is the one planned change, and it will be kept as a
-patch (see ECO).
+The RTL was frozen at commit 6243162, which added the testbench fixes.
+After the freeze an RTL change needs a written reason from a report, a
+review or a failing test. The ECO is the one planned change, and it is
+kept as a patch (see ECO). One change has been made since: at commit
+b755c96 the timing generator raises a frame start when a running display
+stops, after a test at the block's ports found the fetch channels going on
+after the display had stopped (*Fetch after a display stop*).
 
 Rates and widths
 ----------------
@@ -359,6 +361,16 @@ gate drive its registers without a buffer behind it, and on one placement
 halved the tree's buffers (1,173 to 560, ``runs/clocks12.rst``).
 After routing the tree is evened out once more on the extracted wires.
 
+The builder can keep a gate beside its enable logic and drive the gate's
+registers through a buffer of their own, a stage below the rest, and two
+such groups put the grades' registers 23.8 and 32.0 ps from their mean
+(*Clock leaves of the grades after the display-stop RTL*). In the 1.2 GHz
+grade every gate of up to 16 registers that stands more than 15 um from
+them is therefore held at their middle before the tree is built. In the
+1.0 GHz grade the tree stage then times the leaves on the extraction rules
+at SS, and each leaf more than 17 ps from the mean loses such a buffer or
+is sized a step, for up to three rounds.
+
 .. image:: images/clock.png
    :width: 100%
 
@@ -526,9 +538,9 @@ values, with clock wire priced as M5) the long FIFO branches read 13 to
 26 ps later than they were routed. The router takes the branches to M6 and
 M7, where a repeater every 50 um was slower than one every 100 um.
 
-Routed leads at FF of the release 1.6 layouts (build b7 of *Runs of the
-SRAM clock branches*), as the hold check sees them. Every branch lies
-inside its window and no delay cell stands in front of any macro input:
+Routed leads at FF of the layouts of sign-off run 21 (``make
+layout-reports``), as the hold check sees them. Every branch but one lies
+inside its window, and no delay cell stands in front of any macro input:
 
 .. list-table::
    :header-rows: 1
@@ -538,27 +550,30 @@ inside its window and no delay cell stands in front of any macro input:
      - Line buffers (from 5 ps, wide from 9 ps)
      - Hold buffers at macro inputs
    * - 1.0 GHz grade
-     - 25.3 to 28.5 ps
-     - 6.9 to 13.7 ps
+     - 22.8 to 30.7 ps
+     - 3.8 to 12.6 ps
      - 0 (111 in release 1.5)
    * - 1.2 GHz grade
-     - 23.4 to 29.5 ps
-     - 7.0 to 13.4 ps
+     - 25.6 to 32.1 ps
+     - 7.4 to 14.1 ps
      - 0 (41)
    * - area-recovery derivative
-     - 29.4 to 32.4 ps
-     - 8.5 to 14.0 ps
+     - 27.3 to 30.2 ps
+     - 8.9 to 13.9 ps
      - 0 (0)
    * - wide derivative
-     - 23.8 to 28.3 ps
-     - 15.3 to 21.2 ps
+     - 23.8 to 26.1 ps
+     - 16.2 to 20.2 ps
      - 0 (133)
 
-The tree stage's figure lies within 3 ps of the routed one on 41 of the 44
-branches and within 4 ps on all of them. The flow's estimate after the
-tree reads the routes that the global router has not drawn yet, so a
-branch that lands outside its window would need tuning after detailed
-routing. None did, and no such stage is built.
+In build b7 the tree stage's figure lay within 3 ps of the routed one on
+41 of the 44 branches and within 4 ps on all of them. The flow's estimate
+after the tree reads the routes that the global router has not drawn yet,
+so a branch that lands outside its window would need tuning after detailed
+routing. In run 21 one did: the 1.0 GHz grade's
+``u_video_v0.u_linebuf.u_ram1`` leads by 3.8 ps, 1.2 ps short of its
+window, and its inputs still meet hold by 10.5 ps without a buffer. Its
+cause was not traced, and no tuning stage is built.
 
 Clock gating
 ~~~~~~~~~~~~

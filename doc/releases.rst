@@ -102,92 +102,114 @@ wide file for releases 1.3 and 1.4).
 Release 1.6 candidate
 ---------------------
 
-Release 1.6 keeps the RTL, the netlists' logic, the testbench and the
-constraints of 1.5 and changes the layout flow in two places, so every
-layout is rebuilt.
+Release 1.6 changes the RTL in one place and the layout flow in three, so
+every layout is rebuilt.
 
+- A running display that stops now raises a frame start, with every plane
+  already off in the configuration that it loads, so no fetch channel goes
+  on issuing the old frame's requests after the display has stopped
+  (*Fetch after a display stop*). Releases 1.0 to 1.5 have that fault: a
+  channel went on through the old frame's lines, and with a new source
+  staged it read outside both source images. The display-stop test at the
+  block's ports runs in ``make ci`` with its planted fault.
 - The SRAM clock branches are built into a lead window derived for each
   macro kind (*Igloolik-CMP implementation plan*, SRAM clock branches),
   priced by the extraction rules at the tree stage, and counted as the hold
-  check sees them. Every branch of the four layouts lands inside its window
-  after routing, and no delay cell stands in front of any macro input
-  (111, 41, 0 and 133 at the macros in 1.5). The pending row
+  check sees them. No delay cell stands in front of any macro input (111,
+  41, 0 and 133 at the macros in 1.5), and the pending row
   ``sram_branch_hold_buffers`` is closed (*Runs of the SRAM clock
   branches*).
 - In the wide-macro derivative the pass-through clock gates are held at
   their registers, its routed tree is not evened out, and its SLVT data
-  cells with 60 ps of slack go back to RVT or LVT. Its fabric and APB
-  clocks now arrive within 6 ps of the 1.0 GHz grade's at SS and FF, its port registers within 10.3 ps of their clock's mean, so it drops into the 1.0 GHz grade's
-  place for all three clocks (*Runs of the wide-macro derivative*).
+  cells with 60 ps of slack go back to RVT or LVT, so its fabric and APB
+  clocks arrive close to the 1.0 GHz grade's (*Runs of the wide-macro
+  derivative*).
+- In the 1.2 GHz grade the clock gates of up to 16 registers that stand
+  more than 15 um from them are held at them, and in the 1.0 GHz grade the
+  tree stage mends leaves that lie more than 17 ps from the registers'
+  mean (*Clock leaves of the grades after the display-stop RTL*).
 - ``make integration-report`` gives the latest ``scan_en`` arrival against
   the shift period and each synchronizer's slack, distance and resolution
   time (*Igloolik-CMP integration notes*).
 
-Run 19 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
-on ``96f1ffa``, nothing else running) renewed ``runs/signoff.csv`` for
-every layout. Run 18 before it filled the disk (*Sign-off from a clean
-checkout*).
+Run 21 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on ``4eb9ae7``, nothing else running) renewed ``runs/signoff.csv`` for
+every layout and passed every delivered revision. Run 19 before it signed
+off the candidate without the RTL fix, and run 20 with the fix and the
+release 1.5 tree settings stopped on the grades' clock spread (*Sign-off
+from a clean checkout*).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off, base)
+   * - Figure (sign-off run 21)
      - 1.0 GHz grade
      - 1.2 GHz grade
      - area-recovery derivative
      - wide derivative
    * - setup at SS, hold at FF (base; ECO with new cells)
-     - +50.0, +8.4 ps; +49.9, +8.1 ps
-     - +53.8, +7.0 ps; +26.3, +7.1 ps
-     - +37.5, +6.5 ps; +37.4, +6.6 ps
-     - +28.8, +6.7 ps; +27.5, +7.2 ps
+     - +31.2, +8.2 ps; +29.0, +8.2 ps
+     - +32.8, +7.8 ps; +31.2, +7.8 ps
+     - +27.7, +7.4 ps; +27.6, +7.1 ps
+     - +42.2, +7.1 ps; +38.8, +7.1 ps
    * - power at TT, outside the macros
-     - 97.63 mW, 21.00 mW
-     - 110.25 mW, 25.03 mW
-     - 96.56 mW, 19.92 mW
-     - 85.25 mW, 19.88 mW
+     - 97.54 mW, 20.90 mW
+     - 109.93 mW, 24.72 mW
+     - 96.93 mW, 20.29 mW
+     - 85.12 mW, 19.75 mW
    * - static IR drop
-     - 1.93%
-     - 2.22%
-     - 2.63%
      - 1.94%
+     - 2.21%
+     - 2.57%
+     - 1.95%
    * - mean arrival at SS of clk_core, clk_fabric, clk_apb
-     - 230, 214, 188 ps
-     - 232, 217, 187 ps
-     - 257, 214, 220 ps
-     - 233, 212, 194 ps
+     - 227, 217, 186 ps
+     - 237, 213, 211 ps
+     - 242, 204, 212 ps
+     - 239, 212, 195 ps
    * - port registers from their clock's mean
-     - 19.5 ps
+     - 14.7 ps
+     - 12.5 ps
+     - 15.9 ps
      - 15.1 ps
-     - 12.9 ps
-     - 10.3 ps
    * - clk_core flops from their mean at SS (flow)
-     - 19.2 ps
-     - 17.1 ps
-     - 15.7 ps
-     - 14.5 ps
+     - 21.8 ps, over the goal of 20
+     - 16.2 ps
+     - 15.9 ps
+     - 17.0 ps
    * - hold buffers, of which at SRAM inputs (flow)
-     - 766, 0
-     - 767, 0
-     - 782, 0
-     - 670, 0
+     - 777, 0
+     - 810, 0
+     - 829, 0
+     - 750, 0
    * - SLVT share (flow)
-     - 8.0%
-     - 12.3%
-     - 7.4%
-     - 3.8%
+     - 5.2%
+     - 12.6%
+     - 6.2%
+     - 3.0%
 
-The changed repair at the tree stage moved more than the SRAM branches.
-Setup gained on the three layouts that keep their settings (the wide
-derivative gave slack back to its Vt recovery), and their SLVT share rose
-within the 32% limit (4.8 to 8.0%, 5.9 to
-12.3%, 6.5 to 7.4%). The wide derivative's Vt recovery brought them to 3.7,
-5.2 and 3.1% in build b9 but put a 1.0 GHz ``clk_core`` flop 19.6 ps from
-the mean, and was not taken. In the 1.0 GHz grade the ``clk_core`` flops
-lie within 19.2 ps of their mean at SS (13.9 ps in 1.5), since the routed
-tree's evening out kept no round for ``clk_core``, and the clock network
-draws 0.41 mW more, largely on the FIFO branches from the clock port. The
-power outside the macros is 21.00 mW against 20.48 mW, within 22.35 mW.
+No hold buffer stands in front of any macro input. 43 of the 44 SRAM
+clock branches land inside their windows after routing (``make
+layout-reports`` on run 21's layouts). The 1.0 GHz grade's
+``u_video_v0.u_linebuf.u_ram1`` leads by 3.8 ps at FF against its
+window's 5 ps, and its inputs meet hold by 10.5 ps without a buffer. The
+wide derivative's ``clk_fabric`` arrives within 6 ps and its ``clk_apb``
+within 10 ps of the 1.0 GHz grade's at SS, TT and FF (within 6 ps in
+run 19).
+
+The wide derivative starts at 53.04% utilization in the 1.0 GHz die that
+it keeps by design, 0.04 points over the bound of 52% and 1 point, so the
+project's target check fails on that row: its synthesis of the new RTL
+gives 9,138.5 um2 of cells, where 9,120.9 would meet it.
+
+The 1.0 GHz grade's setup slack fell from +50.0 to +31.2 ps with the new
+synthesis and tree, and stays above the goal of 15 ps. Its ``clk_core``
+registers lie within 21.8 ps of their mean at SS, 1.8 ps over the goal:
+after the RTL change the tree builder left two gates of ``u_graphics_g0``
+behind a buffer of their own, and the leaf mending of the tree stage took
+the spread from 23.8 to 21.8 ps but not under 20 (*Clock leaves of the
+grades after the display-stop RTL*). The project's target check fails on
+that row for the grade's revisions.
 
 The release check (``make signoff SIGNOFF_ARGS=--release`` from an empty
 build folder) has not been run on the candidate, so release 1.6 is not yet
@@ -353,7 +375,7 @@ scripts of the grades. The first placement with the 1.0 GHz settings, its
 congestion by layer and map, and each fix with its figures are in *Runs of the area-recovery derivative* (see also
 *Igloolik-CMP design plan*, The area-recovery derivative).
 
-The derivative starts at 62.31%, as its locked outline sets, where the
+The derivative starts at 62.27%, as its locked outline sets, where the
 requirements give 52%. That conflict stands in ``signoff/pending``
 (``compact_starting_utilization``), and the targets check marks the row
 pending.
@@ -538,7 +560,7 @@ gives the limit of every layout.
      - 52% (derivative: its locked outline)
      - 52.87% in the common outline
      - same floorplan
-     - 62.31%, as the locked outline sets (pending against 52%)
+     - 62.27%, as the locked outline sets (pending against 52%)
      - same floorplan
    * - Outline
      - 1.5:1, die at most 43,126 um2 (derivative 35,500 um2)
@@ -609,8 +631,8 @@ Flow notes
   cell per pin. 255 are on the FIFOs' write masks, which are constant by
   design, and 23 on 24 constant ``pix_alpha`` flops that synthesis keeps.
   The RTL fix would save 48 cells and 9.8 um2 a layout. It is not made,
-  because the release keeps the RTL (*Runs of the area-recovery
-  derivative*).
+  since the frozen RTL changes only to mend a fault (*Runs of the
+  area-recovery derivative*).
 - Release 1.3 wrote the 1.2 GHz grade's hand-off timing views from the
   1.0 GHz constraints. ``make handoff`` now takes each grade's own. The two
   grades have one LEF, and the derivative has its own.
@@ -618,15 +640,18 @@ Flow notes
 Open points
 -----------
 
-- The derivative's starting utilization (62.31%) is above the
+- The derivative's starting utilization (62.27%) is above the
   requirements' 52%, which its locked outline cannot meet (pending row
   ``compact_starting_utilization``).
 - Release 1.5 only: the SRAM branch of ``u_fetch_v1`` lagged after routing
   in both grades, and its inputs took 74 (1.0 GHz) and 34 (1.2 GHz) hold
   buffers. The 1.6 candidate closes this (Release 1.6 candidate above).
 - The metal-only ECO misses setup by 153.5 ps at SS in release 1.5, and by
-  175.2 ps on the base of the 1.6 candidate (*ECO revision on the routed
-  base*).
+  259.7 ps on the base of the 1.6 candidate in run 21 (*ECO revision on the
+  routed base*). Rebuilt on the bases of runs 20 and 21, it also leaves
+  router violations on M2 where its patch meets the spare island of
+  ``u_video_v0`` (4 and 17), so its sign-off fails on routing as well. It
+  is not delivered.
 - Most ECO patch cells still land more than 12 rows from the mean of their
   connections on the grades' and the area-recovery derivative's bases
   (17 cells on the wide derivative's), since that mean falls on a line
@@ -649,22 +674,24 @@ Open points
   later at SS than the 1.0 GHz grade's. The 1.6 candidate closes both.
 - The wide derivative's spare grid has 12 islands against 20, and its macro
   clocks are not gated (about 8.6 mW left).
-- In the 1.6 candidate the tree stage's estimate of three FIFO branches
-  misses the routed lead by 3.1 to 4.0 ps, and no stage after detailed
-  routing tunes the branches, since every branch lands inside its window
-  without one. The windows' lower bounds rest on the shortest data delays
+- In run 19 of the 1.6 candidate the tree stage's estimate of three FIFO
+  branches missed the routed lead by 3.1 to 4.0 ps, and no stage after
+  detailed routing tunes the branches. In run 21 the 1.0 GHz grade's
+  ``u_video_v0.u_linebuf.u_ram1`` lands 1.2 ps short of its window, with
+  its hold met by 10.5 ps without a buffer. The windows' lower bounds rest on the shortest data delays
   of 171 routed macros, with typical-only macro views.
-- In the 1.6 candidate the SLVT share of the 1.0 GHz grade, the 1.2 GHz
-  grade and the area-recovery derivative rose within the 32% limit, and
-  the 1.0 GHz grade's ``clk_core`` flops lie within 19.2 ps of their mean
-  at SS, against 20 ps (Release 1.6 candidate above).
-- In every layout one reset synchronizer's two stages lie 110 to 147 um
-  apart, and the wire between them takes up to 225 ps at SS, within a
-  resolution time of 568 ps or more (*Igloolik-CMP integration notes*,
+- In the 1.6 candidate the 1.0 GHz grade's ``clk_core`` registers lie
+  within 21.8 ps of their mean at SS, against 20 ps, and the project's
+  target check fails on that row (Release 1.6 candidate above). The SLVT
+  share of the 1.2 GHz grade is 12.6%, within the 32% limit.
+- In every layout the APB reset synchronizer's two stages lie 110 to
+  150 um apart in run 21, and in the 1.0 GHz grade the core reset
+  synchronizer's 84 um; the wire takes up to 231 ps at SS, within a
+  resolution time of 645 ps or more (*Igloolik-CMP integration notes*,
   Synchronizers). No placement constraint holds them together.
 - The 1.2 GHz grade has no power goal in its sign-off configuration. It
-  draws about 25 mW outside the macros, above the 22.35 mW that binds the
-  1.0 GHz grade.
+  draws 24.72 mW outside the macros in run 21, above the 22.35 mW that
+  binds the 1.0 GHz grade.
 - DRC ran on a sample of the die's windows, and the rtl check rests some
   compare points on random cycles.
 - Antennas are unchecked, because the kit has no rules.

@@ -2,7 +2,7 @@ Sign-off from a clean checkout
 ==============================
 
 Run 21: release 1.6 candidate with the display-stop RTL, record
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on 4eb9ae7 (the display-stop RTL and
 the grades' tree settings of *Clock leaves of the grades after the

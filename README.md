@@ -15,36 +15,38 @@ eight 256 x 128.
 
 ## Targets and results
 
-The figures come from sign-off run 19 (`make signoff SIGNOFF_ARGS=--record`
-from an empty build folder on commit `96f1ffa`, nothing else running), the
-candidate of release 1.6. Its release check has not been run yet, so the
+The figures come from sign-off run 21 (`make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on commit `4eb9ae7`, with only report jobs beside
+it in its last hour), the
+candidate of release 1.6, whose RTL no longer fetches after a frame start
+that disables the display. Its release check has not been run yet, so the
 named release is still 1.5, commit `d1194df`, whose figures are in
-`doc/releases.rst`.
+`doc/releases.rst` (release 1.5 has that fault).
 
 | Target | Limit | Base | ECO (new cells) |
 |---|---|---|---|
-| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +50.0 ps worst, SS (goal +15 ps) | +49.9 ps |
-| Hold | 10 ps uncertainty | +8.4 ps worst, FF, func and shift (goal +5 ps) | +8.1 ps |
+| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +31.2 ps worst, SS (goal +15 ps) | +29.0 ps |
+| Hold | 10 ps uncertainty | +8.2 ps worst, FF, func and shift (goal +5 ps) | +8.2 ps |
 | Modes | func and scan shift | both signed off at SS, TT and FF | same |
 | Throughput | 2.0 pixels a clock | 2.0 (bench workload), 2.0 Gpixel/s | 2.0 |
-| Power outside the macros | at most 22.35 mW | 21.00 mW (TT, bench workload) | 20.99 mW |
-| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 230 ps (planned 240), flops within 19.2 ps | same tree |
-| Port budgets | 40 to 50% of the period | met, port registers within 19.5 ps | same |
-| Hold buffers | at most 1,019, none for a lagging SRAM branch | 766, none at an SRAM input; every SRAM branch inside its window | same |
-| SLVT share | at most 32% | 8.0% | same |
-| Static IR drop | at most 3% a rail | 1.93% (13.5 mV), supplies at bumps on a 40 um pitch | same |
-| Starting utilization | 52% | 52.11% | same floorplan |
+| Power outside the macros | at most 22.35 mW | 20.90 mW (TT, bench workload) | 20.89 mW |
+| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 227 ps (planned 240); flops within 21.8 ps at SS, **goal missed** | same tree |
+| Port budgets | 40 to 50% of the period | met, port registers within 14.7 ps | same |
+| Hold buffers | at most 1,019, none for a lagging SRAM branch | 777, none at an SRAM input | same |
+| SLVT share | at most 32% | 5.2% | same |
+| Static IR drop | at most 3% a rail | 1.94% (13.6 mV), supplies at bumps on a 40 um pitch | same |
+| Starting utilization | 52% | 52.07% | same floorplan |
 | Outline | 1.5:1, die at most 43,126 um2 | 251.505 x 167.67 um | same |
-| Placed cells | about 50,000 | 54,929, 562 clock gates, 977 spares and ties | |
-| Spares | 1 to 2% of placed cells, islands at the tag logic | 836 spares and 141 tie cells in 53 islands | unused |
-| ECO cells | at most 150 added, 400 moved | | 138 added (129 of the patch, 9 of repair), 34 removed, 16 resized, 7 moved |
+| Placed cells | about 50,000 | 55,128, 562 clock gates, 974 spares and ties | |
+| Spares | 1 to 2% of placed cells, islands at the tag logic | 836 spares and 138 tie cells in 48 islands | unused |
+| ECO cells | at most 150 added, 400 moved | | 138 added (131 of the patch, 7 of repair), 35 removed, 17 resized, 2 moved |
 | ECO frozen | macros, pins, clock tree, M8, M9, V7, V8 | | unchanged |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations | same |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% and 98.8%; 27 of 30 and 20 of 20 | same |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.1%; 27 of 30 and 20 of 20 | same |
 
 ## Other layouts
 
-Figures are base / ECO (new cells), from run 19. The power limit of
+Figures are base / ECO (new cells), from run 21. The power limit of
 22.35 mW outside the macros binds the 1.0 GHz grade and both derivatives,
 the area-recovery derivative's die limit is 35,500 um2, and the wide-macro
 derivative's total power goal is 88 mW. The whole target tables are in
@@ -52,45 +54,56 @@ derivative's total power goal is 88 mW. The whole target tables are in
 
 | Layout | Setup, SS | Hold, FF | Static IR drop | Power outside the macros | Die | Verdict |
 |---|---|---|---|---|---|---|
-| 1.2 GHz grade | +53.8 / +26.3 ps | +7.0 / +7.1 ps | 2.22% (15.5 mV) | 25.03 / 25.03 mW | the 1.0 GHz die, macros, pins and grid | signed off |
-| Area-recovery derivative | +37.5 / +37.4 ps | +6.5 / +6.6 ps | 2.63% (18.4 mV) | 19.92 / 19.91 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
-| Wide-macro derivative | +28.8 / +27.5 ps | +6.7 / +7.2 ps | 1.94% (13.6 mV) | 19.88 / 19.87 mW, 85.25 mW in all | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off |
+| 1.2 GHz grade | +32.8 / +31.2 ps | +7.8 / +7.8 ps | 2.21% (15.4 mV) | 24.72 / 24.70 mW | the 1.0 GHz die, macros, pins and grid | signed off |
+| Area-recovery derivative | +27.7 / +27.6 ps | +7.4 / +7.1 ps | 2.57% (18.0 mV) | 20.29 / 20.28 mW | 230.445 x 153.63 um, 35,403 um2 | signed off, starting utilization pending |
+| Wide-macro derivative | +42.2 / +38.8 ps | +7.1 / +7.1 ps | 1.95% (13.6 mV) | 19.75 / 19.73 mW, 85.12 mW in all | the 1.0 GHz die, pins and M8/M9 grid; 4 + 4 macros | signed off; starting utilization 53.04%, over its bound |
 
-In every layout each SRAM clock branch leads its launching flops inside the
-window of its macro kind, and no hold buffer stands in front of any macro
-input. The wide derivative's `clk_fabric` and `clk_apb` arrive within
-6 ps of the 1.0 GHz grade's at SS and FF, with its port
-registers within 10.3 ps of their clock's mean.
+No hold buffer stands in front of any macro input in any layout, and 43 of
+the 44 SRAM clock branches lead their launching flops inside the window of
+their macro kind. The 1.0 GHz grade's `u_video_v0.u_linebuf.u_ram1` leads
+by 3.8 ps at FF against its window's 5 ps, and its inputs still meet hold
+by 10.5 ps. The wide derivative's `clk_fabric` arrives within 6 ps and its
+`clk_apb` within 10 ps of the 1.0 GHz grade's, with its port registers
+within 15.1 ps of their clock's mean.
 
 ## Status
 
-- Closed: specification, reference model, RTL (frozen since commit
-  `6243162`; the wide derivative's line buffer in `rtl/wide` is its own
-  unit), testbench, constraints by mode and grade, floorplan, scan, clock
-  gating, the planned clock distribution, power grid, spare cells, routing
-  and hold with margin.
+- Closed: specification, reference model, RTL (last changed at commit
+  `b755c96`, where a running display that stops raises a frame start, so
+  that no channel goes on fetching; the wide derivative's line buffer in
+  `rtl/wide` is its own unit), testbench with the display-stop test at the
+  block's ports (`runs/display_stop.rst`), constraints by mode and grade,
+  floorplan, scan, clock gating, the planned clock distribution, power
+  grid, spare cells, routing and hold with margin.
 - Closed: the SRAM clock branches, built into a lead window derived for
   each macro kind, and the wide derivative's fabric and APB clocks, which
-  now match the 1.0 GHz grade's (`runs/sram_branches.rst`,
+  arrive within 6 and 10 ps of the 1.0 GHz grade's (`runs/sram_branches.rst`,
   `runs/wide.rst`).
-- Closed: the ECO with new cells on each layout's routed base, the hand-off
-  views of every revision (`make handoff`; the wide derivative's LEF is the
-  grades'), and the whole sign-off of the four layouts by record run 19,
-  which renewed `runs/signoff.csv`.
+- Closed: the ECO with new cells on each layout's routed base, and the
+  sign-off of the four layouts by record run 21, which renewed
+  `runs/signoff.csv`: SIGNOFF PASS for every delivered revision.
+- Open: the 1.0 GHz grade's `clk_core` registers lie within 21.8 ps of
+  their mean at SS, against 20 ps, so that row of the project's target
+  check fails in run 21 (`runs/clock_leaves.rst`, four kinds of change
+  tried). The other three layouts meet it.
+- Open: the metal-only ECO, which is not delivered, misses setup at SS by
+  259.7 ps (on `signoff/pending`) and, new in runs 20 and 21, leaves 17
+  router violations on M2 where its patch meets a spare island, so its
+  sign-off fails.
 - Open: the release check of the 1.6 candidate (`make signoff
-  SIGNOFF_ARGS=--release` from an empty build folder) was not run.
+  SIGNOFF_ARGS=--release` from an empty build folder) was not run, and
+  `make handoff` was not run on run 21's layouts.
 - Open, on `signoff/pending`: the area-recovery derivative's starting
-  utilization of 62.31% against 52%, and the metal-only ECO, which misses
-  setup at SS by 175.2 ps on the new base and is not delivered.
-- Open: the tree stage's estimate of three FIFO branches misses the routed
-  figure by 3.1 to 4.0 ps (every other branch by 3 ps or less); the SLVT
-  share of the 1.0 GHz grade, the 1.2 GHz grade and the area-recovery
-  derivative rose to 8.0, 12.3 and 7.4%; the 1.0 GHz
-  grade's `clk_core` flops lie within 19.2 ps of their mean; in every
-  layout one reset synchronizer's two stages lie 110 to 147 um apart; the landing of the ECO patch cells on the grades; three
-  surviving mutants argued equivalent; and the checks that are sampled or
-  not run (DRC, rtl check, antennas, synchronizer MTBF, SRAM estimates).
-  Each is given with its reason in `doc/releases.rst`.
+  utilization of 62.27% against 52%.
+- Open: the wide derivative starts at 53.04% utilization, 0.04 points over
+  its bound of 52% and 1 point, in the 1.0 GHz die that it must keep, so
+  that row of its target check fails in run 21.
+- Open: the 1.0 GHz grade's `u_video_v0` line buffer branch lands 1.2 ps
+  short of its window; in every layout a reset synchronizer's two stages
+  lie far apart (up to 150 um); the landing of the ECO patch cells on the
+  grades; three surviving mutants argued equivalent; and the checks
+  that are sampled or not run (DRC, rtl check, antennas, synchronizer MTBF,
+  SRAM estimates). Each is given with its reason in `doc/releases.rst`.
 
 ## Using it
 
