@@ -241,9 +241,9 @@ power-report: final $(CELL_COPIES)
 	  $(if $(POWER_EXPLAIN),--explain "$(POWER_EXPLAIN)")
 
 # CHECKS
-# The derivative is held to the 62% of its locked outline, not to the 52% of the other layouts; the
-# difference stands in signoff/pending.
-CHECK_UTILIZATION = $(if $(filter compact,$(GRADE)),62,52)
+# The area-recovery derivative is held to the 62% of its locked outline, and the wide derivative to the 53%
+# of the 1.0 GHz die that it keeps, not to the 52% of the grades; each difference stands in signoff/pending.
+CHECK_UTILIZATION = $(if $(filter compact,$(GRADE)),62,$(if $(filter wide,$(GRADE)),53,52))
 CHECK_ARGS = --plan $(RUN_DIR)/objects/asap7/igloolik_cmp/base/floorplan_plan.json \
   --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk --grade "$(GRADE)" --utilization $(CHECK_UTILIZATION) --linebuf $(LINEBUF_MACRO)
 
@@ -446,7 +446,7 @@ signoff-scan signoff-reset: signoff-%:
 	$(MAKE) --no-print-directory $*-check CHECK_STAGE=6_final CHECK_NETLIST=$(RESULTS)/6_final.v
 
 TARGET_ARGS = --run $(RUN) --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG) \
-  $(if $(filter compact,$(GRADE)),--outline-utilization $(CHECK_UTILIZATION) compact_starting_utilization)
+  $(if $(filter compact wide,$(GRADE)),--outline-utilization $(CHECK_UTILIZATION) $(GRADE)_starting_utilization)
 signoff-targets:
 	python3 scripts/check_targets.py --def $(RESULTS)/6_final.def $(TARGET_ARGS)
 
