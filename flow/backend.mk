@@ -44,10 +44,10 @@ export CLOCK_BRANCH_SPAN = 100
 export CLOCK_BRANCH_REPEATER = BUFx12f_ASAP7_75t_SL
 export CLOCK_BRANCH_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
-# In the 1.0 GHz grade two gates of u_graphics_g0 drove their registers through a buffer of their own, 23.5
-# and 19.7 ps after the clk_core mean at SS once routed (run 20). The tree stage mends its leaves further than
-# the bound (ps, late arrival at SS on the extraction rules) from the mean, which left every register within
-# 21.8 ps (trial t3, against 23.8 in run 20); the goal of 20 ps is not met (runs/clock_leaves.rst).
+# In the 1.0 GHz grade the tree builder drives some gates' registers through a buffer of their own, a stage
+# below the rest. The tree stage mends its leaves further than the bound (ps, late arrival at SS on the
+# extraction rules) from the mean: a buffer under a gate goes, or the leaf is sized (runs/clock_leaves.rst).
+# What the route then moves, the step after the repair of the extracted route bounds (ROUTE_LEAF_CLOCKS).
 export CLOCK_LEAF_CLOCKS = $(if $(GRADE),,clk_core)
 export CLOCK_LEAF_BOUND = 17
 export CLOCK_LEAF_ROUNDS = 3
@@ -76,6 +76,13 @@ export SKIP_REPORT_METRICS = 1
 # is repaired there to 22 ps, since the routed base must keep 15 ps at sign-off and s10 came out at
 # 15.9 ps without it.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/route_done.tcl
+# The registers of each clock that ROUTE_LEAF_CLOCKS names are bounded once more after the repair of the
+# extracted route (flow/route_done.tcl): a leaf whose latest register lies more than ROUTE_LEAF_BOUND ps after
+# the mean at SS or FF takes its clock one buffer earlier. The tree stage's bounds work on placement
+# estimates, and the route moves the leaves by a few ps against the goal of 20 ps.
+export ROUTE_LEAF_CLOCKS = clk_core
+export ROUTE_LEAF_BOUND = 18
+export ROUTE_LEAF_ROUNDS = 2
 # The derivative's routed tree, evened out to 30 ps, left a flop of the channels 26.9 ps from the mean at SS
 # (c3); evened out to 20 ps every flop is within 16.1 ps (t1), at +21.8 ps of mean insertion.
 # The wide derivative's routed tree is not evened out: the repair kept rounds on clk_fabric and clk_apb alone,

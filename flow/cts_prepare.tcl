@@ -86,4 +86,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info FLW 980 [format "%s moved from (%.1f, %.1f) to the middle of its %d registers (%.1f, %.1f)" $name \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count [ord::dbu_to_microns $to_x] [ord::dbu_to_microns $to_y]]
 }
-utl::info FLW 981 "$moved clock gates held at their registers"
+utl::info FLW 983 "$moved clock gates held at their registers"
