@@ -30,6 +30,15 @@ ECO_REPAIR_ROUNDS ?= 3
 ECO_SPARE_SETUP_MARGIN ?= 5
 # Changed registers under this hold slack in ps get a spare delay cell in front of their data pin.
 ECO_SPARE_HOLD_MARGIN ?= 8
+# A patch gate reads an existing value at the earliest point of its buffer and inverter-pair chain whose
+# base paths keep this setup slack (ps) at SS.
+ECO_READ_SLACK ?= 40
+# ... or its complement through a spare inverter, where that comes this much earlier (ps) at SS.
+ECO_INVERT_GAIN ?= 60
+# Routing passes that also free the base's signal nets standing in a violation against a routed net, or
+# with a wire within ECO_ROUTE_FREE_REACH um of a violation between routed nets.
+ECO_ROUTE_RETRIES ?= 3
+ECO_ROUTE_FREE_REACH ?= 1
 
 ECO_SYNTH_DIR = $(abspath $(ECO_RUN))/synth
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
@@ -80,7 +89,8 @@ ECO_INPUTS = $(SYNTH_DIR)/netlist.v $(ECO_SYNTH_DIR)/netlist.v $(RESULTS)/6_fina
 
 # Metal-only: the spare types that the base holds free are the only cells of the patch.
 ECO_WORDS = $(ECO_VARIANT) $(ECO_PREFIX) $(ECO_SIZE_PENALTY) $(ECO_ASSIGN_ROUNDS) $(ECO_BUFFER_SLEW) $(ECO_BUFFER_REACH) \
-  $(ECO_REPAIR_ROUNDS) $(ECO_SPARE_SETUP_MARGIN) $(ECO_SPARE_HOLD_MARGIN) $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS)
+  $(ECO_REPAIR_ROUNDS) $(ECO_SPARE_SETUP_MARGIN) $(ECO_SPARE_HOLD_MARGIN) $(ECO_READ_SLACK) $(ECO_INVERT_GAIN) $(ECO_ROUTE_RETRIES) $(ECO_ROUTE_FREE_REACH) \
+  $(ROUTE_CORES) $(EQUIV_LIBS) $(SYNTH_LIBS)
 $(eval $(subst $(STAMPS),$(ECO_STAMPS),$(call stamp,eco-layout,$(ECO_INPUTS) flow/eco_spares.tcl scripts/spare_report.py,$(ECO_WORDS),eco-synth)))
 
 eco-layout: $(ECO_STAMPS)/eco-layout.done
@@ -95,7 +105,8 @@ $(ECO_STAMPS)/eco-layout.done: $(ECO_STAMPS)/eco-layout.sha
 	  ECO_BASE=$(RESULTS) ECO_PATCH=$(ECO_WORK)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
 	  ECO_SIZE_PENALTY=$(ECO_SIZE_PENALTY) ECO_ASSIGN_ROUNDS=$(ECO_ASSIGN_ROUNDS) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) \
 	  ECO_BUFFER_REACH=$(ECO_BUFFER_REACH) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SPARE_SETUP_MARGIN) \
-	  ECO_SPARE_HOLD_MARGIN=$(ECO_SPARE_HOLD_MARGIN)
+	  ECO_SPARE_HOLD_MARGIN=$(ECO_SPARE_HOLD_MARGIN) ECO_READ_SLACK=$(ECO_READ_SLACK) ECO_INVERT_GAIN=$(ECO_INVERT_GAIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
+	  ECO_ROUTE_FREE_REACH=$(ECO_ROUTE_FREE_REACH)
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
 	$(call report_stage,6_final.odb,6_final.sdc,STAGE_SPEF="$(FINAL_SPEF)" FLOW_VARIANT=$(ECO_VARIANT))

@@ -208,6 +208,180 @@ proc net_place {net} {
   return {}
 }
 
+# READ POINTS
+# The patch names each existing net by the value that it carries, and takes the net of that value with the
+# fewest loads: often the end of a chain of repair buffers and inverters, a stage or three after the value,
+# or its complement, is there. Each net that a patch gate reads is taken from the earliest point of its
+# chain at SS whose base paths keep ECO_READ_SLACK ps of setup slack for the load that the patch adds, up
+# through buffers, delay cells and inverters. Where the complement is there more than ECO_INVERT_GAIN ps
+# before the value, a free spare inverter within ECO_BUFFER_REACH um of the complement's driver makes the
+# value from it. The proof of the routed netlist against the patched RTL covers the choice.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc chain_input {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} {
+    return NULL
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+# The nets up the chain, each with 0 where it carries the value and 1 where it carries the complement
+proc chain_nets {net} {
+  set found {}
+  set current $net
+  set parity 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $current]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set up [chain_input $driver]
+    } elseif {[regexp {^INV} $master]} {
+      set up [chain_input $driver]
+      set parity [expr {1 - $parity}]
+    } else {
+      break
+    }
+    if {$up eq "NULL" || [$up isSpecial] || [$up getSigType] ne "SIGNAL" || [$up isDoNotTouch]
+        || [driver_of $up] eq "NULL"} {
+      break
+    }
+    lappend found [list $up $parity]
+    set current $up
+  }
+  return $found
+}
+
+proc net_arrival {net} {
+  set driver [driver_of $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc net_slack {net} {
+  set driver [driver_of $net]
+  set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+# The choice for a reference: the net to read and 1 where a spare inverter stands between.
+set read_points [dict create]
+proc read_choice {ref} {
+  global read_points
+  if {[dict exists $read_points $ref]} {
+    return [dict get $read_points $ref]
+  }
+  set net [ref_net $ref]
+  set choice [list $net 0]
+  if {[string match pin:* $ref] && [driver_of $net] ne "NULL"} {
+    set original [net_arrival $net]
+    set best [list $net $original]
+    set complement {}
+    foreach entry [chain_nets $net] {
+      lassign $entry candidate parity
+      if {[net_slack $candidate] < $::env(ECO_READ_SLACK)} {
+        continue
+      }
+      set time [net_arrival $candidate]
+      if {!$parity && $time < [lindex $best 1]} {
+        set best [list $candidate $time]
+      }
+      if {$parity && ($complement eq "" || $time < [lindex $complement 1])} {
+        set complement [list $candidate $time]
+      }
+    }
+    set choice [list [lindex $best 0] 0]
+    set gain [expr {$original - [lindex $best 1]}]
+    if {$complement ne "" && [lindex $best 1] - [lindex $complement 1] > $::env(ECO_INVERT_GAIN)} {
+      set choice [list [lindex $complement 0] 1]
+      set gain [expr {$original - [lindex $complement 1]}]
+    }
+    if {[lindex $choice 0] ne $net} {
+      puts [format "ECO read point: %s from %s%s, %.1f ps earlier" [$net getName] [[lindex $choice 0] getName] \
+        [expr {[lindex $choice 1] ? " through a spare inverter" : ""}] $gain]
+    }
+  }
+  dict set read_points $ref $choice
+  return $choice
+}
+
+# The net that a patch gate reads for a reference, made once the edit has begun.
+set read_nets [dict create]
+set read_inverters {}
+set reads_moved 0
+set reads_inverted 0
+proc read_net {ref} {
+  global read_nets read_inverters reads_moved reads_inverted free chosen block prefix new_nets
+  if {[dict exists $read_nets $ref]} {
+    return [dict get $read_nets $ref]
+  }
+  lassign [read_choice $ref] net inverted
+  if {$inverted} {
+    set taken [dict create]
+    dict for {name inst} $chosen {
+      dict set taken $inst 1
+    }
+    lassign [centre [[driver_of $net] getBBox]] x y
+    set reach [ord::microns_to_dbu $::env(ECO_BUFFER_REACH)]
+    set best ""
+    foreach spare [expr {[dict exists $free INV] ? [dict get $free INV] : {}}] {
+      lassign $spare inst master sx sy
+      set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$cost <= $reach && ![dict exists $taken $inst] && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $spare]
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO read point: no free spare inverter near [$net getName], the value is read where the patch names it"
+      set net [ref_net $ref]
+    } else {
+      set spare [lindex $best 1]
+      dict set free INV [lsearch -all -inline -not -exact [dict get $free INV] $spare]
+      set inverter [lindex $spare 0]
+      $inverter setDoNotTouch 0
+      set output [odb::dbNet_create $block ${prefix}_read[llength $read_inverters]]
+      $output setSigType SIGNAL
+      dict set new_nets [$output getName] $output
+      foreach iterm [$inverter getITerms] {
+        if {[$iterm isInputSignal]} {
+          set tie [$iterm getNet]
+          $tie setDoNotTouch 0
+          $iterm disconnect
+          touch $tie
+          $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $output
+        }
+      }
+      touch $net
+      touch $output
+      lappend read_inverters $inverter
+      incr reads_inverted
+      set net $output
+    }
+  }
+  if {$net ne [ref_net $ref]} {
+    incr reads_moved
+  }
+  dict set read_nets $ref $net
+  return $net
+}
+
 # ASSIGNMENT
 # Each patch gate wants to sit at the mean of the pins that it joins: the drivers of the existing nets
 # that it reads, the registers that it feeds, and the other patch gates where they are placed. Gates go
@@ -240,7 +414,7 @@ foreach entry $cells {
     if {[string match new:* $ref]} {
       dict lappend [expr {$output ? "drives" : "reads"}] $ref $name
     } elseif {!$output} {
-      set net [ref_net $ref]
+      set net [lindex [read_choice $ref] 0]
       set place [net_place $net]
       if {[llength $place]} {
         dict lappend anchors $name $place
@@ -383,12 +557,14 @@ foreach entry $cells {
       $iterm disconnect
       touch $old
     }
-    set net [ref_net $ref]
+    set net [expr {[$iterm isInputSignal] ? [read_net $ref] : [ref_net $ref]}]
     $iterm connect $net
     touch $net
   }
 }
 close $used
+figure reads_taken_earlier $reads_moved
+figure reads_through_spare_inverters $reads_inverted
 
 # Changed registers take the new data nets
 set old_nets {}
@@ -554,6 +730,67 @@ proc release_wires {held} {
   }
 }
 
+# A violation that the router leaves against a held wire cannot be mended while that wire stays. The
+# signal nets of the base that stand in a violation against a routed net are then routed again too, from
+# their guides, and so are those with a wire within ECO_ROUTE_FREE_REACH um of a violation between routed
+# nets, so that the router has room there; up to ECO_ROUTE_RETRIES times. Clock nets stay held.
+proc violation_nets {report routed} {
+  set block [ord::get_db_block]
+  set freed [dict create]
+  set windows {}
+  set reach [ord::microns_to_dbu $::env(ECO_ROUTE_FREE_REACH)]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {match names x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      lappend nets $name
+    }
+    set base [lmap name $nets {expr {[dict exists $routed $name] ? [continue] : $name}}]
+    if {[llength $base] == [llength $nets]} {
+      continue
+    }
+    if {![llength $base]} {
+      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+        [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+    }
+    foreach name $base {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set freed $name $net
+      }
+    }
+  }
+  if {[llength $windows]} {
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $routed [$net getName]]} {
+        continue
+      }
+      $shapes begin $wire
+      set near 0
+      while {!$near && [$shapes next $shape]} {
+        set box [$shape getBox]
+        foreach window $windows {
+          lassign $window wx0 wy0 wx1 wy1
+          if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+  return $freed
+}
+
 proc route_touched {round} {
   global block touched all_touched
   dict for {name net} $touched {
@@ -564,11 +801,27 @@ proc route_touched {round} {
   set all_touched [dict merge $all_touched $touched]
   global_route -end_incremental
 
-  set held [hold_wires $touched]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  release_wires $held
-  figure "round${round}_nets_routed" [dict size $touched]
+  set routed $touched
+  for {set try 0} {1} {incr try} {
+    set held [hold_wires $routed]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    release_wires $held
+    set freed [violation_nets $::env(REPORTS_DIR)/eco_route_drc.rpt $routed]
+    if {![dict size $freed] || $try >= $::env(ECO_ROUTE_RETRIES)} {
+      break
+    }
+    puts "ECO route, round $round: [dict size $freed] more nets routed again for the violations left"
+    dict for {name net} $freed {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set routed [dict merge $routed $freed]
+    set all_touched [dict merge $all_touched $freed]
+  }
+  figure "round${round}_nets_routed" [dict size $routed]
   figure "round${round}_nets_held" [llength $held]
+  figure "round${round}_route_retries" $try
 }
 
 route_touched 0
@@ -578,7 +831,8 @@ timing_figures routed $endpoints
 # REPAIR WITH SPARE BUFFERS
 # A net of the patch whose loads see a slow edge gets a free spare buffer near its driver, which then
 # drives those loads. On a net of the base, only the patch's loads move to the buffer. The buffer is the
-# strongest free spare buffer within ECO_BUFFER_REACH of the driver, the nearest of those.
+# strongest free spare buffer within ECO_BUFFER_REACH of the driver, the nearest of those. A net that such a
+# buffer drives gets no second one: the second would take all its loads, add a stage and be no stronger.
 proc load_slew {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin slew_max]
@@ -632,6 +886,9 @@ set chosen_insts [dict create]
 dict for {name inst} $chosen {
   dict set chosen_insts [$inst getName] 1
 }
+foreach inst $read_inverters {
+  dict set chosen_insts [$inst getName] 1
+}
 set eco_nets [dict keys $new_nets]
 set buffers_used 0
 set buffer_insts [dict create]
@@ -647,7 +904,8 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     }
     lassign [patch_loads $net] driver loads base_loads
     if {$driver eq "" || ![llength $loads]
-        || ([llength $loads] == 1 && [dict exists $buffer_insts [[[lindex $loads 0] getInst] getName]])} {
+        || ([llength $loads] == 1 && [dict exists $buffer_insts [[[lindex $loads 0] getInst] getName]])
+        || [dict exists $buffer_insts [[$driver getInst] getName]]} {
       continue
     }
     set worst [tcl::mathfunc::max {*}[lmap iterm $loads {load_slew $iterm}]]
