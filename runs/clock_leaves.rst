@@ -98,3 +98,67 @@ open with its best figure.
 
 Not tried: a post-route stage that sizes leaves on the extracted route,
 and moving a late gate to an earlier tap of the tree.
+
+Bound on the extracted route
+----------------------------
+
+Run 21 (4eb9ae7) put the 1.0 GHz grade's latest ``clk_core`` registers
+21.8 ps after their mean at SS in the final report, where the goal is
+20 ps, and the project's target check failed on it. The tail had moved:
+the leaf mending of the tree stage works on placement estimates, and the
+latest leaf after routing was ``clockgate$_17`` (8 ``u_graphics_g0`` raw
+registers, ``ICGx5``) under ``clkbuf_leaf_65`` (``BUFx4``), whose other
+four leaves lay +0.4 to +7.2 ps from the mean. Nothing after the tree stage
+bounded the leaves. Final report of run 21, leaves over 16 ps at SS::
+
+    +21.8  clockgate$_17   under clkbuf_leaf_65  (BUFx4)
+    +18.4  clockgate$_485  under clkbuf_leaf_226 (BUFx16f)
+    +17.3  clockgate$_417  under clkbuf_leaf_226
+    +16.7  clockgate$_383, clockgate$_306; +16.6 clockgate$_290; +16.3 clockgate$_298
+
+A step in the route stage now times every register on the extracted route
+at SS and FF, midway between early and late as the stage reports do, and
+gives a leaf whose latest register lies more than the bound after the
+mean its clock from the net ahead of the buffer that feeds it, where its
+earliest register stays within the bound (``ROUTE_LEAF_CLOCKS``,
+``flow/route_done.tcl``). The changed clock nets are routed again. Both
+trials restarted from run 21's global route of each layout and ran to the
+final report (flow figures, ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - 1.0 GHz, SS / FF
+     - Other layouts
+   * - run 21
+     - no bound after the tree stage
+     - 21.8 / 15.4
+     - 16.2 / 11.5 (1.2 GHz), 15.9 / 15.4 (area-recovery), 17.0 / 10.4
+       (wide)
+   * - t7
+     - bound 18 ps before the repair of the routed design, every late leaf
+       of a round moved
+     - 50.3 / 22.1
+     - no leaf moved, final DEFs the same as run 21's
+   * - t8
+     - bound 18 ps after the repair, one leaf a feeding net and round, the
+       repair run again where a leaf moved
+     - 17.6 / 16.8
+     - no leaf moved, final DEFs the same as run 21's
+
+t7 measured the tail before the repair at 20.3 ps and moved 16 gates in
+its first round, 10 of them onto ``clknet_4_16__f_clk_core``; the load made
+the leaves left under that net later, and its second round moved 35 more.
+Before the repair the tail is not the final one either: the repair took
+``clockgate$_17`` from under the bound (18 ps) to 21.8 ps. t8 reads
+the tail after the repair, where it equals the final report's, and moves
+``clockgate$_17`` onto ``clknet_leaf_7_clk_core`` (ahead of the ``BUFx4``,
+33.5 / 20.0 ps at SS / FF) and ``clockgate$_485`` onto
+``clknet_4_16__f_clk_core`` (ahead of the ``BUFx16f``, 27.0 / 16.2 ps).
+The two nets routed with no violation, the repair's extra round kept
++23.7 ps of setup and +10.1 ps of hold on its own timing, and the final
+report read +23.6 ps of setup at SS and +8.6 ps of hold at FF, as in run
+21. The earliest register at FF is then a moved one (``u_graphics_g0.raw``,
+16.8 ps before the mean). t8 is taken.

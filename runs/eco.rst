@@ -308,3 +308,69 @@ On the derivative the ECO with new cells adds 141 cells (127 of the patch,
 off in run 14 at +31.5 ps of setup at SS and +7.7 ps of hold at FF; its
 repair is described in *Runs of the area-recovery derivative*, ECO with new
 cells.
+
+Metal-only ECO after the display-stop RTL
+-----------------------------------------
+
+Run 21 rebuilt the 1.0 GHz base for the display-stop RTL, and the
+metal-only ECO on it failed sign-off on routing (17 M2 violations at one
+spare island near (79 to 83, 38.5 to 38.8) um: ``Lef58EolKeepOut`` 12,
+``Lef58SpacingEndOfLine`` 4, ``Metal_Spacing`` 1) and read -259.7 ps of
+setup at SS (stage: -274.3 ps). Its worst path read the horizontal phase
+adder's bit through ``rebuffer2359/Y``, an ``INVx3`` with 32 loads at the
+end of a repair chain, at 999 ps, where the adder's ``XNOR2`` had the
+complement at 847 ps: the patch names an existing value by the net with the
+fewest loads. The second path was the depth of the weight test (14 patch
+stages). The routing faults stood between patch nets and held wires, which
+the router takes as fixed.
+
+Trials e7 to e10 ran ``make eco-layout`` on the base of trial t8 (*Clock
+leaves of the grades after the display-stop RTL*, Bound on the extracted
+route), stage figures at SS, worst slack over the changed registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Routed
+     - After repair
+     - Router violations, slew misses
+   * - e7
+     - the stage of run 21
+     - -570.8 ps
+     - -268.4 ps
+     - 13, 0
+   * - e8
+     - each value read at the earliest point of its buffer and
+       inverter-pair chain with 40 ps of base slack (10 reads, 43 to
+       166 ps earlier)
+     - -377.9 ps
+     - -190.3 ps
+     - 6 (between two patch nets), 8
+   * - e9
+     - e8, the complement through a spare inverter where it comes over
+       60 ps earlier (1 read), and base nets in or within 1 um of a
+       violation routed again (113 nets, one pass)
+     - -367.0 ps
+     - -150.6 ps
+     - 0, 17
+   * - e10
+     - e9, and no second spare buffer on a net that a spare buffer of the
+       repair drives
+     - -367.0 ps
+     - -150.6 ps
+     - 0, 0
+
+In e9 the repair's second round gave two buffer nets of 16 loads each a
+second buffer that took all 16 loads (``BUFx2``), which added the slew
+misses and no slack; e10 leaves such nets alone and keeps the first
+round's result. e7 and e8 ran with 4 routing threads and e9 and e10 with
+6; e10 again at the flow's 8 gave the same figures, and its routed netlist
+is equivalent to the patched RTL (``make eco-equivalence``). e10 is taken.
+In record run 22 (d39e211) the stage gave the same figures, and sign-off
+found the routing clean and setup at SS 139.9 ps short on 5 of 27,840
+endpoints (*Sign-off from a clean checkout*), against 259.7 ps and 17
+router violations in run 21. The worst path now runs from the phase
+adder's bit (``rebuffer7614/Y``, 0.98 ns) through the base gate
+``_067309_``, whose output the patch reads, and four spare cells.

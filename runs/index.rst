@@ -467,3 +467,33 @@ decided something is linked.
      - none
      - 0, 17 router violations in the metal-only ECO
      - ``signoff.rst``, ``clock_leaves.rst``
+   * - t7, t8
+     - clock leaves bounded on the extracted route, each layout from r21's global route to the final layout (flow figures)
+     - not recorded
+     - not recorded
+     - +23.6 (1.0 GHz, t8, flow)
+     - 0
+     - +8.6 (1.0 GHz, t8, flow)
+     - not recorded
+     - 0
+     - ``clock_leaves.rst``
+   * - e7 to e10
+     - metal-only ECO on t8's 1.0 GHz base (stage figures)
+     - not recorded
+     - not recorded
+     - -268.4, -190.3, -150.6, -150.6 (stage, changed registers)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 13, 6, 0, 0 router violations
+     - ``eco.rst``
+   * - r22
+     - record of the 1.6 candidate with the clock leaves bounded on the extracted route and the metal-only ECO's read points (d39e211) from clean: the four layouts' bases and ECOs with new cells, the metal-only ECO
+     - 55,134; 58,230; 55,476; 56,920 (bases)
+     - as ``signoff.csv``
+     - +31.1, -139.9 (open), +24.5; +32.8, +31.2; +27.7, +27.6; +42.2, +38.8
+     - 0, -354.8 (open), 0; 0, 0; 0, 0; 0, 0
+     - +7.7, +8.0, +7.6; +7.8, +7.8; +7.4, +7.1; +7.1, +7.1
+     - none
+     - 0
+     - ``signoff.rst``, ``clock_leaves.rst``, ``eco.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 igloolik_cmp,bench_cycles,6300
 igloolik_cmp,bench_pixels_per_cycle,2
-igloolik_cmp,cell_area_um2,9341.97
+igloolik_cmp,cell_area_um2,9342.32
 igloolik_cmp,core_area_um2,40408.5
 igloolik_cmp,die_area_um2,42169.8
 igloolik_cmp,excepted_endpoints,2660
 igloolik_cmp,exceptions,16
-igloolik_cmp,hold_slack_ns,0.008191
+igloolik_cmp,hold_slack_ns,0.00767
 igloolik_cmp,max_delays_ns,1
 igloolik_cmp,period_ns,1
-igloolik_cmp,power_mw,97.5357
-igloolik_cmp,setup_slack_ns,0.031151
+igloolik_cmp,power_mw,97.5367
+igloolik_cmp,setup_slack_ns,0.031148
 igloolik_cmp,synth_cells,48413
 igloolik_cmp,timed_endpoints,56976
-igloolik_cmp,wire_length_um,500570
+igloolik_cmp,wire_length_um,500577
 igloolik_cmp_compact,bench_cycles,6300
 igloolik_cmp_compact,bench_pixels_per_cycle,2
 igloolik_cmp_compact,cell_area_um2,9318.68
@@ -46,34 +46,34 @@ igloolik_cmp_compact_eco_cells,timed_endpoints,56976
 igloolik_cmp_compact_eco_cells,wire_length_um,540872
 igloolik_cmp_eco,bench_cycles,6300
 igloolik_cmp_eco,bench_pixels_per_cycle,2
-igloolik_cmp_eco,cell_area_um2,9341.97
+igloolik_cmp_eco,cell_area_um2,9342.32
 igloolik_cmp_eco,core_area_um2,40408.5
 igloolik_cmp_eco,die_area_um2,42169.8
 igloolik_cmp_eco,excepted_endpoints,2660
 igloolik_cmp_eco,exceptions,16
-igloolik_cmp_eco,hold_slack_ns,0.008109
+igloolik_cmp_eco,hold_slack_ns,0.007957
 igloolik_cmp_eco,max_delays_ns,1
 igloolik_cmp_eco,period_ns,1
-igloolik_cmp_eco,power_mw,97.5368
-igloolik_cmp_eco,setup_slack_ns,-0.259741
+igloolik_cmp_eco,power_mw,97.54
+igloolik_cmp_eco,setup_slack_ns,-0.139869
 igloolik_cmp_eco,synth_cells,48385
 igloolik_cmp_eco,timed_endpoints,56976
-igloolik_cmp_eco,wire_length_um,507649
+igloolik_cmp_eco,wire_length_um,507706
 igloolik_cmp_eco_cells,bench_cycles,6300
 igloolik_cmp_eco_cells,bench_pixels_per_cycle,2
-igloolik_cmp_eco_cells,cell_area_um2,9352.69
+igloolik_cmp_eco_cells,cell_area_um2,9352.98
 igloolik_cmp_eco_cells,core_area_um2,40408.5
 igloolik_cmp_eco_cells,die_area_um2,42169.8
 igloolik_cmp_eco_cells,excepted_endpoints,2660
 igloolik_cmp_eco_cells,exceptions,16
-igloolik_cmp_eco_cells,hold_slack_ns,0.008177
+igloolik_cmp_eco_cells,hold_slack_ns,0.007579
 igloolik_cmp_eco_cells,max_delays_ns,1
 igloolik_cmp_eco_cells,period_ns,1
-igloolik_cmp_eco_cells,power_mw,97.5219
-igloolik_cmp_eco_cells,setup_slack_ns,0.029037
+igloolik_cmp_eco_cells,power_mw,97.5229
+igloolik_cmp_eco_cells,setup_slack_ns,0.02448
 igloolik_cmp_eco_cells,synth_cells,48385
 igloolik_cmp_eco_cells,timed_endpoints,56976
-igloolik_cmp_eco_cells,wire_length_um,505636
+igloolik_cmp_eco_cells,wire_length_um,505631
 igloolik_cmp_fast,bench_cycles,6619
 igloolik_cmp_fast,bench_pixels_per_cycle,2
 igloolik_cmp_fast,cell_area_um2,9633.84

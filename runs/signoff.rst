@@ -1,6 +1,57 @@
 Sign-off from a clean checkout
 ==============================
 
+Run 22: release 1.6 candidate with bounded clock leaves, record
+---------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on d39e211 (the route stage's bound
+on the clock leaves and the metal-only ECO's read points, routing passes
+and buffer rule), from an empty build folder in a fresh clone, with no
+other sign-off run; ``make layout-reports``, ``make integration-report``
+and ``make power-report`` of the 1.0 GHz grade ran beside it once its
+layout was signed off. It took 129 minutes and renewed
+``runs/signoff.csv`` (only the 1.0 GHz grade's rows changed). Verdicts and
+steps::
+
+    SIGNOFF PASS igloolik_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN igloolik_cmp_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    std: 13 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_fast_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    fast: 10 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_compact_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    compact: 9 passed, 0 failed
+    SIGNOFF PASS igloolik_cmp_wide: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igloolik_cmp_wide_eco_cells: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    wide: 10 passed, 0 failed
+    0 of 4 layouts failed
+
+Every delivered revision is signed off and every step of the four lanes
+passed. The metal-only ECO is open on its pending row alone: it routes with
+no violation (``routing`` passed) and misses setup at SS by 139.9 ps, 5 of
+27,840 endpoints, -354.8 ps in all::
+
+    fail setup/func/SS: -0.13987 ns (at least 0), u_video_v0.u_horizontal.phase[2]$_DFFE_PP_/QN to u_video_v0.u_horizontal.tag_3[2]$_DFF_P_/D; 5 of 27840 endpoints miss, by 0.3548 ns in all [open: ...]
+
+The project's target check passes for every revision, the spread row of
+the 1.0 GHz grade's revisions among them::
+
+    clk_core flops from their mean  <= 20 ps at SS and FF  slow mean 225.0 ps, furthest 17.6 ps of 11706 flops; fast mean 147.3 ps, furthest 16.8 ps of 11706 flops  PASS
+
+The 1.0 GHz base came out as trial t8 (*Clock leaves of the grades after
+the display-stop RTL*, Bound on the extracted route), with the same two
+gates moved, and its metal-only ECO as trial e10 (*ECO revision on the
+routed base*, Metal-only ECO after the display-stop RTL); the 1.2 GHz
+grade's and both derivatives' final DEFs are byte for byte those of run
+21, and so are their sign-off figures. Against run 21 the 1.0 GHz base
+reads +31.1 ps of setup at SS (+31.2) and +7.7 ps of hold at FF (+8.2),
+with 783 hold buffers (777) and 55,134 cells (55,128); its ECO with new
+cells +24.5 and +7.6 ps (+29.0 and +8.2), 138 cells added, 35 removed,
+15 resized and 2 moved. Power at TT, IR drop and the clocks' mean
+arrivals are within 0.01 mW, 0.01 point and 0.1 ps of run 21's.
+
 Run 21: release 1.6 candidate with the display-stop RTL, record
 ---------------------------------------------------------------
 
