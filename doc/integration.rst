@@ -42,7 +42,7 @@ run at 10 ns. All clock pins are on the west edge.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock trees must allow for the block's insertion
-delay. Sign-off run 21 measured these mean arrivals on the base of the
+delay. Sign-off run 22 measured these mean arrivals on the base of the
 release 1.6 candidate, from the clock pin (releases 1.2 to 1.5, run 10, in
 parentheses):
 
@@ -73,7 +73,7 @@ again. The block's tree is
 built of SLVT buffers, and its arrival scales from SS to FF by 0.65 rather
 than the 0.56 of the 1.1 RVT tree, which the chip's own tree need not
 follow. The port registers of every clock are within 14.7 ps of its mean
-arrival (sign-off run 21; 13.3 ps in releases 1.2 to 1.5, against 45.5 ps
+arrival (sign-off run 22; 13.3 ps in releases 1.2 to 1.5, against 45.5 ps
 allowed). In release 1.1 they were within 36 ps, and in 1.0 within 15 ps.
 
 The block gates the clocks of 5,824 of its 12,939 registers: 562 gates
@@ -84,12 +84,14 @@ and capture see ungated clocks. The chip's test controller must hold
 ``scan_en`` high through every shift, as before, and low in functional
 use.
 
-The two figures below come from the layouts of sign-off run 21 (the
-release 1.6 candidate), by ``make integration-report GRADE=`` (and
-``GRADE=fast``, ``compact``, ``wide``), which writes
-``6_final_integration.txt`` in each layout's reports folder with the full
-tables. It reads sign-off's own SS and FF extraction of each layout, and
-the layout tool's ``6_final.spef`` only where no sign-off run is there.
+The two figures below come from the layouts of sign-off run 22 (the
+release 1.6 candidate; the 1.2 GHz grade's and the derivatives' were
+measured on run 21's layouts, which run 22 rebuilt byte for byte), by
+``make integration-report GRADE=`` (and ``GRADE=fast``, ``compact``,
+``wide``), which writes ``6_final_integration.txt`` in each layout's
+reports folder with the full tables. It reads sign-off's own SS and FF
+extraction of each layout, and the layout tool's ``6_final.spef`` only
+where no sign-off run is there.
 
 Scan enable
 ~~~~~~~~~~~
@@ -114,10 +116,10 @@ for hold:
      - Left (ps)
      - Earliest at FF (ps)
    * - 1.0 GHz grade
-     - 937.9
+     - 938.0
      - ``u_registers.u_status_sync.sync_out[3]`` SE (``clk_apb``)
      - 10000
-     - 9062.1
+     - 9062.0
      - 225.6
    * - 1.2 GHz grade
      - 797.4
@@ -327,12 +329,14 @@ block is timed with a ``BUFx2`` driving each input and 5 fF on each output.
        ``clk_apb``)
      - 50%
 
-With these budgets the base of the 1.0 GHz grade has at least +31.2 ps of
-setup slack at SS, on a path inside the block, +208.9 ps at the outputs,
-and +8.2 ps of hold slack at FF (sign-off run 21). The ECO revision has
-+29.0 ps and +8.2 ps. The worst hold path in both starts at a
-``clk_fabric`` input (``pt_in_data``), and the 1.2 GHz grade's and the
-wide derivative's do too. That hold slack is small because the hold
+With these budgets the base of the 1.0 GHz grade has at least +31.1 ps of
+setup slack at SS, on a path inside the block, +209.0 ps at the outputs,
+and +7.7 ps of hold slack at FF (sign-off run 22). The ECO revision has
++24.5 ps and +7.6 ps. The worst hold path in both lies inside the block
+(``u_graphics_g0.raw[0][4]`` to ``raw[1][4]``, whose launching gate takes
+its clock one buffer early). The 1.2 GHz grade's and the wide derivative's
+start at a ``clk_fabric`` input (``pt_in_data``). That input's hold slack
+is small because the hold
 buffers there are sized to the block's own repair margin, so the chip's
 clock at the ``clk_fabric`` pin must not be later than its data by more
 than the uncertainty already in the budget.
@@ -389,7 +393,7 @@ Power
    * - power and leakage, slow corner
      - not measured
 
-The measured figures are the 1.0 GHz grade's from sign-off run 21 and hold
+The measured figures are the 1.0 GHz grade's from sign-off run 22 and hold
 for both revisions (the ECO's gave the same power within 0.02 mW and the
 same drop). The drop assumes bumps on a
 40 um pitch, a 6 x 4 array centred on the block with VDD and VSS in turn,
@@ -433,9 +437,9 @@ The delivered ECO revision was made on the routed base of release 1.2 with
 new cells placed among the locked base cells (``make eco-layout-cells``),
 so it changes every mask and needs a full mask set. A metal-only form of
 the same change (``igloolik_cmp_eco``), built from the base's spare cells
-in the signal metals alone, is routed and proved but misses setup at SS
-by 259.7 ps and leaves router violations on the base of the 1.6 candidate,
-so it is not delivered (*Igloolik-CMP design plan*, ECO).
+in the signal metals alone, routes clean and is proved but misses setup
+at SS by 139.9 ps on the base of the 1.6 candidate, so it is not
+delivered (*Igloolik-CMP design plan*, ECO).
 
 What changes from release 1.5 for integration (1.6 candidate):
 
@@ -523,7 +527,7 @@ What the chip must give the 1.2 GHz grade:
   outside the block on the fetch and capture ports and 333.2 ps on the
   display port.
 
-Clock arrivals and power of the 1.2 GHz grade (sign-off run 21), with
+Clock arrivals and power of the 1.2 GHz grade (sign-off run 22), with
 the 1.0 GHz grade's in parentheses. The chip's trees must be balanced to
 the figures of the grade that it takes. Its ``clk_apb`` arrives 25 ps
 later than the 1.0 GHz grade's (187 ps at SS in run 19), in the tree that
@@ -609,7 +613,7 @@ It is not a drop-in for the released grades. What changes for the chip:
 The exact places are in the derivative's LEF. The pass-through keeps its two
 register stages, so the neighbours' flow control sees the same latency.
 
-Clock arrivals and power of the derivative (sign-off run 21), with the
+Clock arrivals and power of the derivative (sign-off run 22), with the
 1.0 GHz grade's in parentheses. Its routed ``clk_core`` tree is evened out
 more tightly, so it arrives later, and the chip's tree must be balanced to
 these figures:
@@ -672,7 +676,7 @@ What changes for the chip:
   ``clk_apb`` within 10 ps of the 1.0 GHz grade's at SS, TT and FF, and its
   port registers lie within 15.1 ps of their clock's mean (14.7 ps), so a
   chip tree balanced for the 1.0 GHz grade serves it if it allows 10 ps
-  on ``clk_apb`` (sign-off run 21, the 1.0 GHz grade's in parentheses). Release 1.5's derivative
+  on ``clk_apb`` (sign-off run 22, the 1.0 GHz grade's in parentheses). Release 1.5's derivative
   arrived 52 ps later on ``clk_fabric``; its pass-through clock gates now
   stand at their registers (*Runs of the wide-macro derivative*).
 

@@ -371,6 +371,17 @@ them is therefore held at their middle before the tree is built. In the
 at SS, and each leaf more than 17 ps from the mean loses such a buffer or
 is sized a step, for up to three rounds.
 
+Those bounds work on placement estimates, and the route and its repair move
+the leaves by a few ps. In every layout the route stage therefore times the
+registers of ``clk_core`` once more after the repair of the routed design,
+on the extraction that the final report makes, at SS and FF. A leaf, gate
+or buffer, whose latest register lies more than 18 ps after the mean takes
+its clock from the net ahead of the buffer that feeds it, one stage
+earlier, where its earliest register stays within 18 ps of the mean; a
+gate is never passed over. Each net ahead takes one leaf a round, for two
+rounds, the changed clock nets are routed again, and the repair runs once
+more for the registers whose clock came earlier.
+
 .. image:: images/clock.png
    :width: 100%
 
@@ -538,7 +549,7 @@ values, with clock wire priced as M5) the long FIFO branches read 13 to
 26 ps later than they were routed. The router takes the branches to M6 and
 M7, where a repeater every 50 um was slower than one every 100 um.
 
-Routed leads at FF of the layouts of sign-off run 21 (``make
+Routed leads at FF of the layouts of sign-off run 22 (``make
 layout-reports``), as the hold check sees them. Every branch but one lies
 inside its window, and no delay cell stands in front of any macro input:
 
@@ -570,7 +581,7 @@ In build b7 the tree stage's figure lay within 3 ps of the routed one on
 41 of the 44 branches and within 4 ps on all of them. The flow's estimate
 after the tree reads the routes that the global router has not drawn yet,
 so a branch that lands outside its window would need tuning after detailed
-routing. In run 21 one did: the 1.0 GHz grade's
+routing. In runs 21 and 22 one did: the 1.0 GHz grade's
 ``u_video_v0.u_linebuf.u_ram1`` leads by 3.8 ps, 1.2 ps short of its
 window, and its inputs still meet hold by 10.5 ps without a buffer. Its
 cause was not traced, and no tuning stage is built.
@@ -1690,17 +1701,28 @@ The stage is ``make eco-layout`` (``flow/eco_spares.tcl``, flow variant
    spares taken, over four rounds.
 4. The spares' inputs leave their tie nets for the patch's nets, their
    outputs drive the new nets, and the changed registers take the new data
-   nets. The gates of the old cones that nothing reads any more stay where
+   nets. A value of the base is read at the earliest point at SS of its
+   chain of buffers, delay cells and inverters whose base paths keep 40 ps
+   of setup slack, and its complement through a free spare inverter near
+   the complement's driver where that comes over 60 ps earlier: the patch
+   names a value by the net with the fewest loads, often the end of a
+   repair chain. The gates of the old cones that nothing reads any more stay where
    they are, with their inputs on the nearest tie net and their outputs
    free.
 5. Only the nets whose pins changed are routed again. While the detailed
    router runs, every other net's wire is detached and its shapes stand as
    special wiring, which the router takes as fixed, and the wires are
-   attached again after. A check then fails the stage if any net outside
-   its list changed pin or wire.
+   attached again after. Where the router leaves violations, the base's
+   signal nets that stand in one against a routed net, or have a wire
+   within 1 um of one between routed nets, are routed again from their
+   guides and join the list, up to three times; clock nets stay held. A
+   check then fails the stage if any net outside its list changed pin or
+   wire.
 6. Timing is repaired with spares alone: a patch net whose loads see an
    edge slower than 60 ps gets the strongest free spare buffer within
    20 um of its driver, for up to three rounds, each routed as in step 5.
+   A net that such a buffer drives gets no second one, which would take all
+   its loads and be no stronger.
 7. The database, DEF, netlist, SPEF and GDS go to the variant's own result
    folder, with ``spares.tsv`` and a report of the spares used by type and
    of those left near each read path.
@@ -1792,6 +1814,12 @@ on its gated base in run r10, with no new attempt at the metal-only form
 Ports, pins, pin order, outline, clock tree, M8, M9, V7 and V8 are
 unchanged in both, and the metal-only revision also keeps every base
 layer, which sign-off's ``frozen`` check confirmed.
+
+On the base of the 1.6 candidate the metal-only revision took the read
+points, routing passes and buffer rule of steps 4 to 6 (*Runs*, ECO
+revision, Metal-only ECO after the display-stop RTL). Sign-off run 22
+reads -139.9 ps of setup at SS on 5 endpoints and no router violation, and
+the revision stays on the pending list.
 
 The 1.2 GHz grade
 -----------------

@@ -102,7 +102,7 @@ wide file for releases 1.3 and 1.4).
 Release 1.6 candidate
 ---------------------
 
-Release 1.6 changes the RTL in one place and the layout flow in three, so
+Release 1.6 changes the RTL in one place and the layout flow in five, so
 every layout is rebuilt.
 
 - A running display that stops now raises a frame start, with every plane
@@ -128,27 +128,37 @@ every layout is rebuilt.
   more than 15 um from them are held at them, and in the 1.0 GHz grade the
   tree stage mends leaves that lie more than 17 ps from the registers'
   mean (*Clock leaves of the grades after the display-stop RTL*).
+- In every layout the route stage bounds the clock leaves once more after
+  the repair of the routed design: a leaf whose latest register lies more
+  than 18 ps after its clock's mean at SS or FF takes its clock from the
+  net one buffer earlier (*Clock leaves of the grades after the
+  display-stop RTL*, Bound on the extracted route). It moved two gates of
+  the 1.0 GHz grade and none elsewhere.
+- The metal-only ECO reads each base value at the earliest point of its
+  buffer and inverter chain, or its complement through a spare inverter,
+  routes the base nets that stand in a router violation again, and puts no
+  second spare buffer on a net (*ECO revision on the routed base*,
+  Metal-only ECO after the display-stop RTL).
 - ``make integration-report`` gives the latest ``scan_en`` arrival against
   the shift period and each synchronizer's slack, distance and resolution
   time (*Igloolik-CMP integration notes*).
 
-Run 21 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
-on ``4eb9ae7``, nothing else running) renewed ``runs/signoff.csv`` for
-every layout and passed every delivered revision. Run 19 before it signed
-off the candidate without the RTL fix, and run 20 with the fix and the
-release 1.5 tree settings stopped on the grades' clock spread (*Sign-off
-from a clean checkout*).
+Run 22 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on ``d39e211``, with only report jobs beside it) renewed
+``runs/signoff.csv`` and passed every delivered revision and every step of
+the project's checks. The candidate's earlier runs are in *Sign-off from a
+clean checkout*.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off run 21)
+   * - Figure (sign-off run 22)
      - 1.0 GHz grade
      - 1.2 GHz grade
      - area-recovery derivative
      - wide derivative
    * - setup at SS, hold at FF (base; ECO with new cells)
-     - +31.2, +8.2 ps; +29.0, +8.2 ps
+     - +31.1, +7.7 ps; +24.5, +7.6 ps
      - +32.8, +7.8 ps; +31.2, +7.8 ps
      - +27.7, +7.4 ps; +27.6, +7.1 ps
      - +42.2, +7.1 ps; +38.8, +7.1 ps
@@ -173,12 +183,12 @@ from a clean checkout*).
      - 15.9 ps
      - 15.1 ps
    * - clk_core flops from their mean at SS (flow)
-     - 21.8 ps, over the goal of 20
+     - 17.6 ps (16.8 ps at FF)
      - 16.2 ps
      - 15.9 ps
      - 17.0 ps
    * - hold buffers, of which at SRAM inputs (flow)
-     - 777, 0
+     - 783, 0
      - 810, 0
      - 829, 0
      - 750, 0
@@ -190,7 +200,8 @@ from a clean checkout*).
 
 No hold buffer stands in front of any macro input. 43 of the 44 SRAM
 clock branches land inside their windows after routing (``make
-layout-reports`` on run 21's layouts). The 1.0 GHz grade's
+layout-reports`` on run 22's 1.0 GHz layout and on run 21's other
+layouts, which run 22 rebuilt byte for byte). The 1.0 GHz grade's
 ``u_video_v0.u_linebuf.u_ram1`` leads by 3.8 ps at FF against its
 window's 5 ps, and its inputs meet hold by 10.5 ps without a buffer. The
 wide derivative's ``clk_fabric`` arrives within 6 ps and its ``clk_apb``
@@ -203,17 +214,16 @@ target check failed on that row in run 21 against 52% and 1 point. 52%
 would take a core of 41,219 um2, which no 1.5:1 die within its locked
 42,170 um2 holds, so the floorplan and target checks now hold it to the
 53% of its die, and the requirement's 52% stands as the pending row
-``wide_starting_utilization``. Run again on run 21's layouts, its target
-check gives 12 of 12 rows without failure and 1 pending.
+``wide_starting_utilization``. In run 22 its target check gives 12 of 12
+rows without failure and 1 pending for each of its revisions, as the
+area-recovery derivative's does.
 
-The 1.0 GHz grade's setup slack fell from +50.0 to +31.2 ps with the new
-synthesis and tree, and stays above the goal of 15 ps. Its ``clk_core``
-registers lie within 21.8 ps of their mean at SS, 1.8 ps over the goal:
-after the RTL change the tree builder left two gates of ``u_graphics_g0``
-behind a buffer of their own, and the leaf mending of the tree stage took
-the spread from 23.8 to 21.8 ps but not under 20 (*Clock leaves of the
-grades after the display-stop RTL*). The project's target check fails on
-that row for the grade's revisions.
+The 1.0 GHz grade's setup slack is +31.1 ps at SS, above the goal of
+15 ps. Its ``clk_core`` registers lie within 17.6 ps of their mean at SS
+and 16.8 ps at FF: the tree stage mends the leaves that the tree builder
+puts a stage below the rest, and the route stage bounds what the route
+moves, here two gates taken one buffer earlier (*Clock leaves of the
+grades after the display-stop RTL*).
 
 The release check (``make signoff SIGNOFF_ARGS=--release`` from an empty
 build folder) has not been run on the candidate, so release 1.6 is not yet
@@ -653,11 +663,9 @@ Open points
   in both grades, and its inputs took 74 (1.0 GHz) and 34 (1.2 GHz) hold
   buffers. The 1.6 candidate closes this (Release 1.6 candidate above).
 - The metal-only ECO misses setup by 153.5 ps at SS in release 1.5, and by
-  259.7 ps on the base of the 1.6 candidate in run 21 (*ECO revision on the
-  routed base*). Rebuilt on the bases of runs 20 and 21, it also leaves
-  router violations on M2 where its patch meets the spare island of
-  ``u_video_v0`` (4 and 17), so its sign-off fails on routing as well. It
-  is not delivered.
+  139.9 ps on 5 endpoints on the base of the 1.6 candidate in run 22, where
+  it routes clean (*ECO revision on the routed base*). It is not
+  delivered.
 - Most ECO patch cells still land more than 12 rows from the mean of their
   connections on the grades' and the area-recovery derivative's bases
   (17 cells on the wide derivative's), since that mean falls on a line
@@ -682,14 +690,11 @@ Open points
   clocks are not gated (about 8.6 mW left).
 - In run 19 of the 1.6 candidate the tree stage's estimate of three FIFO
   branches missed the routed lead by 3.1 to 4.0 ps, and no stage after
-  detailed routing tunes the branches. In run 21 the 1.0 GHz grade's
+  detailed routing tunes the branches. In runs 21 and 22 the 1.0 GHz grade's
   ``u_video_v0.u_linebuf.u_ram1`` lands 1.2 ps short of its window, with
   its hold met by 10.5 ps without a buffer. The windows' lower bounds rest on the shortest data delays
   of 171 routed macros, with typical-only macro views.
-- In the 1.6 candidate the 1.0 GHz grade's ``clk_core`` registers lie
-  within 21.8 ps of their mean at SS, against 20 ps, and the project's
-  target check fails on that row (Release 1.6 candidate above). The SLVT
-  share of the 1.2 GHz grade is 12.6%, within the 32% limit.
+- The SLVT share of the 1.2 GHz grade is 12.6%, within the 32% limit.
 - In every layout the APB reset synchronizer's two stages lie 110 to
   150 um apart in run 21, and in the 1.0 GHz grade the core reset
   synchronizer's 84 um; the wire takes up to 231 ps at SS, within a

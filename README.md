@@ -15,8 +15,8 @@ eight 256 x 128.
 
 ## Targets and results
 
-The figures come from sign-off run 21 (`make signoff SIGNOFF_ARGS=--record`
-from an empty build folder on commit `4eb9ae7`, with only report jobs beside
+The figures come from sign-off run 22 (`make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on commit `d39e211`, with only report jobs beside
 it in its last hour), the
 candidate of release 1.6, whose RTL no longer fetches after a frame start
 that disables the display. Its release check has not been run yet, so the
@@ -25,28 +25,29 @@ named release is still 1.5, commit `d1194df`, whose figures are in
 
 | Target | Limit | Base | ECO (new cells) |
 |---|---|---|---|
-| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +31.2 ps worst, SS (goal +15 ps) | +29.0 ps |
-| Hold | 10 ps uncertainty | +8.2 ps worst, FF, func and shift (goal +5 ps) | +8.2 ps |
+| clk_core setup | 1.0 GHz, clk_fabric 1.1 GHz, clk_apb 100 MHz | +31.1 ps worst, SS (goal +15 ps) | +24.5 ps |
+| Hold | 10 ps uncertainty | +7.7 ps worst, FF, func and shift (goal +5 ps) | +7.6 ps |
 | Modes | func and scan shift | both signed off at SS, TT and FF | same |
 | Throughput | 2.0 pixels a clock | 2.0 (bench workload), 2.0 Gpixel/s | 2.0 |
 | Power outside the macros | at most 22.35 mW | 20.90 mW (TT, bench workload) | 20.89 mW |
-| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 227 ps (planned 240); flops within 21.8 ps at SS, **goal missed** | same tree |
+| clk_core insertion | mean at most 285 ps at SS, flops within 20 ps of it | 227 ps (planned 240); flops within 17.6 ps at SS and 16.8 ps at FF | same tree |
 | Port budgets | 40 to 50% of the period | met, port registers within 14.7 ps | same |
-| Hold buffers | at most 1,019, none for a lagging SRAM branch | 777, none at an SRAM input | same |
+| Hold buffers | at most 1,019, none for a lagging SRAM branch | 783, none at an SRAM input | same |
 | SLVT share | at most 32% | 5.2% | same |
 | Static IR drop | at most 3% a rail | 1.94% (13.6 mV), supplies at bumps on a 40 um pitch | same |
 | Starting utilization | 52% | 52.07% | same floorplan |
 | Outline | 1.5:1, die at most 43,126 um2 | 251.505 x 167.67 um | same |
-| Placed cells | about 50,000 | 55,128, 562 clock gates, 974 spares and ties | |
+| Placed cells | about 50,000 | 55,134, 562 clock gates, 974 spares and ties | |
 | Spares | 1 to 2% of placed cells, islands at the tag logic | 836 spares and 138 tie cells in 48 islands | unused |
-| ECO cells | at most 150 added, 400 moved | | 138 added (131 of the patch, 7 of repair), 35 removed, 17 resized, 2 moved |
+| ECO cells | at most 150 added, 400 moved | | 138 added (131 of the patch, 7 of repair), 35 removed, 15 resized, 2 moved |
 | ECO frozen | macros, pins, clock tree, M8, M9, V7, V8 | | unchanged |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations | same |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.1%; 27 of 30 and 20 of 20 | same |
 
 ## Other layouts
 
-Figures are base / ECO (new cells), from run 21. The power limit of
+Figures are base / ECO (new cells), from run 22, in which these three
+layouts came out byte for byte as in run 21. The power limit of
 22.35 mW outside the macros binds the 1.0 GHz grade and both derivatives,
 the area-recovery derivative's die limit is 35,500 um2, and the wide-macro
 derivative's total power goal is 88 mW. The whole target tables are in
@@ -79,26 +80,29 @@ within 15.1 ps of their clock's mean.
   each macro kind, and the wide derivative's fabric and APB clocks, which
   arrive within 6 and 10 ps of the 1.0 GHz grade's (`runs/sram_branches.rst`,
   `runs/wide.rst`).
+- Closed: the clock leaves. After the repair of the routed design, the
+  route stage of every layout moves a leaf that lies more than 18 ps after
+  its clock's mean onto the net one buffer earlier, so the 1.0 GHz grade's
+  `clk_core` registers lie within 17.6 ps of their mean at SS and 16.8 ps
+  at FF; the other layouts need no move (`runs/clock_leaves.rst`).
 - Closed: the ECO with new cells on each layout's routed base, and the
-  sign-off of the four layouts by record run 21, which renewed
-  `runs/signoff.csv`: SIGNOFF PASS for every delivered revision.
-- Open: the 1.0 GHz grade's `clk_core` registers lie within 21.8 ps of
-  their mean at SS, against 20 ps, so that row of the project's target
-  check fails in run 21 (`runs/clock_leaves.rst`, four kinds of change
-  tried). The other three layouts meet it.
-- Open: the metal-only ECO, which is not delivered, misses setup at SS by
-  259.7 ps (on `signoff/pending`) and, new in runs 20 and 21, leaves 17
-  router violations on M2 where its patch meets a spare island, so its
-  sign-off fails.
+  sign-off of the four layouts by record run 22, which renewed
+  `runs/signoff.csv`: SIGNOFF PASS for every delivered revision, and every
+  step of the project's checks passed.
+- Open: the metal-only ECO, which is not delivered, routes clean and
+  misses setup at SS by 139.9 ps on 5 endpoints (on `signoff/pending`,
+  `runs/eco.rst`).
 - Open: the release check of the 1.6 candidate (`make signoff
-  SIGNOFF_ARGS=--release` from an empty build folder) was not run, and
-  `make handoff` was not run on run 21's layouts.
+  SIGNOFF_ARGS=--release` from an empty build folder) was not run. `make
+  handoff` built the views of every layout and revision from run 22's
+  build (the 1.2 GHz grade's and the wide derivative's LEF equal the
+  1.0 GHz grade's), and the pictures in `doc/images` are drawn from run
+  22's 1.0 GHz layout.
 - Open, on `signoff/pending`: the starting utilization of the
   area-recovery derivative (62.27%) and of the wide derivative (53.04%)
-  against 52%, which their locked dies cannot hold with these cells. Run 21
-  failed the wide derivative's target row at 53.04% against 52 +- 1; since
-  commit `148cf14` the check holds it to the 53% of its die, as it holds the
-  area-recovery derivative to 62%, and passes with the pending row.
+  against 52%, which their locked dies cannot hold with these cells. The
+  checks hold them to the 62% and 53% of their dies and pass with the
+  pending rows.
 - Open: the 1.0 GHz grade's `u_video_v0` line buffer branch lands 1.2 ps
   short of its window; in every layout a reset synchronizer's two stages
   lie far apart (up to 150 um); the landing of the ECO patch cells on the
