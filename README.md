@@ -119,7 +119,7 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, cases against their generator and the grade files against each other, the bench with coverage and mutants (on the wide derivative's RTL too), the unit testbenches with their planted faults, the flow of each layout through global placement with its checks and equivalence proof, and the early sign-off run of each, side by side (383 s from an empty build folder on `148cf14`, nothing else running) |
+| `make ci` | The test command: model self-test, cases against their generator and the grade files against each other, the bench with coverage and mutants (on the wide derivative's RTL too), the unit testbenches with their planted faults, the flow of each layout through global placement with its checks and equivalence proof, and the early sign-off run of each, side by side (350 s from an empty build folder on `6075eba`, nothing else running) |
 | `make final` | Synthesis to the routed, streamed layout in `build/flow`, with `spares.tsv`; `GRADE=fast` builds the 1.2 GHz grade in `build/flow-fast`, `GRADE=compact` the area-recovery derivative in `build/flow-compact`, `GRADE=wide` the wide-macro derivative in `build/flow-wide` |
 | `make signoff` | The four layouts, their bases and ECO forms to GDS, the whole sign-off of each, and the project's own checks, in two lanes (`build/signoff-std.log`, `build/signoff-fast.log`, `build/signoff-compact.log`, `build/signoff-wide.log`) |
 | `make eco-layout-cells` | The delivered ECO, with new cells, in `build/flow/results/asap7/igloolik_cmp/eco_cells` |
